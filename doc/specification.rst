@@ -1,0 +1,263 @@
+.. ============================================================================
+.. specification.rst : MACKAY-EMU block specification
+.. ============================================================================
+
+======================================
+MACKAY-EMU multi-swath echo merger
+======================================
+
+1 Design
+========
+
+MACKAY-EMU merges the echoes of four receive beams of a SAR receiver into one
+range line for each pulse repetition interval (PRI). Samples arrive from the
+receiver at up to one per cycle, interleaved by beam. Each beam's samples inside
+its echo window pass through one shared six-tap fractional-delay FIR and are
+written into that beam's bank for the current PRI. After the next PRI strobe the
+banks of the finished PRI are read in range order, adjacent beams are
+crossfaded where their swaths overlap, and one merged bin per cycle is streamed
+to range compression, exactly 12 cycles after the strobe.
+
+The block is one flat level, ``mackay_emu``, on IHP SG13G2. It runs the compute
+clock ``clk`` at 100 MHz and the AHB-Lite fabric clock ``hclk`` at 50 MHz,
+asynchronous to each other, and holds eight 1024 x 64 single-port SRAMs. Ports
+and registers are given in the interface datasheet (``doc/interface.rst``).
+
+2 Formats
+=========
+
+The number formats below are used throughout.
+
+=================  ===========================================================
+Quantity           Format
+=================  ===========================================================
+I, Q sample        16-bit two's complement, I in bits 15:0, Q in bits 31:16
+Blank marker       I = Q = -32768 (0x8000); never produced by the arithmetic
+Coefficient        12-bit two's complement, unity 1024 (2^10)
+Filter output      sum over taps of c x s, full precision, rounded half up
+                   at 2^10, saturated to -32767 .. +32767
+Crossfade weight   16-bit unsigned, unity 32768 (2^15), at most 32768
+Crossfade output   a + w(b - a), full precision, rounded half up at 2^15,
+                   saturated to -32767 .. +32767
+=================  ===========================================================
+
+Rounding half up at 2^n means adding 2^(n-1) to the full-precision value and
+shifting right arithmetically by n bits, so that -0.5 rounds to 0 and +0.5 to
++1. I and Q are computed separately and in the same way. The word growth and
+the choice of output bits follow the fixed-point analysis of "Implémentation FPGA
+de la FFT entière" (integer FFT on FPGA), sections "Multiplicateur" and
+"Augmentation de la profondeur de bits".
+
+3 Function
+==========
+
+3.1 PRI and reset
+-----------------
+
+A PRI starts at an accepted strobe and ends at the next one. A strobe is the
+cycle in which ``tg_pri_strobe`` is high. It is accepted when it is the first
+strobe after a compute reset, or when it comes at least 32 cycles after the
+last accepted strobe. Any other strobe is ignored: it is counted in
+IGNORED_STROBES and has no other effect.
+
+Before the first accepted strobe after a compute reset no PRI is open, and every
+sample is dropped without being counted.
+
+3.2 Input gate
+--------------
+
+Each beam b counts its own samples from the strobe. The sample presented in the
+strobe's cycle belongs to the new PRI and has number n = 0. A sample of beam b
+(``rx_tuser`` = b) with number n is inside the window when
+
+* beam b is enabled (CONTROL.BEAM_ENABLE[b]),
+* WINDOW_START[b] <= n < WINDOW_START[b] + WINDOW_LENGTH[b].
+
+Its bin is k = RANGE_OFFSET[b] + n - WINDOW_START[b]. A sample inside the window
+with k > 2047 is dropped and counted in DROPPED. A sample outside the window is
+dropped without being counted. The sample counter saturates at 65535, and a
+sample with n = 65535 is never inside a window.
+
+A sample that is accepted while ``tg_tx_blank`` is high in the same cycle is a
+blank. It keeps its bin, is stored as the blank marker and enters the filter
+history as zero.
+
+Every field used for a sample is taken from the configuration in force for the
+sample's PRI (section 3.6).
+
+3.3 Fractional-delay filter
+---------------------------
+
+Let x_b(0), x_b(1), ... be beam b's accepted samples of one PRI, in arrival order,
+with a blank taken as 0 + 0j. The filter output for the m-th sample is
+
+    y_b(m) = sum for t = 0 .. TAPS-1 of COEF[b][t] x x_b(m - t)
+
+with x_b(j) = 0 for j < 0, so the history restarts at the first accepted sample
+of each beam in each PRI and no sample of an earlier PRI reaches the output. I
+and Q are filtered separately with the same real coefficients, rounded and
+saturated as in section 2. TAPS is 6. COEF[b][t] for t >= TAPS does not exist.
+
+The value written for a sample is the blank marker for a blank, and y_b(m)
+otherwise.
+
+3.4 Banks
+---------
+
+Each beam has two banks, one SRAM each: bank 0 is used in PRIs of even parity
+and bank 1 in PRIs of odd parity. The first PRI after a compute reset has
+parity 0 and each accepted strobe toggles it. The value of bin k goes into word
+k / 2, bits 31:0 for an even k and bits 63:32 for an odd k. Only the half words
+of accepted samples are written, so a bin that no sample of this PRI reached
+keeps older contents, which the readout never uses.
+
+The extent of beam b in a PRI is the range of bins from its first to its last
+accepted sample. Because the bins of one window are consecutive, every bin of the
+extent is written in that PRI. A beam with no accepted sample has no extent.
+
+3.5 Readout merger
+------------------
+
+At each accepted strobe other than the first after a compute reset, the
+finished PRI's line is streamed on the range-compression port. The line has
+L = LINE_LAST + 1 bins, with LINE_LAST and the crossfade steps taken from the
+configuration in force during the finished PRI. Bin j is sent in the cycle 12 + j
+after the strobe's cycle, with ``rc_tvalid`` high and ``rc_tlast`` high on
+bin L - 1.
+
+For bin j, beam b is present when j lies in its extent. A present beam is
+blanked when its stored value for j is the blank marker. The output of bin j is
+chosen as follows:
+
+1. the lowest k for which beams k and k+1 are both present and not blanked:
+   the crossfade of a = beam k and b = beam k+1 with weight w_k(j);
+2. otherwise the lowest present beam that is not blanked: its value;
+3. otherwise zero, with ``rc_tuser`` (gap) high.
+
+The weight of pair k (k = 0, 1, 2) is zero in the first bin in which beams k and
+k+1 are both present, and grows by XFADE_STEP[k] in every later bin in which both
+are present, blanked or not, saturating at 32768. Because extents are ranges of
+bins, the bins in which both are present form one range starting at bin s_k,
+and w_k(j) = min(32768, XFADE_STEP[k] x (j - s_k)).
+
+3.6 Configuration and apply
+---------------------------
+
+The configuration exists in three copies: the staging copy, written and read
+back over AHB; the transfer register; and the active copy in the compute domain.
+A write to COMMIT loads the transfer register from the staging copy and raises a
+request. The compute domain applies the transfer register at the first accepted
+strobe after it has seen the request, and acknowledges it. The whole committed
+set is therefore in force from one PRI on, and a PRI never sees part of a
+commit.
+
+The configuration in force for a PRI is the active copy after any apply at the
+PRI's opening strobe. A commit whose data phase ends at least 4 clk cycles plus
+2 hclk cycles before an accepted strobe is applied at that strobe or earlier.
+One that ends later may be applied at that strobe or at the next. STATUS shows
+the commit as pending until the acknowledge has returned.
+
+A commit made while the previous one is pending, or while the compute domain is
+in reset, gets an ERROR response and changes nothing.
+
+3.7 Cut lines
+-------------
+
+A line whose strobe was accepted T cycles before the next accepted strobe sends
+only the bins j < T, when T < L. The last bin sent, T - 1, carries
+``rc_tlast``, and the line is counted in CUT_LINES. The next line follows with
+its first bin 12 cycles after its own strobe, so the stream has no gap between
+them. A strobe that is ignored does not cut a line.
+
+3.8 Status counters
+-------------------
+
+The counters DROPPED, IGNORED_STROBES, CUT_LINES, COMMITS_APPLIED and
+COMMITS_ABANDONED are 16 bits wide and saturate at 65535. The first three count
+in the compute domain and are copied to the fabric domain continuously. A read
+shows a count that is at most 16 hclk cycles old. COMMITS_APPLIED counts
+acknowledged commits and COMMITS_ABANDONED commits dropped by a compute reset,
+both in the fabric domain.
+
+4 Pipeline
+==========
+
+The write path is counted in clock edges from the cycle in which a sample is at
+the receiver port.
+
+====  ==========================================================================
+Edge  Write path stage
+====  ==========================================================================
+1     receiver input registers at the north pins; strobe and blanking input
+      registers at the west pins
+2     gate register: window test, blank flag, bin, PRI parity, first-of-window
+      flag, beam one-hot
+3     operand registers: sample, history and coefficients of that beam
+4     product registers
+5     word registers, one per beam: sum, round, saturate, blank marker, pairing
+      with the held even half word
+6     SRAM input registers at the pins of the strip that the sample's parity
+      selects
+7     SRAM write
+====  ==========================================================================
+
+When the last sample of a PRI reaches the word registers, every beam's held
+half word is written in the same cycle, each to its own SRAM, so the last write
+of a PRI takes place at edge 6 after the strobe.
+
+The readout is counted in edges from the strobe's cycle.
+
+====  ==========================================================================
+Edge  Readout stage
+====  ==========================================================================
+1     strobe input register at the west pins
+2     strobe accepted; extents, line length and steps captured; apply
+3     bin sequencer
+4     presence and crossfade weights
+5     read request transport
+6     read address registers at the read strip
+7     SRAM read
+8     read-data registers at the SRAM pins
+9     transport to the centre, half-word select, blank test, pair choice
+10    crossfade products
+11    sum, round, saturate, gap flag
+12    output registers at the south pins, carrying bin 0
+====  ==========================================================================
+
+The first read of a bank (edge 7) follows its last write (edge 6), so no SRAM
+sees a read and a write in one cycle and no word is read before it is written.
+The strobe-to-first-bin latency is exactly 12 cycles on every line.
+
+5 Resets
+========
+
+Both resets are asserted asynchronously and are active low. The table below
+gives the effect of each reset alone.
+
+=================  ==========================================================
+Reset              Effect
+=================  ==========================================================
+``rst_n``          Clears the active copy to the register defaults (all beams
+                   off), the extents, the PRI state and the compute-domain
+                   counters, and stops the output (``rc_tvalid`` low). The
+                   fabric domain sees the compute domain in reset within two
+                   hclk edges, however short the pulse, drops a pending
+                   request, counts it in COMMITS_ABANDONED and answers COMMIT
+                   with ERROR until it sees the compute domain out of reset.
+``ahb_hresetn``    Clears the staging copy, the request, the AHB slave and the
+                   fabric counters. The transfer register keeps its contents,
+                   so a capture that races the reset takes the whole committed
+                   set. The compute domain keeps its configuration and keeps
+                   running.
+=================  ==========================================================
+
+``rst_n`` is released through a two-stage synchronizer. When ``rst_n`` rises
+before clk edge E0 (with setup met), the first sample or strobe that counts is
+the one sampled at edge E0 + 2. Values sampled earlier are ignored.
+
+``ahb_hresetn`` is released in step with hclk, as AHB-Lite requires, and resets
+the AHB slave directly. The first transfer whose address phase is sampled at the
+first hclk edge after its release is served normally.
+
+After its own reset the compute domain takes a request only once it has seen the
+request low, so a request raised before the reset is never applied afterwards.
