@@ -1,0 +1,56 @@
+# =============================================================================
+# tools.mk : commands of synthesis, layout and equivalence tools
+# =============================================================================
+
+GATESYN  := gatesyn
+LAYPNR   := /usr/local/bin/laypnr
+EQCHECK  := eqcheck
+OPENROAD := openroad
+
+THREADS  := 8
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+              $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+SYNTH_ENV = SYNTH_TOP=$(TOP) \
+            SYNTH_DIR=$(SYNTH_DIR) \
+            SYNTH_FILES="$(RTL_FILES)" \
+            SYNTH_LIBS="$(SYNTH_LIBS)" \
+            SYNTH_LEFS="$(SYNTH_LEFS)" \
+            SYNTH_SDC=$(FUNC_SDC) \
+            SYNTH_THREADS=$(THREADS)
+
+SYNTH_RUN       = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl
+SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The flow's own synthesis is skipped: its netlist and SDC are marked old, so
+# make takes them as given (see the results rule in the Makefile).
+FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+           OPENROAD_EXE=$(LAYPNR) \
+           NUM_CORES=$(THREADS) \
+           -o $(FLOW_RESULTS)/1_2_yosys.v \
+           -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+PNR_RUN     = $(LAYPNR) -threads $(THREADS) -exit
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+REFERENCE_RUN = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+                --remove-port scan_out --threads $(THREADS)
+EQCHECK_RUN   = $(EQCHECK)
