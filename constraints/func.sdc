@@ -1,0 +1,107 @@
+# =============================================================================
+# func.sdc : functional mode constraints
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk  -period 10.0 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.30 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks hclk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan is off in functional mode: test mode and shift enable held low
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Port drive and load
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Compute clock interfaces (clk)
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set compute [at_mean_arrival clk]
+
+set receiver    [get_ports rx_*]
+set timing_gen  [get_ports tg_*]
+set range_comp  [get_ports rc_*]
+set compute_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set compute_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$compute -max 4.5 $receiver
+set_input_delay  {*}$compute -min 0.0 $receiver
+set_input_delay  {*}$compute -max 5.0 $timing_gen
+set_input_delay  {*}$compute -min 0.0 $timing_gen
+set_output_delay {*}$compute -max 4.0 $range_comp
+set_output_delay {*}$compute -min 0.0 $range_comp
+
+# Scan ports carry no function in this mode. Half a period each way keeps
+# them timed.
+set_input_delay  {*}$compute -max 5.0 $compute_in
+set_input_delay  {*}$compute -min 0.0 $compute_in
+set_output_delay {*}$compute -max 5.0 $compute_out
+set_output_delay {*}$compute -min 0.0 $compute_out
+
+# -----------------------------------------------------------------------------
+# Fabric clock interfaces (hclk)
+# -----------------------------------------------------------------------------
+
+set fabric [at_mean_arrival hclk]
+
+set ahb_in     [get_ports ahb_h* -filter "direction == input"]
+set ahb_out    [get_ports ahb_h* -filter "direction == output"]
+set fabric_in  [get_ports {scan_in[7]}]
+set fabric_out [get_ports {scan_out[7]}]
+
+# The AHB system releases ahb_hresetn in step with hclk, so it takes the input
+# budget and its recovery and removal at the slave are timed.
+set_input_delay  {*}$fabric -max 11.0 $ahb_in
+set_input_delay  {*}$fabric -min  0.0 $ahb_in
+set_output_delay {*}$fabric -max 11.0 $ahb_out
+set_output_delay {*}$fabric -min  0.0 $ahb_out
+
+# Scan chain 7, half a period each way
+set_input_delay  {*}$fabric -max 10.0 $fabric_in
+set_input_delay  {*}$fabric -min  0.0 $fabric_in
+set_output_delay {*}$fabric -max 10.0 $fabric_out
+set_output_delay {*}$fabric -min  0.0 $fabric_out
+
+# -----------------------------------------------------------------------------
+# Asynchronous reset
+# -----------------------------------------------------------------------------
+
+set clears [all_registers -async_pins]
+
+# rst_n is asserted at any time and released through the two-stage reset
+# synchronizer, so only its arrival at the clear pins is bounded, with no hold.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to $clears
+set_false_path -hold -from [get_ports rst_n]
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] crossings.sdc]
