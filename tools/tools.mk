@@ -53,4 +53,4 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit
 
 REFERENCE_RUN = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
                 --remove-port scan_out --threads $(THREADS)
-EQCHECK_RUN   = $(EQCHECK)
+EQUIV_RUN   = $(EQCHECK)
