@@ -134,7 +134,7 @@ equiv: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp $(SYNTH_LIBS) $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK_RUN) --config job.yaml 2>&1 | tee equiv.log
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
 # -----------------------------------------------------------------------------
 # Tests of the project's own checks
