@@ -95,7 +95,7 @@ ignored on writes. The per-beam registers of beam b (0 to 3) lie at
 Address        Name               Type  Default     Fields
 =============  =================  ====  ==========  =============================================
 0x000          ID                 RO    0x4D4B4531  identity
-0x004          PARAMS             RO    0x00000046  [3:0] TAPS, [7:4] beams
+0x004          PARAMS             RO    0x00000047  [3:0] TAPS, [7:4] beams
 0x008          CONTROL            RW    0x00000000  [3:0] BEAM_ENABLE
 0x00C          LINE_LAST          RW    0x000007FF  [10:0] line length minus one
 0x010          COMMIT             WO    .           any write commits the staging copy

@@ -12,7 +12,7 @@ MACKAY-EMU multi-swath echo merger
 MACKAY-EMU merges the echoes of four receive beams of a SAR receiver into one
 range line for each pulse repetition interval (PRI). Samples arrive from the
 receiver at up to one per cycle, interleaved by beam. Each beam's samples inside
-its echo window pass through one shared six-tap fractional-delay FIR and are
+its echo window pass through one shared seven-tap fractional-delay FIR and are
 written into that beam's bank for the current PRI. After the next PRI strobe the
 banks of the finished PRI are read in range order, adjacent beams are
 crossfaded where their swaths overlap, and one merged bin per cycle is streamed
@@ -96,7 +96,7 @@ with a blank taken as 0 + 0j. The filter output for the m-th sample is
 with x_b(j) = 0 for j < 0, so the history restarts at the first accepted sample
 of each beam in each PRI and no sample of an earlier PRI reaches the output. I
 and Q are filtered separately with the same real coefficients, rounded and
-saturated as in section 2. TAPS is 6. COEF[b][t] for t >= TAPS does not exist.
+saturated as in section 2. TAPS is 7 (section 9). COEF[b][t] for t >= TAPS does not exist.
 
 The value written for a sample is the blank marker for a blank, and y_b(m)
 otherwise.
@@ -261,3 +261,90 @@ first hclk edge after its release is served normally.
 
 After its own reset the compute domain takes a request only once it has seen the
 request low, so a request raised before the reset is never applied afterwards.
+
+6 Memories
+==========
+
+Each beam has two SRAMs of the kit's RM_IHPSG13_1P_1024x64_c2_bm_bist, one for
+each bank. Bank 0 of all four beams lies in the west strip and bank 1 in the east
+strip, so one line's readout takes all its operands from one strip while the
+writer feeds the other. Memory enable and read enable are raised only for a beam
+present in the word being read, and write enable only for a real write. The
+half-word mask is driven by two registers for each SRAM, one for each half.
+``A_DLY`` is tied high and the BIST inputs are tied inactive in the wrapper.
+
+The SRAM timing that sets the pipeline is given below, from the kit's Liberty
+at the smallest input slew.
+
+====================  ========  =========  ========
+Arc                   Slow      Typical    Fast
+====================  ========  =========  ========
+clock to read data    7.27 ns   4.34 ns    2.67 ns
+hold, data and mask   1.05 ns   0.64 ns    0.41 ns
+hold, address         0.85 ns   0.52 ns    0.34 ns
+setup, enables        0.32 ns   0.20 ns    0.14 ns
+====================  ========  =========  ========
+
+At the slow corner the read leaves 10 - 7.27 - 0.3 (uncertainty) - 5% derate,
+about 2 ns, for the read-data register setup and its wire, so the read-data
+registers sit at the SRAM pins. The input registers at the pins give about
+0.3 ns from clock to output against up to 1.05 ns of hold. The SRAM clock pins
+are therefore clocked about 0.8 ns ahead of their pin registers at the slow
+corner, which clears most of that hold and adds the same margin to the read
+path. Delay cells mend what remains at the fast corner.
+
+7 Clocks and modes
+==================
+
+The two clocks are asynchronous. The table below gives them in each mode.
+
+=====  ======  =======  ======================  ====================================
+Clock  func    shift    Uncertainty setup/hold  Registers
+=====  ======  =======  ======================  ====================================
+clk    10 ns   40 ns    0.3 / 0.05 ns           all but the fabric domain
+hclk   20 ns   40 ns    0.6 / 0.05 ns           AHB slave, staging copy, transfer
+                                                register, fabric side of the
+                                                crossings
+=====  ======  =======  ======================  ====================================
+
+Only these signals cross between the clocks: the request and acknowledge of a
+commit, the transfer register (held still from the commit until the
+acknowledge), the status snapshot of the compute counters under its own
+handshake, and the compute reset into the fabric domain. Each control bit
+crosses through a two-flop synchronizer.
+
+In ``scan_mode`` the ``rst_n`` synchronizers are bypassed so that the reset port
+controls every flop directly and shifting never resets the design. Clock gates
+are the latch-based sg13g2_slgcp_1 behind a wrapper, with ``scan_en`` on the
+test enable. Scan chains 0 to 6 hold clk flops and chain 7 holds hclk flops, so
+no chain mixes clocks and no lockup latch is needed.
+
+8 Power
+=======
+
+Every pipeline stage loads only when its valid bit is set, and every register
+group with such an enable is behind a clock gate. The readout datapath loads
+only for a bin in which some beam is present, so a gap bin clocks only the
+valid, user and last bits, plus one load of zero after a bin with data.
+Multiplier operands come only from gated registers that load only for an
+accepted sample, which holds the multipliers still when there is nothing to
+compute. In the idle run the SRAMs are not enabled, the filter and writer are
+stopped, and the readout streams gap bins with its datapath held.
+
+9 Size
+======
+
+TAPS is the sizing parameter of the design, accepted from 4 to 7 with the
+throughput unchanged. The table below gives the synthesized size at the two
+settings that were built (registers kept as written, slow corner, before scan
+and layout).
+
+=====  ===========  ======  ===========
+TAPS   Cells        Flops   Clock gates
+=====  ===========  ======  ===========
+6      24,307       5,578   130
+7      26,674       5,950   134
+=====  ===========  ======  ===========
+
+TAPS is set to 7, which comes nearest to the planned 32,000 cells. Scan, the
+clock tree, hold cells and repair add the rest of the placed count.
