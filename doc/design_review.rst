@@ -1,0 +1,62 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ============================================================================
+
+==============================
+MACKAY-EMU design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed twice before design work, each time from the requirements
+and the plan alone. The first review worked ordinary operation (O), limits,
+errors and mode changes (L) and the budgets (B) through the design. The second
+worked six cases of its own (R1 to R6). The table below gives each failing case,
+its severity, the fix and the bench run, assertion or flow run that covers it.
+Bench runs are named by their plusargs (``test=NAME``).
+
+======  =========================================================  ========  ==========================================================  ==========================================
+ID      Failing case                                               Severity  Fix                                                         Covered by
+======  =========================================================  ========  ==========================================================  ==========================================
+O1      A blank carried as -32768 through the filter leaves as     serious   The blank travels as a flag, enters the history as zero,    test=blanking
+        -32767, so the readout never sees it, and it spoils the              and is written as -32768 in I and Q after saturation.
+        next TAPS-1 outputs.
+O2      Samples still in the pipeline at the swap are written to   serious   Every sample carries its PRI parity from the gate; the      test=edges; bank assertion in
+        the new bank.                                                        writer selects the bank from it; extents close behind the    mackay_sram_strip
+                                                                             last sample.
+O3, L3  The strobe-cycle sample is gated with the old window and   serious   The gate uses the configuration being applied for the      test=apply
+        offset, or the sample before it is filtered with new                 strobe-cycle sample; the operand stage keeps the old
+        coefficients.                                                        coefficients for the sample before it.
+O4, L4  Writes land one edge late and meet the first read; one     serious   One word register per beam, every held half word written   test=edges; read/write assertion in
+        word register cannot flush four held half words in time.            in one cycle, input registers at the pins (edge 6), first   mackay_sram_strip
+                                                                             read at edge 7.
+O5      Latency 11 against a fixed arming offset of 12.            serious   Latency exactly 12 on every line, cut lines included.      every run (latency assertion); goals
+                                                                                                                                         bench_min and bench_max of
+                                                                                                                                         strobe_to_bin_cycles
+L1      A commit in flight when ``rst_n`` falls is never           serious   Staging writes never stall; the fabric domain drops the     test=compute_reset
+        acknowledged and stalls the bus.                                     request on the seen compute reset, counts it abandoned and
+                                                                             refuses commits with ERROR; the compute domain takes a
+                                                                             request only after seeing it low.
+L2      ``ahb_hresetn`` clears the staging copy while the compute  serious   A transfer register that the fabric reset does not clear.   test=fabric_reset
+        domain captures it.
+L5      The AHB slave answers while still in reset after a         serious   ``ahb_hresetn`` resets the slave directly, with recovery    test=fabric_reset; test=compute_reset
+        two-stage synchronizer.                                              and removal timed.
+B1      Unenabled stage registers cap gating at 87.7% and keep     serious   Every stage loads only with its valid bit; the readout     clock-gating script; power runs
+        the readout datapath running in idle.                                datapath loads only for a present beam.
+B2      Registers at the SRAM pins miss SRAM input hold by about   serious   SRAM clock pins clocked about 0.8 ns ahead of their pin     post-tree hold report through the SRAM
+        0.8 ns.                                                              registers; delay cells for the rest.                        inputs, both corners
+B3      The size table undercounted the flops.                     minor     Table recounted.                                            first synthesis, per-unit counts
+B4      The planned outline gave 50.8%, not 52%.                   minor     Outline derived from the measured area at 52%.              floorplan check in CI
+R1      Filter history carries the previous PRI's echoes into      serious   The history restarts at each beam's first accepted sample   test=edges
+        the first bins of a line.                                            of a PRI.
+R2      Gap bins repeat the last merged value.                     serious   Gap bins carry zero data.                                   test=blanking
+R3      A short compute reset between two hclk edges blocks        serious   The compute-reset status is a synchronizer that the reset   test=compute_reset
+        later commits.                                                       clears asynchronously.
+R4      No rule picks the crossfade pair when three or four        serious   Lowest adjacent pair of present, unblanked beams, else the  test=crossfade
+        beams cover a bin.                                                   lowest such beam.
+R5      The crossfade weight has no defined start, limit or        serious   Zero at the pair's first overlap bin, stepped on every      test=crossfade
+        behaviour across blanks.                                             overlap bin, saturating at 32768.
+R6      Samples beyond bin 2047 overwrite the start of the line.   serious   Such samples are dropped and counted; the extent ends at    test=edges
+                                                                             bin 2047.
+======  =========================================================  ========  ==========================================================  ==========================================
