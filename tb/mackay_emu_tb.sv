@@ -760,7 +760,7 @@ module mackay_emu_tb;
   endtask
 
   // ===========================================================================
-  // Configuration helpers
+  // Configuration tasks
   // ===========================================================================
 
   function automatic cfg_t empty_cfg();
@@ -1211,7 +1211,7 @@ module mackay_emu_tb;
     plan.push_back(c);
     for (int b = 0; b < BEAMS; b++) begin
       set_random_taps(c, b);
-      c.beam[b].xfade_step = (b == 0) ? 16'hFFFF : (b == 1) ? 16'h8000 : 16'd1;
+      c.beam[b].xfade_step = (b == 0) ? 16'hFFFF : (b == 1) ? 16'h8000 : (b == 2) ? 16'd1 : 16'd0;
     end
     plan.push_back(c);
     for (int b = 0; b < BEAMS; b++)
