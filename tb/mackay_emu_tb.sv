@@ -991,12 +991,15 @@ module mackay_emu_tb;
   // Idle: windows closed, strobes running, no bus traffic
   // ---------------------------------------------------------------------------
 
+  // The receiver keeps delivering samples at the full rate, which the closed
+  // windows drop, so that the idle figure includes the input registers.
   task automatic test_idle();
     set_watchdog(30000);
     quiet_bus = 1;
-    traffic   = TRAFFIC_NONE;
+    traffic   = TRAFFIC_FULL;
     start_strobes(2500);
     wait_strobes(7);
+    traffic = TRAFFIC_NONE;
     end_run(0);
   endtask
 
