@@ -34,13 +34,20 @@ SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
 # Layout
 # -----------------------------------------------------------------------------
 
+# Settings that the layout database keeps, made once at the floorplan
+FLOW_TOOL_HOOKS := tools/layout_parts.tcl
+
 # The flow's own synthesis is skipped: its netlist and SDC are marked old, so
-# make takes them as given (see the results rule in the Makefile).
+# make takes them as given (see the results rule in the Makefile). The tree
+# builder builds the clock latencies that the clock tree hook sets on the
+# SRAM clock pins.
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
            OPENROAD_EXE=$(LAYPNR) \
            NUM_CORES=$(THREADS) \
+           PRE_FLOORPLAN_TCL=$(CURDIR)/$(FLOW_TOOL_HOOKS) \
+           CTS_TOOL_ARGS=-latency_as_skew \
            -o $(FLOW_RESULTS)/1_2_yosys.v \
            -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -54,3 +61,25 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit
 REFERENCE_RUN = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
                 --remove-port scan_out --threads $(THREADS)
 EQUIV_RUN   = $(EQCHECK)
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+POPPY         := poppy
+CHECK_THREADS := 4
+
+# $(call SIMULATE,TOP) runs a testbench in four states, sources and plusargs
+# following. SIMULATE_GATES runs a netlist on the kit's cell models, untimed.
+SIMULATE       = $(POPPY) sim -DFUNCTIONAL --threads $(CHECK_THREADS) --top $(1)
+SIMULATE_GATES = $(POPPY) sim -DFUNCTIONAL -nospecify --threads $(CHECK_THREADS) --top $(1)
+SIM_VCD        = -vcd $(1)
+
+# -----------------------------------------------------------------------------
+# Netlist checks and power
+# -----------------------------------------------------------------------------
+
+# Power is computed by OpenROAD, as in the sign-off power check, because
+# laypnr gave less than half of its sequential internal power on the same run.
+CHECK_RUN = $(LAYPNR) -threads $(CHECK_THREADS) -exit
+POWER_RUN = $(OPENROAD) -threads $(CHECK_THREADS) -exit
