@@ -24,10 +24,11 @@ UNITS := mackay_rx_gate mackay_fd_filter mackay_bank_writer mackay_sram_strip \
 include tools/tools.mk
 
 .PHONY: all synth synth-units floorplan place place-report place-picture \
-        ci ci-place check-placed check-floorplan early equiv \
+        cts tree-report grt route-report route finish layout views picture \
+        signoff-slack ci ci-place check-placed check-floorplan early equiv \
         test-checks clean-flow clean
 
-all: place place-report
+all: layout views picture
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -63,8 +64,12 @@ $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	grep -q 'max_capacitance  : 0.064' $@
 
+# Floorplan and placement hooks; a change to any of them starts the flow again
+PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/rows.tcl flow/tracks.tcl \
+               flow/routing_layers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_TOOL_HOOKS)
+
 FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_DIR)/outline.mk $(SRAM_LIBS) $(FLOW_SDC) $(FUNC_SDC) \
-               constraints/crossings.sdc flow/config.mk
+               constraints/crossings.sdc flow/config.mk $(PLACE_HOOKS)
 
 $(FLOW_DIR)/outline.mk: $(SYNTH_NETLIST) flow/outline.tcl
 	mkdir -p $(FLOW_DIR)
@@ -81,8 +86,10 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_INPUTS)
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_RUN) floorplan
 
-place: $(FLOW_RESULTS)/1_2_yosys.v
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_RUN) place
+
+place: $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) $(FLOW_DIR)/3_place.def
 
 $(FLOW_DIR)/%.def: $(FLOW_RESULTS)/%.odb
@@ -100,8 +107,131 @@ place-picture: $(FLOW_DIR)/3_place.def
 	PICTURE_DEF=$< PICTURE_FILE=$(FLOW_DIR)/3_place.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PICTURE_RUN) scripts/picture.tcl
 
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+
+# Each stage starts from the saved database of the one before it, and runs
+# again when that database or its own hooks change.
+CTS_DB   := $(FLOW_RESULTS)/4_cts.odb
+GRT_DB   := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_DB := $(FLOW_RESULTS)/5_route.odb
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
+GDS      := $(FLOW_RESULTS)/6_final.gds
+
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(word 2,$(SRAM_LIBS))
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(word 1,$(SRAM_LIBS))
+
+$(CTS_DB): $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_finish.tcl
+	$(FLOW_RUN) do-cts
+
+$(GRT_DB): $(CTS_DB) flow/global_route.tcl
+	$(FLOW_RUN) do-5_1_grt
+
+$(ROUTE_DB): $(GRT_DB)
+	$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_DB): $(ROUTE_DB)
+	$(FLOW_RUN) do-finish
+
+$(GDS): $(FINAL_DB)
+	$(FLOW_RUN) do-gds
+
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_DB)
+layout: $(GDS)
+
+# Timing of a stage, one corner a session, in both sign-off modes
+define stage_report
+	for corner in slow fast; do for mode in func shift; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) REPORT_CORNER=$$corner REPORT_DB=$(1) REPORT_PARASITICS=$(3) \
+	    REPORT_LIBS="$$([ $$corner = slow ] && echo $(SLOW_LIBS) || echo $(FAST_LIBS))" \
+	    REPORT_SDC=constraints/$$mode.sdc REPORT_DIR=$(FLOW_DIR)/timing/$(2)/$$mode/$$corner \
+	        $(PNR_RUN) scripts/report_tree.tcl > $(FLOW_DIR)/timing/$(2)_$${mode}_$$corner.log 2>&1; \
+	    cat $(FLOW_DIR)/timing/$(2)/$$mode/$$corner/summary.txt; \
+	done; done
+endef
+
+tree-report: $(CTS_DB)
+	mkdir -p $(FLOW_DIR)/timing
+	$(call stage_report,$(CTS_DB),cts,placement)
+
+route-report: $(ROUTE_DB)
+	mkdir -p $(FLOW_DIR)/timing
+	$(call stage_report,$(ROUTE_DB),route,extraction)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+FINAL_DIR := build/final
+VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
+             $(FINAL_DIR)/$(TOP)_slow.lib $(FINAL_DIR)/$(TOP)_fast.lib \
+             $(FINAL_DIR)/$(TOP).scan_chains.txt
+
+views: $(VIEWS)
+
+$(FINAL_DIR)/$(TOP).gds: $(GDS)
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/$(TOP).def: $(FINAL_DB)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/$(TOP).v: $(FINAL_DB)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(FINAL_DIR)/$(TOP).scan_chains.txt: $(FINAL_DB)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_DIR)/scan_chains.txt $@
+
+# The timing views are written from constraints without set_driving_cell,
+# which the models would count into every arc.
+$(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+VIEW_SDCS := $(FINAL_DIR)/sdc/func.sdc $(FINAL_DIR)/sdc/crossings.sdc
+
+# The slow session also writes the SPEF, LEF and SDC
+$(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).sdc: $(FINAL_DIR)/$(TOP)_slow.lib ;
+
+$(FINAL_DIR)/$(TOP)_slow.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(FINAL_DB) \
+	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
+	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_slow.log
+
+$(FINAL_DIR)/$(TOP)_fast.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_DB=$(FINAL_DB) \
+	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
+	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_fast.log
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+PICTURE := build/$(TOP).png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_DIR)/$(TOP).def scripts/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PICTURE_RUN) scripts/picture.tcl
+	test $$(stat -c %s $@) -lt 200000
+
+# -----------------------------------------------------------------------------
+# Sign-off of timing and electrical rules on the layout
+# -----------------------------------------------------------------------------
+
+signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_slack
+
 clean-flow:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(FINAL_DIR)
 
 # -----------------------------------------------------------------------------
 # Continuous integration: global placement, its checks and equivalence
@@ -147,3 +277,123 @@ test-checks: $(FLOW_DIR)/3_3_place_gp.def $(FLOW_RESULTS)/3_3_place_gp.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
+
+# -----------------------------------------------------------------------------
+# Own checks: clock gating, unknown outputs, scan shift and power
+# -----------------------------------------------------------------------------
+
+# The checks judge the final netlist of the hand-off views, with its
+# parasitics and chain order. Pointed at another netlist, for example
+# CHECK_NETLIST=build/synth/mackay_emu.v, they take neither unless given.
+CHECK_DIR     := build/checks
+CHECK_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_CHECK   := $(filter $(FINAL_DIR)/$(TOP).v,$(CHECK_NETLIST))
+CHECK_SPEF    := $(if $(FINAL_CHECK),$(wildcard $(FINAL_DIR)/$(TOP).spef))
+SCAN_ORDER    := $(if $(FINAL_CHECK),$(wildcard $(FINAL_DIR)/$(TOP).scan_chains.txt))
+
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS  := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Each netlist keeps its own power results, so that none is taken for another's
+POWER_DIR  := $(CHECK_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
+POWER_RUNS := workload partial idle
+
+.PHONY: own-checks check-gating check-xprop check-xprop-rtl check-xprop-netlist \
+        check-scan power
+
+own-checks: check-gating check-xprop check-scan power
+
+check-gating:
+	GATING_DESIGN=$(CHECK_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    scripts/run_check.sh check_gating $(CHECK_DIR)/gating.log 600 \
+	    $(CHECK_RUN) scripts/check_gating.tcl
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	scripts/run_check.sh check_xprop $(CHECK_DIR)/xprop_rtl.log 600 \
+	    $(call SIMULATE,mackay_xcheck_tb) $(RTL_FILES) tests/mackay_xcheck_tb.sv $(KIT_MODELS) +design=rtl
+
+check-xprop-netlist:
+	scripts/run_check.sh check_xprop $(CHECK_DIR)/xprop_netlist.log 600 \
+	    $(call SIMULATE_GATES,mackay_xcheck_tb) $(CHECK_NETLIST) tests/mackay_xcheck_tb.sv $(KIT_MODELS) \
+	    +design=$(CHECK_NETLIST)
+
+# The chains are traced in the netlist and held to the order that the layout
+# recorded. The shift must then show each chain's length.
+check-scan:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_lengths.txt \
+	    $(if $(SCAN_ORDER),--order $(SCAN_ORDER))
+	scripts/run_check.sh check_scan $(CHECK_DIR)/scan.log 1800 \
+	    $(call SIMULATE_GATES,mackay_scan_tb) $(CHECK_NETLIST) tests/mackay_scan_tb.sv $(KIT_MODELS) \
+	    $$(cat $(CHECK_DIR)/scan_lengths.txt) +design=$(CHECK_NETLIST)
+
+power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
+	scripts/run_check.sh check_power $(POWER_DIR)/check_power.log 60 \
+	    python3 scripts/check_power.py $(POWER_DIR) --netlist $(CHECK_NETLIST) --spef "$(CHECK_SPEF)"
+
+# Activity of one testbench run on the netlist, then its power. The VCD of the
+# full load takes over a gigabyte, so it is removed once read.
+$(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) tb/mackay_emu_tb.sv tb/mackay_model.sv \
+                     scripts/power.tcl $(FUNC_SDC)
+	mkdir -p $(POWER_DIR)
+	test -f $(CHECK_NETLIST) || { echo "check_power: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
+	timeout 1800 $(call SIMULATE_GATES,mackay_emu_tb) rtl/mackay_pkg.sv $(CHECK_NETLIST) \
+	    tb/mackay_model.sv tb/mackay_emu_tb.sv $(KIT_MODELS) +test=$* $(call SIM_VCD,$(POWER_DIR)/$*.vcd) \
+	    > $(POWER_DIR)/$*.sim.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.sim.log \
+	    || { echo "check_power: FAIL the $* run did not pass on the netlist (see $(POWER_DIR)/$*.sim.log)"; exit 1; }
+	POWER_NETLIST=$(CHECK_NETLIST) POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SDC=$(FUNC_SDC) \
+	POWER_SPEF="$(CHECK_SPEF)" POWER_SCOPE=mackay_emu_tb/dut POWER_REPORT=$(POWER_DIR)/$* \
+	PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 $(POWER_RUN) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
+	    || { echo "check_power: FAIL no power for the $* run (see $(POWER_DIR)/$*.power.log)"; exit 1; }
+	rm -f $(POWER_DIR)/$*.vcd
+
+# -----------------------------------------------------------------------------
+# Own checks on bad inputs
+# -----------------------------------------------------------------------------
+
+TEST_DIR := $(CHECK_DIR)/tests
+
+.PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power
+
+test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power
+
+# The bad netlists are made from the synthesized netlist as it stands, so that
+# a test never starts synthesis.
+
+# The filter's clock gates replaced by enable muxes
+test-checks-gating: | $(SYNTH_NETLIST)
+	mkdir -p $(TEST_DIR)
+	python3 tests/cases/netlist_fault.py enable-muxes $(SYNTH_NETLIST) $(TEST_DIR)/filter_enable_muxes.v \
+	    --prefix u_fd_filter
+	tests/cases/expect_fail.sh check_gating $(TEST_DIR)/gating.log \
+	    $(MAKE) --no-print-directory check-gating CHECK_NETLIST=$(TEST_DIR)/filter_enable_muxes.v \
+	    CHECK_DIR=$(TEST_DIR)/gating
+
+# Readout valid pipeline without its reset
+test-checks-xprop:
+	tests/cases/lost_reset.sh rtl $(TEST_DIR)/lost_reset
+	tests/cases/expect_fail.sh check_xprop $(TEST_DIR)/xprop.log \
+	    $(MAKE) --no-print-directory check-xprop-rtl CHECK_DIR=$(TEST_DIR)/xprop \
+	    RTL_FILES="$(patsubst rtl/%,$(TEST_DIR)/lost_reset/%,$(RTL_FILES))"
+
+# Small stitched netlist as built, then with one clock gate deaf to scan_en
+test-checks-scan:
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=tests/cases/scan_stitched.v \
+	    SCAN_ORDER=tests/cases/scan_stitched_order.txt CHECK_DIR=$(TEST_DIR)/scan_good
+	python3 tests/cases/netlist_fault.py scan-enable-off tests/cases/scan_stitched.v $(TEST_DIR)/scan_gate_off.v
+	tests/cases/expect_fail.sh check_scan $(TEST_DIR)/scan.log \
+	    $(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(TEST_DIR)/scan_gate_off.v \
+	    SCAN_ORDER=tests/cases/scan_stitched_order.txt CHECK_DIR=$(TEST_DIR)/scan_bad
+
+# Every clock gate replaced by enable muxes, so the idle run clocks every flop
+test-checks-power: | $(SYNTH_NETLIST)
+	mkdir -p $(TEST_DIR)
+	python3 tests/cases/netlist_fault.py enable-muxes $(SYNTH_NETLIST) $(TEST_DIR)/enable_muxes.v
+	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power.log \
+	    $(MAKE) --no-print-directory power CHECK_NETLIST=$(TEST_DIR)/enable_muxes.v \
+	    CHECK_DIR=$(TEST_DIR)/power

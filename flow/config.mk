@@ -63,11 +63,33 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Chains are stitched by location after the first global placement, and
+# their order is written for the shift simulation
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+export SCAN_CHAINS_FILE              = $(PROJECT_DIR)/build/flow/scan_chains.txt
+
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN = 0.1
+# The Liberty fanout limit of 8 holds on the clock nets too. CTS_TOOL_ARGS
+# has the tree builder build the SRAM clock latencies that clock_prepare.tcl
+# sets (see tools/).
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
+export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 $(CTS_TOOL_ARGS)
+
+# The constraints are read again on the built tree before repair, and hold
+# into the SRAM inputs wants a margin
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SETTINGS)/clock_finish.tcl
+export LAYOUT_SDC             = $(FLOW_SETTINGS)/mackay_emu.sdc
+export HOLD_SLACK_MARGIN      = 0.1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route.tcl
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -10,16 +10,37 @@ with 5% derates and the specification's clock uncertainty. Before the clock
 tree the clocks are ideal, so hold figures there show only where delay cells
 will be needed.
 
-=========== ============================ ========= ======== ================== ========== ========== ===============================
-Run         Stage reached                WNS (ns)  TNS (ns) Hold WNS (ns)      Overflow   DRC count  Area
-=========== ============================ ========= ======== ================== ========== ========== ===============================
-synth_1     synthesis                    +0.05 (1) n/a      n/a                n/a        n/a        455,496 um2 of cells
-place_1     detailed placement           +0.935    0.000    -0.366 (46 ends)   not routed not routed 588,980 um2 of cells, 53.21%
-place_2     detailed placement           +1.056    0.000    -0.374 (44 ends)   not routed not routed 588,116 um2 of cells, 53.19%
-=========== ============================ ========= ======== ================== ========== ========== ===============================
+=========== ============================ ========== ======== ================== ========== ========== ===============================
+Run         Stage reached                WNS (ns)   TNS (ns) Hold WNS (ns)      Overflow   DRC count  Area
+=========== ============================ ========== ======== ================== ========== ========== ===============================
+synth_1     synthesis                    +0.05 (1)  n/a      n/a                n/a        n/a        455,496 um2 of cells
+place_1     detailed placement           +0.935     0.000    -0.366 (46 ends)   not routed not routed 588,980 um2 of cells, 53.21%
+place_2     detailed placement           +1.056     0.000    -0.374 (44 ends)   not routed not routed 588,116 um2 of cells, 53.19%
+cts_1       clock tree, repair           -8.770 (2) -17.5    +0.100 (2)         not routed not routed not recorded
+cts_2       clock tree, repair           +1.118     0.000    +0.292             not routed not routed not recorded
+route_1     GDS and views                +1.365 (3) 0.000    +0.218 (3),        0 (4)      0 (5)      659,340 um2 of cells, 53.5%
+                                                             fast +0.085 (3)
+route_2     routing (trial, not kept)    +1.711 (6) 0.000    +0.312 (6),        0 (4)      0 (5)      not recorded
+                                                             fast +0.089 (6)
+=========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
 
-The record of these runs is `First placement`_.
+(2) The flow's own figures with the layout constraints, in which a free
+``scan_mode`` made a path that no sign-off mode has.
+
+(3) Sign-off run ``--only slack,electrical``, extracted wires, 5% derates.
+
+(4) No gcell edge short of tracks; one edge over the reduced capacity by one
+track.
+
+(5) Violations left by the router; the kit's DRC deck was not run.
+
+(6) The flow's own report on extracted wires.
+
+The record of runs place_1 and place_2 is `First placement`_, and that of
+runs cts_1 to route_2 is `First routed layout`_. Runs from cts_1 on use the
+netlist at TAPS = 7.
 
 .. _First placement: placement_1.rst
+.. _First routed layout: route_1.rst

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_power.py : standard-cell power of the three activity runs
+# =============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+RUNS = ("workload", "partial", "idle")
+LIMITS = {"partial": 40.0, "idle": 15.0}
+MIN_ANNOTATED = 95.0
+
+
+def verdict(passed, text):
+    print(f"check_power: {'PASS' if passed else 'FAIL'} {text}")
+    sys.exit(0 if passed else 1)
+
+
+def standard_cell_mw(report):
+    with open(f"{report}.json") as file:
+        groups = json.load(file)
+    total = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
+    return 1000.0 * total
+
+
+def annotated_pct(report):
+    counts = {}
+    with open(f"{report}.annotation") as file:
+        for line in file:
+            match = re.match(r"^\s*(\w+)\s+(\d+)\s*$", line)
+            if match:
+                counts[match.group(1)] = int(match.group(2))
+    pins = sum(counts.values())
+    if "unannotated" not in counts or pins == 0:
+        raise ValueError(f"{report}.annotation has no pin counts")
+    return 100.0 * (pins - counts["unannotated"]) / pins
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("report_dir")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--spef", default="")
+arguments = parser.parse_args()
+
+power = {}
+try:
+    for run in RUNS:
+        report = f"{arguments.report_dir}/{run}"
+        coverage = annotated_pct(report)
+        if coverage < MIN_ANNOTATED:
+            verdict(False, f"{run}: activity on only {coverage:.1f}% of pins")
+        power[run] = standard_cell_mw(report)
+except (OSError, ValueError, KeyError) as problem:
+    verdict(False, f"cannot read the power reports: {problem}")
+
+if power["workload"] <= 0.0:
+    verdict(False, f"full load gives {power['workload']:.3f} mW")
+
+# Results
+print(f"power: netlist {arguments.netlist}, typical corner, macros excluded")
+print(f"power: {'workload':<9} {power['workload']:8.3f} mW")
+passed = True
+for run, limit in LIMITS.items():
+    share = 100.0 * power[run] / power["workload"]
+    passed = passed and share <= limit
+    print(f"power: {run:<9} {power[run]:8.3f} mW  {share:5.1f}% of full load (at most {limit:.0f}%)")
+
+# Without extracted wires the figures rest on pin loads alone
+basis = f"parasitics {arguments.spef}" if arguments.spef else "estimate without parasitics"
+idle = 100.0 * power["idle"] / power["workload"]
+partial = 100.0 * power["partial"] / power["workload"]
+verdict(passed, f"idle {idle:.1f}%, partial {partial:.1f}% of full load "
+                f"{power['workload']:.2f} mW ({basis})")
