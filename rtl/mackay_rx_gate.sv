@@ -112,13 +112,14 @@ module mackay_rx_gate
 
     mackay_clock_gate u_gate_count (
       .clk     (clk),
-      .enable  (strobe_accept || (rx_onehot[b] && count != COUNT_LIMIT)),
+      .enable  (strobe_accept || (rx_onehot[b] && window_cfg[b].enable && count != COUNT_LIMIT)),
       .scan_en (scan_en),
       .gclk    (count_gclk)
     );
 
     // The strobe-cycle sample is number 0, so its beam restarts at 1. The
-    // count stops at 65535 by holding the gate closed.
+    // count stops at 65535, and a disabled beam does not count, by holding
+    // the gate closed.
     always_ff @(posedge count_gclk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
