@@ -19,22 +19,22 @@ Bench runs are named by their plusargs (``test=NAME``).
 ======  =========================================================  ========  ==========================================================  ==========================================
 ID      Failing case                                               Severity  Fix                                                         Covered by
 ======  =========================================================  ========  ==========================================================  ==========================================
-O1      A blank carried as -32768 through the filter leaves as     serious   The blank travels as a flag, enters the history as zero,    test=blanking
+O1      A blank carried as -32768 through the filter leaves as     serious   The blank travels as a flag, enters the history as zero,    test=gaps, test=fullscale
         -32767, so the readout never sees it, and it spoils the              and is written as -32768 in I and Q after saturation.
         next TAPS-1 outputs.
-O2      Samples still in the pipeline at the swap are written to   serious   Every sample carries its PRI parity from the gate; the      test=edges; bank assertion in
-        the new bank.                                                        writer selects the bank from it; extents close behind the    mackay_sram_strip
+O2      Samples still in the pipeline at the swap are written to   serious   Every sample carries its PRI parity from the gate; the      test=workload, test=windows; bank
+        the new bank.                                                        writer selects the bank from it; extents close behind the   assertion in mackay_sram_strip
                                                                              last sample.
 O3, L3  The strobe-cycle sample is gated with the old window and   serious   The gate uses the configuration being applied for the      test=apply
         offset, or the sample before it is filtered with new                 strobe-cycle sample; the operand stage keeps the old
         coefficients.                                                        coefficients for the sample before it.
-O4, L4  Writes land one edge late and meet the first read; one     serious   One word register per beam, every held half word written   test=edges; read/write assertion in
+O4, L4  Writes land one edge late and meet the first read; one     serious   One word register per beam, every held half word written   test=windows; read/write assertion
         word register cannot flush four held half words in time.            in one cycle, input registers at the pins (edge 6), first   mackay_sram_strip
                                                                              read at edge 7.
 O5      Latency 11 against a fixed arming offset of 12.            serious   Latency exactly 12 on every line, cut lines included.      every run (latency assertion); goals
                                                                                                                                          bench_min and bench_max of
                                                                                                                                          strobe_to_bin_cycles
-L1      A commit in flight when ``rst_n`` falls is never           serious   Staging writes never stall; the fabric domain drops the     test=compute_reset
+L1      A commit in flight when ``rst_n`` falls is never           serious   Staging writes never stall; the fabric domain drops the     test=compute_reset, test=registers
         acknowledged and stalls the bus.                                     request on the seen compute reset, counts it abandoned and
                                                                              refuses commits with ERROR; the compute domain takes a
                                                                              request only after seeing it low.
@@ -48,15 +48,15 @@ B2      Registers at the SRAM pins miss SRAM input hold by about   serious   SRA
         0.8 ns.                                                              registers; delay cells for the rest.                        inputs, both corners
 B3      The size table undercounted the flops.                     minor     Table recounted.                                            first synthesis, per-unit counts
 B4      The planned outline gave 50.8%, not 52%.                   minor     Outline derived from the measured area at 52%.              floorplan check in CI
-R1      Filter history carries the previous PRI's echoes into      serious   The history restarts at each beam's first accepted sample   test=edges
+R1      Filter history carries the previous PRI's echoes into      serious   The history restarts at each beam's first accepted sample   test=windows
         the first bins of a line.                                            of a PRI.
-R2      Gap bins repeat the last merged value.                     serious   Gap bins carry zero data.                                   test=blanking
+R2      Gap bins repeat the last merged value.                     serious   Gap bins carry zero data.                                   test=gaps, test=fullscale
 R3      A short compute reset between two hclk edges blocks        serious   The compute-reset status is a synchronizer that the reset   test=compute_reset
         later commits.                                                       clears asynchronously.
 R4      No rule picks the crossfade pair when three or four        serious   Lowest adjacent pair of present, unblanked beams, else the  test=crossfade
         beams cover a bin.                                                   lowest such beam.
-R5      The crossfade weight has no defined start, limit or        serious   Zero at the pair's first overlap bin, stepped on every      test=crossfade
+R5      The crossfade weight has no defined start, limit or        serious   Zero at the pair's first overlap bin, stepped on every      test=crossfade, test=fullscale
         behaviour across blanks.                                             overlap bin, saturating at 32768.
-R6      Samples beyond bin 2047 overwrite the start of the line.   serious   Such samples are dropped and counted; the extent ends at    test=edges
+R6      Samples beyond bin 2047 overwrite the start of the line.   serious   Such samples are dropped and counted; the extent ends at    test=windows
                                                                              bin 2047.
 ======  =========================================================  ========  ==========================================================  ==========================================
