@@ -29,7 +29,7 @@ O3, L3  The strobe-cycle sample is gated with the old window and   serious   The
         offset, or the sample before it is filtered with new                 strobe-cycle sample; the operand stage keeps the old
         coefficients.                                                        coefficients for the sample before it.
 O4, L4  Writes land one edge late and meet the first read; one     serious   One word register per beam, every held half word written   test=windows; read/write assertion
-        word register cannot flush four held half words in time.            in one cycle, input registers at the pins (edge 6), first   mackay_sram_strip
+        word register cannot flush four held half words in time.            in one cycle, input registers at the pins (edge 6), first   in mackay_sram_strip
                                                                              read at edge 7.
 O5      Latency 11 against a fixed arming offset of 12.            serious   Latency exactly 12 on every line, cut lines included.      every run (latency assertion); goals
                                                                                                                                          bench_min and bench_max of
