@@ -158,7 +158,13 @@ One that ends later may be applied at that strobe or at the next. STATUS shows
 the commit as pending until the acknowledge has returned.
 
 A commit made while the previous one is pending, or while the compute domain is
-in reset, gets an ERROR response and changes nothing.
+in reset, gets an ERROR response and changes nothing. COMMIT_PENDING falls, and
+COMMITS_APPLIED counts, within 16 hclk cycles after the strobe that applies the
+commit.
+
+A fabric reset withdraws a pending commit. The committed set is then applied
+whole if the accepted strobe comes before the compute domain sees the request
+fall, and not at all otherwise.
 
 3.7 Cut lines
 -------------
