@@ -55,14 +55,16 @@ synth-units: $(SYNTH_DIR)/unit_counts.txt
 
 # The SRAM views give their read data a capacitance limit of 6.4e-14 pF, a
 # unit slip for the 0.064 pF at which their load tables end. The flow reads
-# copies with the limit mended, so that repair sees the real one.
+# copies with a limit of 0.058 pF. Sign-off holds these pins to the table
+# end, and its extraction found 64.35 fF on a net that repair had left
+# within 0.064 pF on estimated wires.
 SRAM_CORNERS := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 SRAM_LIBS    := $(foreach corner,$(SRAM_CORNERS),$(FLOW_DIR)/lib/$(SRAM)_$(corner).lib)
 
 $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(dir $@)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
-	grep -q 'max_capacitance  : 0.064' $@
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.058/' $< > $@
+	grep -q 'max_capacitance  : 0.058' $@
 
 # Floorplan and placement hooks; a change to any of them starts the flow again
 PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/rows.tcl flow/tracks.tcl \

@@ -1,14 +1,16 @@
-First routed layout
-===================
+First routed layouts
+====================
 
 1 Design and settings
 ---------------------
 
-The netlist at TAPS = 7 has 26,628 cells, 5,951 of them flops and 134 of them
-clock gates. It was taken from placement through scan stitching, the clock
-tree, routing on Metal2 to Metal5, fill and the GDS merge, and then written
-out as the hand-off views in ``build/final``. The outline stays at the size
-that the floorplan derives from the netlist (core 4,551.36 x 1,137.78 um).
+The netlist at TAPS = 7 was taken from placement through scan stitching, the
+clock tree, routing on Metal2 to Metal5, fill and the GDS merge, and then
+written out as the hand-off views in ``build/final``. The RTL changed
+between runs, so the runs below used netlists of 26,628 cells (route_1 and
+route_2), 26,821 cells (route_3 and route_4) and 26,793 cells (route_5),
+each with 5,951 flops and 134 clock gates. The outline stays at the size that
+the floorplan derives from the netlist (core 4,551.36 x 1,137.78 um).
 
 2 Scan chains
 -------------
@@ -23,10 +25,12 @@ floorplan check on the placed DEF.
 ======= ======= =========================
 Chain   Clock   Flops
 ======= ======= =========================
-0 to 5  clk     677 each
-6       clk     677 (676 at TAPS = 6)
+0 to 6  clk     677 each
 7       hclk    1,212
 ======= ======= =========================
+
+``scan_en`` reaches its 6,085 pins (5,951 flops and 134 clock gates) through
+a buffer tree of 1,269 nets with at most 8 loads each.
 
 3 Clock tree
 ------------
@@ -58,18 +62,18 @@ fabric-side reset synchronizer. No sign-off mode has that path, since
 4 Timing after the tree
 -----------------------
 
-The figures below come from ``make tree-report`` (run route_1), one corner a
-session, on estimated wires, with the sign-off constraints of each mode. The
-tree repair added 84 hold cells.
+The figures below are those of run route_5, from ``make tree-report``: one
+corner a session, estimated wires, the sign-off constraints of each mode.
+The repair after the tree added 52 hold cells. No end fails in either mode.
 
-====== ====== ========= ========= ========= =========
-Mode   Corner Setup WNS Setup TNS Hold WNS  Hold ends
-====== ====== ========= ========= ========= =========
-func   slow   +1.154    0.000     +0.214    0 failing
-func   fast   +3.089    0.000     +0.058    0 failing
-shift  slow   +1.915    0.000     +0.215    0 failing
-shift  fast   +6.379    0.000     +0.058    0 failing
-====== ====== ========= ========= ========= =========
+====== ====== ========= ========= =========
+Mode   Corner Setup WNS Setup TNS Hold WNS
+====== ====== ========= ========= =========
+func   slow   +1.487    0.000     +0.186
+func   fast   +3.409    0.000     +0.101
+shift  slow   +3.067    0.000     +0.187
+shift  fast   +6.890    0.000     +0.101
+====== ====== ========= ========= =========
 
 The table below gives the hold at the SRAM inputs after the tree, with the
 lead of each SRAM clock pin over the mean clock arrival at its input
@@ -78,14 +82,14 @@ registers.
 ============================ ========== ========== ========== ==========
 SRAM                         Lead slow  Hold slow  Lead fast  Hold fast
 ============================ ========== ========== ========== ==========
-u_strip0.g_beam[0]           0.813      +0.792     0.340      +0.398
-u_strip0.g_beam[1]           0.831      +0.437     0.352      +0.174
-u_strip0.g_beam[2]           0.802      +1.121     0.332      +0.576
-u_strip0.g_beam[3]           0.810      +0.394     0.337      +0.155
-u_strip1.g_beam[0]           0.904      +0.214     0.398      +0.104
-u_strip1.g_beam[1]           0.878      +0.983     0.397      +0.451
-u_strip1.g_beam[2]           0.891      +0.465     0.383      +0.235
-u_strip1.g_beam[3]           0.877      +1.233     0.377      +0.622
+u_strip0.g_beam[0]           0.808      +1.358     0.371      +0.681
+u_strip0.g_beam[1]           0.802      +0.599     0.411      +0.314
+u_strip0.g_beam[2]           0.796      +1.216     0.361      +0.607
+u_strip0.g_beam[3]           0.791      +0.731     0.376      +0.349
+u_strip1.g_beam[0]           0.805      +0.186     0.363      +0.103
+u_strip1.g_beam[1]           0.799      +1.035     0.329      +0.428
+u_strip1.g_beam[2]           0.811      +0.196     0.365      +0.101
+u_strip1.g_beam[3]           0.797      +0.826     0.349      +0.389
 ============================ ========== ========== ========== ==========
 
 5 Routing
@@ -94,61 +98,71 @@ u_strip1.g_beam[3]           0.877      +1.233     0.377      +0.622
 Global routing was judged first. With the capacity reduced by 0.65 on
 Metal2, 0.50 on Metal3 and 0.15 above, 12 gcell edges stayed over the
 reduced capacity, at the mouths of the strip channels and in the centre.
-Metal2 at 0.60 and Metal3 at 0.40 left one edge over it by one track, with
-free tracks under it, and no edge short of tracks:
+With Metal2 at 0.60 and Metal3 at 0.40, no edge is short of tracks. In
+route_5, five edges stay one track over the reduced capacity, each with
+free tracks under its full capacity, and the fullest gcells, at (2448, 720)
+um in the centre, reach 95% of what detailed routing can fill.
 
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9011] Tightest area (1958.4, 374.4) (1987.2, 403.2) um: 95% of what detailed routing can fill
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-
-Global routing repair added 51 hold cells and two antenna diodes. Detailed
-routing ended with no violation after its third pass, and its antenna repair
-left no violation (340 bridges and 23 diodes).
+The repair at global routing added 109 hold cells and five antenna diodes.
+Detailed routing ended with no violation after its sixth pass, and its
+antenna repair left no violation. The table below gives the routed figures
+of route_5.
 
 ======================== =================
 Figure                   Value
 ======================== =================
-Signal wire              3,346,268 um
-Vias                     287,012
+Signal wire              3,395,206 um
+Vias                     289,224
 Router violations        0
 Antenna violations       0
-Cells without fill       34,991
-Hold cells (tree, route) 84 + 51
-Clock tree cells         1,468
-Cell and SRAM area       2,770,909 um2
+Cells without fill       35,007 with the SRAMs
+Hold cells (tree, route) 52 + 109
+Clock tree cells         1,689
+Cell area                658,880 um2
 Utilization              53.5%
 ======================== =================
 
-6 Timing after routing
+6 SRAM read-data load
+---------------------
+
+Sign-off holds the SRAM read-data pins to the end of their load tables,
+0.064 pF, as ``signoff/mackay_emu.toml`` lists them. Run route_3 failed it
+on one pin, which repair had left within 0.064 pF on estimated wires:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_strip0.g_beam[3].u_sram.u_macro/A_DOUT[10] 64.35 fF (at most 64)
+
+The flow's copies of the SRAM views now set the limit at 0.058 pF. Run
+route_4 then passed, and so did route_5.
+
+7 Timing after routing
 ----------------------
 
-The figures below come from ``make route-report`` on extracted wires. The
-sign-off run (``--only slack,electrical``) on the same layout passed both
-checks, with 42 of 42 slack items and 19 of 19 electrical items.
+The figures below are those of route_5 from ``make route-report`` on
+extracted wires, beside those of the sign-off run (``--only
+slack,electrical``) on the same layout. The sign-off run passed 42 of 42
+slack items and 19 of 19 electrical items.
 
 ====== ====== ========= ========= ========== ==========
 Mode   Corner Setup WNS Hold WNS  Sign-off   Sign-off
                                   setup      hold
 ====== ====== ========= ========= ========== ==========
-func   slow   +1.654    +0.207    +1.365     +0.218
-func   fast   +3.890    +0.073    +3.901     +0.085
-shift  slow   +2.323    +0.207    +2.028     +0.218
-shift  fast   +6.813    +0.073    +6.928     +0.085
+func   slow   +1.464    +0.210    +1.223     +0.263
+func   fast   +3.851    +0.096    +3.930     +0.092
+shift  slow   +3.593    +0.210    +3.494     +0.263
+shift  fast   +7.340    +0.096    +7.413     +0.092
 ====== ====== ========= ========= ========== ==========
 
-Sign-off's worst hold at both corners is an SRAM data input of
-``u_strip1.g_beam[0]``, whose clock pin it reads 0.72 ns ahead of the
-launching register at the slow corner:
+Sign-off's worst setup path at the slow corner ends at
+``u_readout.mix_difference[15]``. Its worst hold is an SRAM data input of
+``u_strip1.g_beam[0]`` at the slow corner (+0.263 ns), and a configuration
+register at the fast corner (+0.092 ns), with the same SRAM next at
++0.097 ns. In route_4 the worst setup path (+0.951 ns) was the recovery of
+a read-data register, at the end of a reset tree of single-drive buffers in
+a chain from the reset synchronizer.
 
-.. code-block:: text
-
-   2.0177 ^ u_strip1.g_beam[0].write_data[2]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)
-   1.2975 ^ u_strip1.g_beam[0].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_1024x64_c2_bm_bist)
-   0.2178   slack (MET)
-
-7 A misread extraction
+8 A misread extraction
 ----------------------
 
 The first timing of the routed layout extracted the wires without handing
@@ -160,9 +174,23 @@ for 97 more hold cells. Sign-off then read the first layout as passing, and
 the report script now reads the extraction back through its SPEF, after
 which it agrees with sign-off to 12 ps in hold. The trial was not kept.
 
-8 Not run
----------
+9 Run times
+-----------
+
+On 8 threads the flow from placement to the final report took 49 s in
+route_5, of which the tree and its repair took 28 s and detailed routing
+15 s. From synthesis to the GDS, the views and the picture took 2 to 3
+minutes. Each sign-off run of slack and electrical checks took 2.6 to 2.9
+minutes.
+
+10 Not run
+----------
 
 DRC and LVS with the kit's decks, the full sign-off, the scan shift
-simulation, the power runs and the equivalence check of the routed netlist
-were not run on this layout.
+simulation, the power runs and an equivalence check of the routed netlist
+were not run on these layouts. The equivalence check of the placed netlist
+(``make equiv``) of route_3 and route_4 ended without an answer after its
+budget of 1,800 s, with 256 compare points in arithmetic cones of about
+4,100 gates each left undecided. On the netlist of route_5 it passed in
+10 s, and so did the same check on the netlists after the floorplan (scan
+flops, no chains) and after the first global placement (chains stitched).

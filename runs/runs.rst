@@ -22,6 +22,12 @@ route_1     GDS and views                +1.365 (3) 0.000    +0.218 (3),        
                                                              fast +0.085 (3)
 route_2     routing (trial, not kept)    +1.711 (6) 0.000    +0.312 (6),        0 (4)      0 (5)      not recorded
                                                              fast +0.089 (6)
+route_3     GDS and views                +1.346 (3) 0.000    +0.290 (3),        0 (4)      0 (5)      not recorded
+                                                             fast +0.064 (3)
+route_4     GDS and views                +0.951 (3) 0.000    +0.267 (3),        0 (4)      0 (5)      not recorded
+                                                             fast +0.081 (3)
+route_5     GDS and views                +1.223 (3) 0.000    +0.263 (3),        0 (4)      0 (5)      658,880 um2 of cells, 53.5%
+                                                             fast +0.092 (3)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -31,16 +37,17 @@ route_2     routing (trial, not kept)    +1.711 (6) 0.000    +0.312 (6),        
 
 (3) Sign-off run ``--only slack,electrical``, extracted wires, 5% derates.
 
-(4) No gcell edge short of tracks; one edge over the reduced capacity by one
-track.
+(4) No gcell edge short of tracks. One to five edges stay one track over the
+reduced capacity, with free tracks.
 
 (5) Violations left by the router; the kit's DRC deck was not run.
 
 (6) The flow's own report on extracted wires.
 
 The record of runs place_1 and place_2 is `First placement`_, and that of
-runs cts_1 to route_2 is `First routed layout`_. Runs from cts_1 on use the
-netlist at TAPS = 7.
+runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
+netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
+SRAM read-data pin.
 
 .. _First placement: placement_1.rst
-.. _First routed layout: route_1.rst
+.. _First routed layouts: route_1.rst
