@@ -70,3 +70,44 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a word access, SEQ and NONSEQ are served alike, and no writable field is wider than 16 bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[18]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register is wider than 16 bits and the identity word has these bits at zero"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.request", "u_cfg_cdc.ack", "u_cfg_cdc.status_request", "u_cfg_cdc.snapshot_ack"]
+reason = "request and acknowledge levels of the commit and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage", "u_cfg_cdc.u_reset_sync_hclk.first_stage", "u_cfg_cdc.u_reset_sync_hclk.second_stage"]
+modes  = ["func"]
+reason = "the compute reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.transfer"]
+reason = "the transfer register holds still from the commit until the synchronized acknowledge, and the compute domain loads it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.snapshot"]
+to     = ["u_cfg_cdc.status_cut", "u_cfg_cdc.status_dropped", "u_cfg_cdc.status_ignored"]
+reason = "the status snapshot holds still while its request is pending, and the fabric domain loads it only on the synchronized request"
