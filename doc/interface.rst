@@ -45,8 +45,11 @@ scan_in            in   8      .      west   scan chain inputs (chains 0 to 6 cl
 scan_out           out  8      .      west   scan chain outputs
 =================  ===  =====  =====  =====  =================================================
 
-In functional operation ``scan_en`` and ``scan_mode`` must be low. While
-``rc_tvalid`` is low, ``rc_tdata``, ``rc_tuser`` and ``rc_tlast`` are low too.
+In functional operation ``scan_en`` and ``scan_mode`` must be low. With
+``scan_mode`` high and ``scan_en`` low the block works as in functional
+operation, but ``rst_n`` is released without its synchronizers (section 4.4).
+While ``rc_tvalid`` is low, ``rc_tdata``, ``rc_tuser`` and ``rc_tlast`` are low
+too.
 
 2 Receiver and timing generator
 ===============================
@@ -140,6 +143,10 @@ resource, with their outcome.
 * A commit directly behind an accepted commit gets ERROR, because the first is
   then pending. A read of STATUS directly after an accepted commit shows
   COMMIT_PENDING high.
+* A commit taken in the first cycle after COMMIT_PENDING falls meets the
+  acknowledge of the previous commit, which is still on its way back. That
+  acknowledge completes only the previous commit. The new one stays pending, and
+  is not counted in COMMITS_APPLIED, until the strobe that applies it.
 * Staging writes while a commit is pending are accepted and go into the staging
   copy only. The next commit takes them.
 * A sample in the cycle of an accepted strobe belongs to the new PRI. A strobe
@@ -148,7 +155,8 @@ resource, with their outcome.
 * Whether a commit made close to a strobe is applied there or at the next
   accepted strobe is given in the block specification (section 3.6).
 * A count and a read of its counter in the same cycle: the read returns a value
-  at most 16 hclk cycles old, so the order is free.
+  between 2 and 16 hclk cycles old (block specification, section 3.8), so the
+  order is free.
 * A fabric reset during a commit: the compute domain applies the committed set
   whole or not at all.
 * A compute reset during a pending commit: the commit is abandoned and counted.
@@ -166,3 +174,6 @@ The effects of each reset alone are given in the block specification (section
 * STATUS.COMPUTE_RESET rises within two hclk edges of ``rst_n`` falling, and
   falls at the second hclk edge after ``rst_n`` rises. While it is high a
   commit gets ERROR, and staging writes and reads are served normally.
+* With ``scan_mode`` high and ``scan_en`` low, the first sample or strobe that
+  counts is the one sampled at E0, and STATUS.COMPUTE_RESET follows ``rst_n``
+  directly. ``rst_n`` must then stay low across a rising hclk edge.

@@ -179,11 +179,19 @@ them. A strobe that is ignored does not cut a line.
 -------------------
 
 The counters DROPPED, IGNORED_STROBES, CUT_LINES, COMMITS_APPLIED and
-COMMITS_ABANDONED are 16 bits wide and saturate at 65535. The first three count
-in the compute domain and are copied to the fabric domain continuously. A read
-shows a count that is at most 16 hclk cycles old. COMMITS_APPLIED counts
+COMMITS_ABANDONED are 16 bits wide and saturate at 65535. COMMITS_APPLIED counts
 acknowledged commits and COMMITS_ABANDONED commits dropped by a compute reset,
 both in the fabric domain.
+
+The first three count in the compute domain and are copied together to the
+fabric domain under a handshake. Each copy is held still until its acknowledge
+has passed a two-flop synchronizer in the fabric domain, so a read shows a count
+that is at least 2 and at most 16 hclk cycles old. The age is counted from the
+clk edge that samples the event at the port to the hclk edge of the read's
+address phase. The lower bound does not hold in two cases. The zeros of a
+compute reset show from the first hclk edge after ``rst_n`` falls, and the first
+copy after a fabric reset is taken without waiting, so a read in the first 3
+hclk cycles after ``ahb_hresetn`` rises may show a newer count.
 
 4 Pipeline
 ==========
@@ -260,6 +268,13 @@ Reset              Effect
 ``rst_n`` is released through a two-stage synchronizer. When ``rst_n`` rises
 before clk edge E0 (with setup met), the first sample or strobe that counts is
 the one sampled at edge E0 + 2. Values sampled earlier are ignored.
+
+With ``scan_mode`` high and ``scan_en`` low the block runs as in functional
+operation, except that ``rst_n`` bypasses both of its synchronizers and acts on
+every flop directly. The first sample or strobe that counts is then the one
+sampled at E0, and STATUS.COMPUTE_RESET follows ``rst_n`` without delay. In this
+mode ``rst_n`` must be held low across at least one rising hclk edge, because the
+fabric domain sees the compute reset only at its clock edges.
 
 ``ahb_hresetn`` is released in step with hclk, as AHB-Lite requires, and resets
 the AHB slave directly. The first transfer whose address phase is sampled at the

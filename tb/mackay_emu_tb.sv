@@ -741,6 +741,12 @@ module mackay_emu_tb;
     first_edge = edge_index + 1;
   endtask
 
+  task automatic set_scan_mode(bit on);
+    scan_mode = on;
+    foreach (candidates[i])
+      candidates[i].set_scan_mode(on);
+  endtask
+
   task automatic fabric_reset_assert();
     mackay_model twins [$];
     ahb_hresetn = 1'b0;
@@ -757,6 +763,8 @@ module mackay_emu_tb;
     @(posedge hclk);
     #0.25;
     ahb_hresetn = 1'b1;
+    foreach (candidates[i])
+      candidates[i].hreset_rise($realtime);
   endtask
 
   // ===========================================================================
@@ -1294,6 +1302,11 @@ module mackay_emu_tb;
       wait_cycles(8500);
       read_status_counters();
 
+      // Back-to-back reads while the count moves in every cycle
+      for (int r = 0; r < 48; r++)
+        void'(post(make_op(OP_READ, ADDR_IGNORED)));
+      ahb_drain();
+
       // A commit is taken at an accepted strobe, never at an ignored one
       if (k == 2) begin
         c.line_last = 11'd40;
@@ -1407,6 +1420,34 @@ module mackay_emu_tb;
     ahb_drain();
     wait_strobes(1);
     read_status_counters();
+
+    // A commit taken in the first cycle after COMMIT_PENDING falls meets the
+    // acknowledge of the previous commit on its way back, and still waits for
+    // its own strobe. Odd passes start the retries a cycle later.
+    for (int k = 0; k < 8; k++) begin
+      int last;
+      int next;
+      wait_strobes(1);
+      c.line_last = 11'(110 + 7 * k);
+      apply_cfg(c);
+      c.line_last = 11'(160 + 7 * k);
+      write_cfg(c);
+      if (k % 2 == 1)
+        void'(post(make_op(OP_READ, ADDR_STATUS)));
+      last = post(make_op(OP_WRITE, ADDR_COMMIT, $urandom));
+      forever begin
+        next = post(make_op(OP_WRITE, ADDR_COMMIT, $urandom));
+        while (!op_done.exists(last))
+          @(op_completed);
+        if (!op_error[last])
+          break;
+        last = next;
+      end
+      ahb_drain();
+      ahb_check_read(ADDR_STATUS);
+      ahb_check_read(ADDR_APPLIED);
+    end
+    wait_strobes(2);
 
     // A refused commit keeps the staging copy and the transfer register
     wait_commit_ready();
@@ -1573,6 +1614,51 @@ module mackay_emu_tb;
       wait_strobes(3);
       read_status_counters();
     end
+
+    // scan_mode with scan_en low, where rst_n reaches every flop directly.
+    // The sample and strobe at E0 count, and the last pass holds rst_n low
+    // for only 30 ns, across one or two hclk edges.
+    set_scan_mode(1);
+    for (int k = 0; k < 4; k++) begin
+      longint    first_edge;
+      rx_input_t in;
+      bit        error;
+      wait_strobes(1);
+      wait_cycles(20);
+      wait_commit_ready();
+      pri_plan = '{32};
+      if (k < 3) begin
+        commit_then_reset(b, delays[3 * k]);
+      end else begin
+        write_cfg(b);
+        ahb_commit(error);
+        if (error)
+          fail("commit before the compute reset refused");
+        @(posedge clk);
+        #1;
+        compute_reset_assert();
+        repeat (2)
+          @(posedge clk);
+      end
+      @(posedge clk);
+      #1;
+      compute_reset_release(first_edge);
+      in.edge_index = first_edge;
+      in.valid      = 1;
+      in.data       = $urandom;
+      in.user       = 2'($urandom);
+      in.strobe     = 1;
+      in.blank      = 0;
+      script.push_back(in);
+
+      repeat (4)
+        @(posedge hclk);
+      read_status_counters();
+      apply_cfg(a);
+      wait_strobes(3);
+      read_status_counters();
+    end
+    set_scan_mode(0);
     end_run();
   endtask
 

@@ -89,6 +89,7 @@ package mackay_model_pkg;
 
     // Reset and PRI state
     bit          in_reset;
+    bit          reset_bypassed;
     int          release_edges;
     longint      edge_count;
     bit          pri_open;
@@ -130,6 +131,7 @@ package mackay_model_pkg;
 
     function new();
       edge_count        = 0;
+      reset_bypassed    = 0;
       samples_accepted  = 0;
       strobe_closed_pri = 0;
       foreach (presence_bins[m]) begin
@@ -173,9 +175,10 @@ package mackay_model_pkg;
       clear_pri();
     endfunction
 
+    // In scan_mode the pin releases every flop at once, so the next edge counts
     function void release_reset();
       in_reset      = 0;
-      release_edges = 0;
+      release_edges = reset_bypassed ? 2 : 0;
     endfunction
 
     function void clear_pri();
@@ -548,6 +551,7 @@ package mackay_model_pkg;
     real  ack_until;
     real  last_reset_fall;
     real  last_reset_rise;
+    real  last_hreset_rise;
 
     // Values seen by the fabric domain
     fuzzy_value pending;
@@ -578,6 +582,7 @@ package mackay_model_pkg;
       ack_until           = -1.0e30;
       last_reset_fall     = -1.0e30;
       last_reset_rise     = -1.0e30;
+      last_hreset_rise    = -1.0e30;
       pending             = new(0);
       compute_reset_seen  = new(1);
       applied             = new(0);
@@ -610,6 +615,10 @@ package mackay_model_pkg;
 
     function real apply_margin();
       return 4.0 * clk_ns + 2.0 * hclk_ns;
+    endfunction
+
+    function real copy_min_age();
+      return 2.0 * hclk_ns;
     endfunction
 
     function longint sat_count(longint value);
@@ -715,17 +724,27 @@ package mackay_model_pkg;
       end
       compute_reset_seen.change(1, t, seen_by);
       comp.hard_reset();
-      dropped.change(0, t, t + clk_ns);
-      ignored.change(0, t, t + clk_ns);
-      cut.change(0, t, t + clk_ns);
+
+      // The zeros of a reset are not held back by the copy's lower age bound
+      dropped.change(0, t - copy_min_age(), t + clk_ns);
+      ignored.change(0, t - copy_min_age(), t + clk_ns);
+      cut.change(0, t - copy_min_age(), t + clk_ns);
     endfunction
 
     function void rst_rise(real t);
       real clear_at;
       clear_at = second_hclk_edge(t);
       last_reset_rise = t;
-      compute_reset_seen.change(0, clear_at, clear_at);
+      if (comp.reset_bypassed)
+        compute_reset_seen.change(0, t - hclk_ns, t);
+      else
+        compute_reset_seen.change(0, clear_at, clear_at);
       comp.release_reset();
+    endfunction
+
+    // scan_mode high with scan_en low: the rst_n synchronizers are bypassed
+    function void set_scan_mode(bit on);
+      comp.reset_bypassed = on;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -767,6 +786,10 @@ package mackay_model_pkg;
       end else begin
         fabric_defaults(t);
       end
+    endfunction
+
+    function void hreset_rise(real t);
+      last_hreset_rise = t;
     endfunction
 
     // Responses allowed to a commit whose address phase is sampled at t:
@@ -891,10 +914,12 @@ package mackay_model_pkg;
       real    near0;
       real    near1;
       real    stale0;
+      real    fresh1;
 
       near0  = t - hclk_ns / 2.0;
       near1  = t + hclk_ns / 2.0;
       stale0 = t - 16.0 * hclk_ns;
+      fresh1 = (t < last_hreset_rise + 3.0 * hclk_ns) ? near1 : t - copy_min_age();
       result.delete();
       fixed = static_read(address);
       if (fixed >= 0) begin
@@ -918,11 +943,11 @@ package mackay_model_pkg;
               result.push_back(word);
           end
       end else if (address == ADDR_DROPPED)
-        dropped.allowed(stale0, near1, result);
+        dropped.allowed(stale0, fresh1, result);
       else if (address == ADDR_IGNORED)
-        ignored.allowed(stale0, near1, result);
+        ignored.allowed(stale0, fresh1, result);
       else if (address == ADDR_CUT)
-        cut.allowed(stale0, near1, result);
+        cut.allowed(stale0, fresh1, result);
       else if (address == ADDR_APPLIED)
         applied.allowed(near0, near1, result);
       else if (address == ADDR_ABANDONED)
