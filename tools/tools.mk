@@ -38,16 +38,13 @@ SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
 FLOW_TOOL_HOOKS := tools/layout_parts.tcl
 
 # The flow's own synthesis is skipped: its netlist and SDC are marked old, so
-# make takes them as given (see the results rule in the Makefile). The tree
-# builder builds the clock latencies that the clock tree hook sets on the
-# SRAM clock pins.
+# make takes them as given (see the results rule in the Makefile).
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
            OPENROAD_EXE=$(LAYPNR) \
            NUM_CORES=$(THREADS) \
            PRE_FLOORPLAN_TCL=$(CURDIR)/$(FLOW_TOOL_HOOKS) \
-           CTS_TOOL_ARGS=-latency_as_skew \
            -o $(FLOW_RESULTS)/1_2_yosys.v \
            -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
