@@ -23,12 +23,33 @@ UNITS := mackay_rx_gate mackay_fd_filter mackay_bank_writer mackay_sram_strip \
 
 include tools/tools.mk
 
-.PHONY: all synth synth-units floorplan place place-report place-picture \
+.PHONY: FORCE signoff signoff-function all synth synth-units floorplan place place-report place-picture \
         cts tree-report grt route-report route finish layout views picture \
         signoff-slack ci ci-place check-placed check-floorplan early equiv \
         test-checks clean-flow clean
 
 all: layout views picture
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage depends on a stamp of its committed inputs, which is rewritten only
+# when their content changes, so a stage is redone for a change of content and
+# not of date.
+STAMP_DIR := build/stamps
+
+STAMP_synth := $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl
+STAMP_flow  := $(FLOW_SDC) $(FUNC_SDC) constraints/crossings.sdc flow/config.mk tools/tools.mk
+STAMP_cts   := flow/clock_prepare.tcl flow/clock_finish.tcl
+STAMP_grt   := flow/global_route.tcl
+
+$(STAMP_DIR)/%.sha: FORCE
+	mkdir -p $(STAMP_DIR)
+	sha256sum $(STAMP_$*) > $@.$$$$
+	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
+
+FORCE:
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -38,11 +59,11 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/unit_counts.txt
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-$(SYNTH_DIR)/unit_counts.txt: $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl
+$(SYNTH_DIR)/unit_counts.txt: $(STAMP_DIR)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_UNITS_RUN) 2>&1 | tee $(SYNTH_DIR)/synth_units.log
 
@@ -58,22 +79,40 @@ synth-units: $(SYNTH_DIR)/unit_counts.txt
 # copies with a limit of 0.058 pF. Sign-off holds these pins to the table
 # end, and its extraction found 64.35 fF on a net that repair had left
 # within 0.064 pF on estimated wires.
-SRAM_CORNERS := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
-SRAM_LIBS    := $(foreach corner,$(SRAM_CORNERS),$(FLOW_DIR)/lib/$(SRAM)_$(corner).lib)
+#
+# The slow copy also gives A_CLK an insertion delay of SRAM_CLOCK_LEAD. The
+# tree builder balances the pin as if that delay lay behind it, so the SRAMs
+# are clocked that much ahead of their registers at the slow corner. Timing
+# does not count the delay, but a timing model written from that copy adds it
+# to the block's shortest clock path. The reports and the hand-off views
+# therefore read a slow copy without it (SRAM_VIEW_LIB).
+SRAM_CORNERS    := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+SRAM_LIBS       := $(foreach corner,$(SRAM_CORNERS),$(FLOW_DIR)/lib/$(SRAM)_$(corner).lib)
+SRAM_VIEW_LIB   := $(FLOW_DIR)/lib/views/$(SRAM)_slow_1p08V_125C.lib
+SRAM_CLOCK_LEAD := 0.8
 
-$(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
+STAMP_sram := flow/sram_view.py
+
+$(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib $(STAMP_DIR)/sram.sha
 	mkdir -p $(dir $@)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.058/' $< > $@
-	grep -q 'max_capacitance  : 0.058' $@
+	python3 flow/sram_view.py $< $@ $(if $(findstring _slow_,$*),--clock-lead $(SRAM_CLOCK_LEAD))
+
+$(SRAM_VIEW_LIB): $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(STAMP_DIR)/sram.sha
+	mkdir -p $(dir $@)
+	python3 flow/sram_view.py $< $@
 
 # Floorplan and placement hooks; a change to any of them starts the flow again
 PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/rows.tcl flow/tracks.tcl \
                flow/routing_layers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_TOOL_HOOKS)
 
-FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_DIR)/outline.mk $(SRAM_LIBS) $(FLOW_SDC) $(FUNC_SDC) \
-               constraints/crossings.sdc flow/config.mk $(PLACE_HOOKS)
+STAMP_place := $(PLACE_HOOKS)
 
-$(FLOW_DIR)/outline.mk: $(SYNTH_NETLIST) flow/outline.tcl
+FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_DIR)/outline.mk $(SRAM_LIBS) \
+               $(STAMP_DIR)/flow.sha $(STAMP_DIR)/place.sha
+
+STAMP_outline := flow/outline.tcl
+
+$(FLOW_DIR)/outline.mk: $(SYNTH_NETLIST) $(STAMP_DIR)/outline.sha
 	mkdir -p $(FLOW_DIR)
 	OUTLINE_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) flow/outline.tcl 2>&1 | tee $(FLOW_DIR)/outline.log
@@ -122,12 +161,12 @@ FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 GDS      := $(FLOW_RESULTS)/6_final.gds
 
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(word 2,$(SRAM_LIBS))
-SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(word 1,$(SRAM_LIBS))
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEW_LIB)
 
-$(CTS_DB): $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_finish.tcl
+$(CTS_DB): $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(FLOW_RUN) do-cts
 
-$(GRT_DB): $(CTS_DB) flow/global_route.tcl
+$(GRT_DB): $(CTS_DB) $(STAMP_DIR)/grt.sha
 	$(FLOW_RUN) do-5_1_grt
 
 $(ROUTE_DB): $(GRT_DB)
@@ -156,11 +195,11 @@ define stage_report
 	done; done
 endef
 
-tree-report: $(CTS_DB)
+tree-report: $(CTS_DB) $(SRAM_VIEW_LIB)
 	mkdir -p $(FLOW_DIR)/timing
 	$(call stage_report,$(CTS_DB),cts,placement)
 
-route-report: $(ROUTE_DB)
+route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 	mkdir -p $(FLOW_DIR)/timing
 	$(call stage_report,$(ROUTE_DB),route,extraction)
 
@@ -202,7 +241,7 @@ VIEW_SDCS := $(FINAL_DIR)/sdc/func.sdc $(FINAL_DIR)/sdc/crossings.sdc
 # The slow session also writes the SPEF, LEF and SDC
 $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).sdc: $(FINAL_DIR)/$(TOP)_slow.lib ;
 
-$(FINAL_DIR)/$(TOP)_slow.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl
+$(FINAL_DIR)/$(TOP)_slow.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl $(SRAM_VIEW_LIB)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(FINAL_DB) \
 	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_slow.log
@@ -232,6 +271,14 @@ $(PICTURE): $(FINAL_DIR)/$(TOP).def scripts/picture.tcl
 signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_slack
 
+# Whole sign-off from the committed files: layout, views, every check of the
+# sign-off command in both modes, then the project's own checks.
+signoff: layout views picture
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_DIR) $(FINAL_DIR)
 
@@ -239,7 +286,10 @@ clean-flow:
 # Continuous integration: global placement, its checks and equivalence
 # -----------------------------------------------------------------------------
 
-ci: ci-place check-placed check-floorplan early equiv
+ci: signoff-function ci-place check-placed check-floorplan early equiv
+
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 ci-place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_RUN) $(FLOW_RESULTS)/3_3_place_gp.odb

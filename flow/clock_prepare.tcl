@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_prepare.tcl : clock gates placed, SRAM clock lead set
+# clock_prepare.tcl : clock gates placed beside their registers
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -37,25 +37,3 @@ foreach inst [$block getInsts] {
 puts "clock_prepare: $moved clock gates moved to the median of their registers"
 
 detailed_placement
-
-# -----------------------------------------------------------------------------
-# SRAM clock lead
-# -----------------------------------------------------------------------------
-
-# Each SRAM clock pin is to be clocked 0.8 ns (slow corner) ahead of the
-# registers, which are also its pin registers. That clears most of the hold
-# that its inputs need and adds the same margin to the read path. The tree
-# builder takes this latency as skew to build, then drops it from the
-# constraints.
-set lead 0.8
-
-set srams 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set_clock_latency -$lead [get_pins "[$inst getName]/A_CLK"]
-        incr srams
-    }
-}
-if {$srams != 8} {
-    error "clock_prepare: $srams SRAMs found, 8 expected"
-}

@@ -24,7 +24,8 @@ SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
-# SRAM views with their read data capacitance limit mended (see the Makefile)
+# SRAM views with their read data capacitance limit mended and, in the slow
+# view, the clock lead as an insertion delay (see the Makefile)
 export ADDITIONAL_SLOW_LIBS = $(PROJECT_DIR)/build/flow/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(PROJECT_DIR)/build/flow/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS  = $(PROJECT_DIR)/build/flow/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -72,11 +73,13 @@ export SCAN_CHAINS_FILE              = $(PROJECT_DIR)/build/flow/scan_chains.txt
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 holds on the clock nets too. CTS_TOOL_ARGS
-# has the tree builder build the SRAM clock latencies that clock_prepare.tcl
-# sets (see tools/).
+# The Liberty fanout limit of 8 holds on the clock nets too. The tree is
+# built of buffers up to sg13g2_buf_8: from the whole library the tree builder
+# took 16x cells for nets that a buf_8 or smaller drives within its slew aim,
+# at twice the power of a buf_8.
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
-export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 $(CTS_TOOL_ARGS)
+export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 \
+                     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # The constraints are read again on the built tree before repair, and hold
 # into the SRAM inputs wants a margin

@@ -28,6 +28,8 @@ route_4     GDS and views                +0.951 (3) 0.000    +0.267 (3),        
                                                              fast +0.081 (3)
 route_5     GDS and views                +1.223 (3) 0.000    +0.263 (3),        0 (4)      0 (5)      658,880 um2 of cells, 53.5%
                                                              fast +0.092 (3)
+route_6     GDS and views                +1.141 (3) 0.000    +0.245 (3),        0 (7)      0 (5)      655,356 um2 of cells, 53.4%
+                                                             fast +0.070 (3)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -44,10 +46,17 @@ reduced capacity, with free tracks.
 
 (6) The flow's own report on extracted wires.
 
+(7) No gcell edge short of tracks. 23 edges stay one track over the reduced
+capacity, each with free tracks.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
 SRAM read-data pin.
 
+Run route_6 rebuilt the clock tree for power: the idle figure fell from
+16.9% to 11.8% of the full load. Its record is `Clock tree power`_.
+
 .. _First placement: placement_1.rst
 .. _First routed layouts: route_1.rst
+.. _Clock tree power: clock_power.rst

@@ -111,3 +111,13 @@ scheme = "qualified"
 from   = ["u_cfg_cdc.snapshot"]
 to     = ["u_cfg_cdc.status_cut", "u_cfg_cdc.status_dropped", "u_cfg_cdc.status_ignored"]
 reason = "the status snapshot holds still while its request is pending, and the fabric domain loads it only on the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Rule decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and took over an hour on this die in
+# the first whole run. A release of a block over 10,000 cells leaves them out,
+# so the working runs leave them out too.
+[decks]
+extra_rules = false
