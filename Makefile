@@ -46,8 +46,7 @@ STAMP_grt   := flow/global_route.tcl
 
 $(STAMP_DIR)/%.sha: FORCE
 	mkdir -p $(STAMP_DIR)
-	sha256sum $(STAMP_$*) > $@.$$$$
-	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
+	new=$@.$$$$; sha256sum $(STAMP_$*) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 FORCE:
 
