@@ -85,16 +85,34 @@ proc serpentine {members} {
     return $order
 }
 
+# A flop whose reset pin is tied off has no reset, and its state after a
+# reset is unknown
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal] && [string match sg13g2_tie* [[[$candidate getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # A chain must not end on a synchronizer's first stage, whose output would
-# then reach a port: the last other flop is moved to the end.
+# then reach a port, nor on a flop without a reset, which would leave the scan
+# output unknown after a functional reset. The last flop that is neither is
+# moved to the end.
 proc end_off_first_stage {order} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *first_stage* [[lindex $order $index 0] getName]]} {
+        set inst [lindex $order $index 0]
+        if {![string match *first_stage* [$inst getName]] && [has_reset $inst]} {
             break
         }
     }
     if {$index < 0} {
-        error "scan_stitch: a chain holds only synchronizer first stages"
+        error "scan_stitch: a chain holds no flop with a reset that is not a synchronizer first stage"
     }
     set last  [lindex $order $index]
     set order [lreplace $order $index $index]
