@@ -5,6 +5,10 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 TOP          := mackay_emu
 RTL_FILES    := rtl/mackay_pkg.sv $(filter-out rtl/mackay_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC     := constraints/func.sdc
