@@ -48,7 +48,14 @@ set row_height  3.78
 set site_width  0.48
 set margin      10.08
 
-set core_area   [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+# The clock tree, hold cells and timing repair add to the cells after the
+# floorplan. Their share was measured on the routed layout of run route_6
+# (655,356 um2 of cells against 579,913 um2 of netlist and scan growth), so
+# that the routed block, not the floorplan, comes out at the utilization.
+set layout_growth 0.13
+
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $layout_growth) + $macro_area}]
+set core_area   [expr {$placed_area / $utilization}]
 set rows        [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set sites       [expr {round($aspect * $rows * $row_height / $site_width)}]
 set core_width  [expr {$sites * $site_width}]
@@ -63,8 +70,8 @@ if {$channel < 200.0} {
 }
 
 puts [format "outline: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "outline: core %.2f x %.2f um (%d rows), channel %.1f um, utilization %.2f%%" \
-    $core_width $core_height $rows $channel [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: core %.2f x %.2f um (%d rows), channel %.1f um, utilization %.2f%% expected after layout" \
+    $core_width $core_height $rows $channel [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
 # The floorplan fits whole rows and sites into the core area; half of one
 # more on each axis keeps rounding from losing the last.

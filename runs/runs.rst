@@ -30,6 +30,9 @@ route_5     GDS and views                +1.223 (3) 0.000    +0.263 (3),        
                                                              fast +0.092 (3)
 route_6     GDS and views                +1.141 (3) 0.000    +0.245 (3),        0 (7)      0 (5)      655,356 um2 of cells, 53.4%
                                                              fast +0.070 (3)
+route_7     GDS and views                see (8)    0.000    see (8)            0 (7)      0 (8)      53.4%
+route_8     GDS and views                +1.108 (3) 0.000    +0.290 (3),        0 (7)      see (9)    657,364 um2 of cells, 52.1%
+                                                             fast +0.076 (3)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -49,6 +52,11 @@ reduced capacity, with free tracks.
 (7) No gcell edge short of tracks. 23 edges stay one track over the reduced
 capacity, each with free tracks.
 
+(8) The whole sign-off run of route_7 is recorded in `Second sign-off
+run`_; its DRC markers are counted there.
+
+(9) The whole sign-off run of route_8 is recorded in `Final sign-off run`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -57,6 +65,14 @@ SRAM read-data pin.
 Run route_6 rebuilt the clock tree for power: the idle figure fell from
 16.9% to 11.8% of the full load. Its record is `Clock tree power`_.
 
+Run route_7 changed only the order of scan chain 7, so that every chain ends
+on a flop with a reset; the four-state check had found ``scan_out[7]``
+unknown after a functional reset. Run route_8 sized the outline for 52% after
+layout rather than at the floorplan (`Utilization after layout`_).
+
 .. _First placement: placement_1.rst
 .. _First routed layouts: route_1.rst
 .. _Clock tree power: clock_power.rst
+.. _Utilization after layout: utilization.rst
+.. _Second sign-off run: signoff_2.rst
+.. _Final sign-off run: signoff_3.rst
