@@ -369,3 +369,42 @@ TAPS   Cells        Flops   Clock gates
 
 TAPS is set to 7, which comes nearest to the planned 32,000 cells. Scan, the
 clock tree, hold cells and repair add the rest of the placed count.
+
+10 Floorplan
+============
+
+The block is a 4:1 rectangle between the receiver on the north long edge and
+range compression on the south long edge. Each SRAM strip holds one bank: two
+SRAMs flush with the north core edge in R0, with their pins facing south, and
+two flush with the south edge in MX, with their pins facing north. Beams 0 and
+1 are north, beams 2 and 3 south. The SRAM input and read-data registers sit
+along the pins in the channel between the two rows. The AHB slave, the staging
+copy and the crossing lie at the west end of the west channel, next to their
+pins. The gate and filter lie in the centre below the receiver pins, and the
+readout near the range-compression pins.
+
+The outline is derived from the measured area, as below, so that the routed
+block comes out at the specification's 52% utilization.
+
+===========================================  ========================
+Quantity                                     Value
+===========================================  ========================
+Cells of the synthesized netlist             493,533 um2
+Growth of the flops into scan flops          86,380 um2
+Growth in the clock tree, hold and repair    13% of the two above
+Eight SRAMs, 784.48 x 336.46 um each         2,111,569 um2
+Core at 52%, 4:1, whole rows and sites       4,611.84 x 1,152.90 um
+Die, 10.08 um margin                         4,632.24 x 1,174.95 um
+Channel between the SRAM rows                480.0 um
+Centre between the strips                    1,393.9 um
+===========================================  ========================
+
+The receiver pins, ``clk`` and ``rst_n`` lie on the north edge between the
+strips, the range-compression pins on the south edge between the strips, and
+all other pins on the west edge within the channel. Signals route on Metal1 to
+Metal5. The grid has Metal1 rails, Metal5 straps over the SRAMs down to their
+Metal4 supply pins, and TopMetal1 straps over the whole block, which are its
+supply pins. TopMetal2 is left to the chip. The clock enters at the north
+centre and is distributed along the long axis to both strips, with each clock
+gate at the median of its registers and the SRAM clock pins taken off the tree
+about 0.8 ns ahead of their pin registers.
