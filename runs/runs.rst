@@ -31,7 +31,7 @@ route_5     GDS and views                +1.223 (3) 0.000    +0.263 (3),        
 route_6     GDS and views                +1.141 (3) 0.000    +0.245 (3),        0 (7)      0 (5)      655,356 um2 of cells, 53.4%
                                                              fast +0.070 (3)
 route_7     GDS and views                see (8)    0.000    see (8)            0 (7)      0 (8)      53.4%
-route_8     GDS and views                +1.108 (3) 0.000    +0.290 (3),        0 (7)      see (9)    657,364 um2 of cells, 52.1%
+route_8     GDS and views, SIGNOFF PASS  +1.108 (3) 0.000    +0.290 (3),        0 (7)      0 (9)      657,364 um2 of cells, 52.1%
                                                              fast +0.076 (3)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
@@ -55,7 +55,8 @@ capacity, each with free tracks.
 (8) The whole sign-off run of route_7 is recorded in `Second sign-off
 run`_; its DRC markers are counted there.
 
-(9) The whole sign-off run of route_8 is recorded in `Final sign-off run`_.
+(9) The whole sign-off run of route_8, SIGNOFF PASS with DRC and LVS clean,
+is recorded in `Final sign-off run`_.
 
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
