@@ -106,3 +106,9 @@ max = 12
 [[goal]]
 figure = "bench_min_strobe_to_bin_cycles"
 min = 12
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"                # 4:1 outline at 52% utilization, fixed at RTL freeze
+max = 5443000
