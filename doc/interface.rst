@@ -41,7 +41,7 @@ ahb_hreadyout      out  1      hclk   west   slave ready
 ahb_hresp          out  1      hclk   west   error response
 scan_en            in   1      .      west   scan shift enable
 scan_mode          in   1      .      west   test mode
-scan_in            in   8      .      west   scan chain inputs (chains 0 to 6 clk, 7 hclk)
+scan_in            in   8      .      west   scan chain inputs (chains 0 to 5 clk, 6 and 7 hclk)
 scan_out           out  8      .      west   scan chain outputs
 =================  ===  =====  =====  =====  =================================================
 
@@ -98,7 +98,7 @@ ignored on writes. The per-beam registers of beam b (0 to 3) lie at
 Address        Name               Type  Default     Fields
 =============  =================  ====  ==========  =============================================
 0x000          ID                 RO    0x4D4B4531  identity
-0x004          PARAMS             RO    0x00000047  [3:0] TAPS, [7:4] beams
+0x004          PARAMS             RO    0x00000046  [3:0] TAPS, [7:4] beams
 0x008          CONTROL            RW    0x00000000  [3:0] BEAM_ENABLE
 0x00C          LINE_LAST          RW    0x000007FF  [10:0] line length minus one
 0x010          COMMIT             WO    .           any write commits the staging copy

@@ -12,7 +12,7 @@ MACKAY-EMU multi-swath echo merger
 MACKAY-EMU merges the echoes of four receive beams of a SAR receiver into one
 range line for each pulse repetition interval (PRI). Samples arrive from the
 receiver at up to one per cycle, interleaved by beam. Each beam's samples inside
-its echo window pass through one shared seven-tap fractional-delay FIR and are
+its echo window pass through one shared six-tap fractional-delay FIR and are
 written into that beam's bank for the current PRI. After the next PRI strobe the
 banks of the finished PRI are read in range order, adjacent beams are
 crossfaded where their swaths overlap, and one merged bin per cycle is streamed
@@ -96,7 +96,7 @@ with a blank taken as 0 + 0j. The filter output for the m-th sample is
 with x_b(j) = 0 for j < 0, so the history restarts at the first accepted sample
 of each beam in each PRI and no sample of an earlier PRI reaches the output. I
 and Q are filtered separately with the same real coefficients, rounded and
-saturated as in section 2. TAPS is 7 (section 9). COEF[b][t] for t >= TAPS does not exist.
+saturated as in section 2. TAPS is 6 (section 9). COEF[b][t] for t >= TAPS does not exist.
 
 The value written for a sample is the blank marker for a blank, and y_b(m)
 otherwise.
@@ -337,8 +337,10 @@ crosses through a two-flop synchronizer.
 In ``scan_mode`` the ``rst_n`` synchronizers are bypassed so that the reset port
 controls every flop directly and shifting never resets the design. Clock gates
 are the latch-based sg13g2_slgcp_1 behind a wrapper, with ``scan_en`` on the
-test enable. Scan chains 0 to 6 hold clk flops and chain 7 holds hclk flops, so
-no chain mixes clocks and no lockup latch is needed.
+test enable. Scan chains 0 to 5 hold the clk flops and chains 6 and 7 the hclk
+flops, so no chain mixes clocks and no lockup latch is needed. Within each clock
+the chains are balanced to one flop, and the longest chain stays within 10% of
+the mean of all eight, which sets the shift time.
 
 8 Power
 =======
@@ -356,19 +358,18 @@ stopped, and the readout streams gap bins with its datapath held.
 ======
 
 TAPS is the sizing parameter of the design, accepted from 4 to 7 with the
-throughput unchanged. The table below gives the synthesized size at the two
-settings that were built (registers kept as written, slow corner, before scan
-and layout).
+throughput unchanged. The planned size of about 32,000 cells counts the block
+as placed, with scan, the clock tree, hold cells and repair. The table below
+gives both settings that were built through routing with the same scripts.
 
-=====  ===========  ======  ===========
-TAPS   Cells        Flops   Clock gates
-=====  ===========  ======  ===========
-6      24,307       5,578   130
-7      26,674       5,950   134
-=====  ===========  ======  ===========
+=====  ==================  ======  ===========  ============
+TAPS   Cells synthesized   Flops   Clock gates  Cells placed
+=====  ==================  ======  ===========  ============
+6      24,303              5,579   130          31,779
+7      26,785              5,951   134          35,010
+=====  ==================  ======  ===========  ============
 
-TAPS is set to 7, which comes nearest to the planned 32,000 cells. Scan, the
-clock tree, hold cells and repair add the rest of the placed count.
+TAPS is set to 6, whose placed count comes nearest to 32,000.
 
 10 Floorplan
 ============

@@ -5,7 +5,7 @@
 package mackay_pkg;
 
   // Sizes
-  parameter int TAPS       = 7;
+  parameter int TAPS       = 6;
   parameter int BEAMS      = 4;
   parameter int COEF_SLOTS = 8;
   parameter int BINS       = 2048;

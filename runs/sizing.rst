@@ -37,11 +37,44 @@ Total (flat)                 24,307         26,674         5,578         5,950
 3 Decision
 ----------
 
-TAPS = 7 comes nearest to 32,000 and is the setting from here on. The
-remaining gap of about 5,300 cells is left as it is: scan, the clock tree, the
+By synthesized count, TAPS = 7 came nearest to 32,000 and was the setting until
+the placed counts of section 4 replaced it. The remaining gap of about 5,300 cells is left as it is: scan, the clock tree, the
 hold cells at the SRAM inputs and timing repair add to the placed count, and
 no logic is added to reach a size. The placed count is given in the later run
 records.
 
 Not checked here: the TAPS = 6 figures for the control units come from the
 RTL of that time, which changed afterwards by a few register names only.
+
+4 Placed counts
+---------------
+
+The estimate of about 32,000 cells counts the block as placed, and the layout
+adds about 8,300 cells to the synthesized netlist (26,785 synthesized against
+35,010 placed in run route_8). The decision above compared 32,000 with
+synthesized counts, so TAPS = 6 was built through routing with the scripts of
+route_8 (run route_9) and the placed counts of both settings were compared.
+The counts below are the sign-off figure ``placed_cells`` (``signoff run
+--only placement,slack,electrical,clocks``).
+
+=========================  =============  =============
+Figure                     route_9        route_8
+=========================  =============  =============
+TAPS                       6              7
+Cells synthesized          24,303         26,785
+Registers synthesized      5,579          5,951
+Cells placed               31,779         35,010
+Placed against 32,000      -0.7%          +9.4%
+Die                        4,586.64 x     4,632.24 x
+                           1,163.61 um    1,174.95 um
+Utilization, routed        52.16%         52.08%
+Setup, func slow           +0.935 ns      +1.108 ns
+Hold, func fast            +0.082 ns      +0.076 ns
+=========================  =============  =============
+
+TAPS = 6 places 31,779 cells, the nearest to 32,000, and is the setting from
+here on. It is also the specification's planned filter length. This is a
+change of the RTL after the earlier freeze, made for the placed size alone,
+and RTL freeze is declared again at that commit. No logic was added or
+removed beyond the filter's seventh tap, its history word and its coefficient
+registers.
