@@ -48,8 +48,8 @@ set compute [at_mean_arrival clk]
 set receiver    [get_ports rx_*]
 set timing_gen  [get_ports tg_*]
 set range_comp  [get_ports rc_*]
-set compute_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set compute_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set compute_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set compute_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
 set_input_delay  {*}$compute -max 4.5 $receiver
 set_input_delay  {*}$compute -min 0.0 $receiver
@@ -73,8 +73,8 @@ set fabric [at_mean_arrival hclk]
 
 set ahb_in     [get_ports ahb_h* -filter "direction == input"]
 set ahb_out    [get_ports ahb_h* -filter "direction == output"]
-set fabric_in  [get_ports {scan_in[7]}]
-set fabric_out [get_ports {scan_out[7]}]
+set fabric_in  [get_ports {scan_in[6] scan_in[7]}]
+set fabric_out [get_ports {scan_out[6] scan_out[7]}]
 
 # The AHB system releases ahb_hresetn in step with hclk, so it takes the input
 # budget and its recovery and removal at the slave are timed.
@@ -83,7 +83,7 @@ set_input_delay  {*}$fabric -min  0.0 $ahb_in
 set_output_delay {*}$fabric -max 11.0 $ahb_out
 set_output_delay {*}$fabric -min  0.0 $ahb_out
 
-# Scan chain 7, half a period each way
+# Scan chains 6 and 7, half a period each way
 set_input_delay  {*}$fabric -max 10.0 $fabric_in
 set_input_delay  {*}$fabric -min  0.0 $fabric_in
 set_output_delay {*}$fabric -max 10.0 $fabric_out

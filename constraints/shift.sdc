@@ -39,14 +39,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # -----------------------------------------------------------------------------
-# Compute clock ports (clk): chains 0 to 6 and the stream interfaces
+# Compute clock ports (clk): chains 0 to 5 and the stream interfaces
 # -----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 
-set compute_in  [get_ports {rx_* tg_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set compute_out [get_ports {rc_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set compute_in  [get_ports {rx_* tg_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set compute_out [get_ports {rc_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
 set_input_delay  {*}$compute -max 10.0 $compute_in
 set_input_delay  {*}$compute -min  0.0 $compute_in
@@ -54,13 +54,13 @@ set_output_delay {*}$compute -max 10.0 $compute_out
 set_output_delay {*}$compute -min  0.0 $compute_out
 
 # -----------------------------------------------------------------------------
-# Fabric clock ports (hclk): chain 7 and the AHB-Lite slave
+# Fabric clock ports (hclk): chains 6 and 7 and the AHB-Lite slave
 # -----------------------------------------------------------------------------
 
 set fabric [at_mean_arrival hclk]
 
-set fabric_in  [get_ports {ahb_h* scan_in[7]} -filter "direction == input"]
-set fabric_out [get_ports {ahb_h* scan_out[7]} -filter "direction == output"]
+set fabric_in  [get_ports {ahb_h* scan_in[6] scan_in[7]} -filter "direction == input"]
+set fabric_out [get_ports {ahb_h* scan_out[6] scan_out[7]} -filter "direction == output"]
 
 set_input_delay  {*}$fabric -max 10.0 $fabric_in
 set_input_delay  {*}$fabric -min  0.0 $fabric_in

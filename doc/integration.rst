@@ -57,8 +57,8 @@ effect is given in the block specification (section 5).
 ======
 
 ``scan_mode`` and ``scan_en`` must be held low in functional operation. In test
-mode the eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6
-shift on ``clk`` and chain 7 on ``hclk``, at up to 25 MHz. The SRAMs' BIST
+mode the eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5
+shift on ``clk`` and chains 6 and 7 on ``hclk``, at up to 25 MHz. The SRAMs' BIST
 ports are tied off inside the block, so the memories are tested through the
 functional path only.
 

@@ -123,20 +123,23 @@ proc end_off_first_stage {order} {
 # Chains
 # -----------------------------------------------------------------------------
 
-# Chains 0 to 6 take the clk flops in horizontal bands of equal count, from
-# the north edge down. Chain 7 takes every hclk flop.
-set compute_chains 7
-set compute [lsort -real -decreasing -index 2 [dict get $flops clk]]
-set total   [llength $compute]
-
-set chains {}
-set first 0
-for {set chain 0} {$chain < $compute_chains} {incr chain} {
-    set length [expr {$total / $compute_chains + ($chain < $total % $compute_chains ? 1 : 0)}]
-    lappend chains [end_off_first_stage [serpentine [lrange $compute $first [expr {$first + $length - 1}]]]]
-    incr first $length
+# Six chains take the clk flops and two the hclk flops, so that no chain mixes
+# clocks and the longest stays near the mean. Within a clock the chains take
+# horizontal bands of equal count, from the north edge down.
+proc banded_chains {members count} {
+    set members [lsort -real -decreasing -index 2 $members]
+    set total   [llength $members]
+    set chains  {}
+    set first   0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+        lappend chains [end_off_first_stage [serpentine [lrange $members $first [expr {$first + $length - 1}]]]]
+        incr first $length
+    }
+    return $chains
 }
-lappend chains [end_off_first_stage [serpentine [dict get $flops hclk]]]
+
+set chains [concat [banded_chains [dict get $flops clk] 6] [banded_chains [dict get $flops hclk] 2]]
 
 # -----------------------------------------------------------------------------
 # Wiring
@@ -174,7 +177,7 @@ proc release_port {bterm} {
 }
 
 set chain_file [open $::env(SCAN_CHAINS_FILE) w]
-puts $chain_file "# chain position instance (chain 7 on hclk, the others on clk)"
+puts $chain_file "# chain position instance (chains 0 to 5 on clk, 6 and 7 on hclk)"
 
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set scan_in  [$block findBTerm "scan_in\[$chain\]"]

@@ -56,8 +56,8 @@ if {![dict exists $settings MACRO_PLACE_HALO]} {
 # Utilization
 # -----------------------------------------------------------------------------
 
-# The outline is sized for 52% of the netlist with scan flops; placement
-# repair may add up to 2 points before the clock tree.
+# The outline is sized so that the routed block comes out at 52%. Before the
+# clock tree and repair the placed cells stand up to 2 points under that.
 set target    52.0
 set tolerance 2.0
 
@@ -381,9 +381,9 @@ proc clock_of {inst} {
 }
 
 # Before stitching each flop shifts its own output. Afterwards eight chains
-# run from scan_in[i] to scan_out[i]: chains 0 to 6 on clk, balanced to
-# within one flop, and chain 7 on hclk. None ends on a synchronizer's first
-# stage.
+# run from scan_in[i] to scan_out[i]: chains 0 to 5 on clk and chains 6 and 7
+# on hclk, each clock's chains balanced to within one flop, and the longest
+# chain within 10% of the mean. None ends on a synchronizer's first stage.
 set own 0
 foreach inst $flops {
     set net [[$inst findITerm SCD] getNet]
@@ -409,7 +409,7 @@ if {$own == [llength $flops]} {
     for {set chain 0} {$chain < 8} {incr chain} {
         set link [$block findBTerm "scan_in\[$chain\]"]
         set length 0
-        set clock [expr {$chain == 7 ? "hclk" : "clk"}]
+        set clock [expr {$chain >= 6 ? "hclk" : "clk"}]
         while {[dict exists $next_flops $link]} {
             set readers [dict get $next_flops $link]
             if {[llength $readers] != 1} {
@@ -438,9 +438,17 @@ if {$own == [llength $flops]} {
     if {[tcl::mathop::+ {*}$lengths] != [llength $flops]} {
         fail "chains hold [tcl::mathop::+ {*}$lengths] of [llength $flops] scan flops"
     }
-    set compute [lrange $lengths 0 6]
-    if {[tcl::mathfunc::max {*}$compute] - [tcl::mathfunc::min {*}$compute] > 1} {
-        fail "chains 0 to 6 are not balanced: $compute"
+    foreach {first last} {0 5 6 7} {
+        set group [lrange $lengths $first $last]
+        if {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group] > 1} {
+            fail "chains $first to $last are not balanced: $group"
+        }
+    }
+    set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest > 1.1 * $mean} {
+        fail [format "the longest chain holds %d flops, %.1f%% over the mean of %.1f" \
+            $longest [expr {100.0 * ($longest / $mean - 1.0)}] $mean]
     }
 }
 

@@ -60,7 +60,7 @@ reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit sli
 # carry no function, and the constraints keep them timed with half a period
 # of their chain's clock each way. The first entry that matches binds.
 [[timing.port]]
-name      = ["scan_in[7]", "scan_out[7]"]
+name      = ["scan_in[6]", "scan_in[7]", "scan_out[6]", "scan_out[7]"]
 modes     = ["func"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]

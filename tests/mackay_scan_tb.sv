@@ -7,7 +7,7 @@
 module mackay_scan_tb;
 
   localparam int  CHAINS      = 8;
-  localparam int  HCLK_CHAIN  = 7;
+  localparam int  FIRST_HCLK  = 6;
   localparam int  EXTRA       = 64;
   localparam real SHIFT_NS    = 40.0;
 
@@ -53,10 +53,11 @@ module mackay_scan_tb;
   bit    inverted [CHAINS];
   bit    pattern [CHAINS][$];
   logic  seen [CHAINS][$];
-  int    failures    = 0;
-  int    longest     = 0;
-  string design_name = "design";
-  string lengths     = "";
+  int    failures       = 0;
+  int    longest        = 0;
+  int    longest_fabric = 0;
+  string design_name    = "design";
+  string lengths        = "";
 
   // Shifts the chains of one clock together, with the other clock stopped, so
   // that a flop on the wrong clock breaks its chain. Before edge t the chains
@@ -64,7 +65,7 @@ module mackay_scan_tb;
   task automatic shift(bit fabric, int edges);
     for (int t = 0; t < edges; t++) begin
       for (int i = 0; i < CHAINS; i++)
-        if ((i == HCLK_CHAIN) == fabric) begin
+        if ((i >= FIRST_HCLK) == fabric) begin
           pattern[i].push_back(1'($urandom));
           scan_in[i] = pattern[i][t];
         end
@@ -75,7 +76,7 @@ module mackay_scan_tb;
         clk = 1'b1;
       #(SHIFT_NS / 4.0);
       for (int i = 0; i < CHAINS; i++)
-        if ((i == HCLK_CHAIN) == fabric)
+        if ((i >= FIRST_HCLK) == fabric)
           seen[i].push_back(scan_out[i]);
       #(SHIFT_NS / 4.0);
       clk  = 1'b0;
@@ -119,13 +120,15 @@ module mackay_scan_tb;
       end
       inverted[i] = polarity[0];
       lengths = {lengths, $sformatf(" %0d", length[i])};
-      if (i != HCLK_CHAIN)
+      if (i < FIRST_HCLK)
         longest = (length[i] > longest) ? length[i] : longest;
+      else
+        longest_fabric = (length[i] > longest_fabric) ? length[i] : longest_fabric;
     end
 
     #(SHIFT_NS);
     shift(0, longest + EXTRA);
-    shift(1, length[HCLK_CHAIN] + EXTRA);
+    shift(1, longest_fabric + EXTRA);
 
     for (int i = 0; i < CHAINS; i++) begin
       int n;

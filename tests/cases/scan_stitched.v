@@ -2,8 +2,9 @@
 // scan_stitched.v : small stitched netlist with the block's ports
 // =============================================================================
 
-// Chains 0 to 6 are on clk and chain 7 on hclk, with lengths 3, 3, 3, 3, 3,
-// 3, 2 and 4. Chain 6 holds the reset synchronizer that scan_mode bypasses.
+// Chains 0 to 5 are on clk and chains 6 and 7 on hclk, with lengths 3, 3, 3,
+// 3, 3, 2, 3 and 4. Chain 5 holds the reset synchronizer that scan_mode
+// bypasses.
 
 module mackay_emu (clk, rst_n, rx_tvalid, rx_tdata, rx_tuser, tg_pri_strobe, tg_tx_blank,
     rc_tvalid, rc_tdata, rc_tuser, rc_tlast, hclk, ahb_hresetn, ahb_hsel, ahb_haddr,
@@ -61,13 +62,13 @@ module mackay_emu (clk, rst_n, rx_tvalid, rx_tdata, rx_tuser, tg_pri_strobe, tg_
   assign ahb_hreadyout = one;
   assign ahb_hresp = zero;
 
-  // Reset synchronizer with its test-mode bypass (chain 6)
+  // Reset synchronizer with its test-mode bypass (chain 5)
   sg13g2_sdfrbpq_1 u_sync_first (.Q(sync_first), .CLK(clk), .D(one), .RESET_B(rst_n),
-    .SCD(scan_in[6]), .SCE(scan_en));
+    .SCD(scan_in[5]), .SCE(scan_en));
   sg13g2_sdfrbpq_1 u_sync_second (.Q(sync_second), .CLK(clk), .D(sync_first), .RESET_B(rst_n),
     .SCD(sync_first), .SCE(scan_en));
   sg13g2_mux2_1 u_reset_bypass (.X(rst_clk_n), .A0(sync_second), .A1(rst_n), .S(scan_mode));
-  assign scan_out[6] = sync_second;
+  assign scan_out[5] = sync_second;
 
   // Chain 0
   sg13g2_sdfrbpq_1 u_chain0_0 (.Q(q0_0), .CLK(clk), .D(rx_tdata[0]), .RESET_B(rst_clk_n),
@@ -116,13 +117,13 @@ module mackay_emu (clk, rst_n, rx_tvalid, rx_tdata, rx_tuser, tg_pri_strobe, tg_
   sg13g2_sdfrbpq_1 u_chain4_2 (.Q(scan_out[4]), .CLK(clk), .D(rx_tdata[11]), .RESET_B(rst_clk_n),
     .SCD(q4_1), .SCE(scan_en));
 
-  // Chain 5
-  sg13g2_sdfrbpq_1 u_chain5_0 (.Q(q5_0), .CLK(clk), .D(tg_pri_strobe), .RESET_B(rst_clk_n),
-    .SCD(scan_in[5]), .SCE(scan_en));
-  sg13g2_sdfrbpq_1 u_chain5_1 (.Q(q5_1), .CLK(clk), .D(tg_tx_blank), .RESET_B(rst_clk_n),
-    .SCD(q5_0), .SCE(scan_en));
-  sg13g2_sdfrbpq_1 u_chain5_2 (.Q(scan_out[5]), .CLK(clk), .D(q5_1), .RESET_B(rst_clk_n),
-    .SCD(q5_1), .SCE(scan_en));
+  // Chain 6 on the fabric clock
+  sg13g2_sdfrbpq_1 u_chain6_0 (.Q(q6_0), .CLK(hclk), .D(ahb_hwdata[4]), .RESET_B(ahb_hresetn),
+    .SCD(scan_in[6]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 u_chain6_1 (.Q(q6_1), .CLK(hclk), .D(ahb_hwdata[5]), .RESET_B(ahb_hresetn),
+    .SCD(q6_0), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 u_chain6_2 (.Q(scan_out[6]), .CLK(hclk), .D(ahb_hwdata[6]), .RESET_B(ahb_hresetn),
+    .SCD(q6_1), .SCE(scan_en));
 
   // Chain 7 on the fabric clock
   sg13g2_sdfrbpq_1 u_chain7_0 (.Q(q7_0), .CLK(hclk), .D(ahb_hwdata[0]), .RESET_B(ahb_hresetn),
