@@ -212,7 +212,9 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 
 FINAL_DIR := build/final
 VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
+             $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).spef \
              $(FINAL_DIR)/$(TOP)_slow.lib $(FINAL_DIR)/$(TOP)_fast.lib \
+             $(FINAL_DIR)/$(TOP)_func.sdc $(FINAL_DIR)/$(TOP)_shift.sdc \
              $(FINAL_DIR)/$(TOP).scan_chains.txt
 
 views: $(VIEWS)
@@ -241,8 +243,14 @@ $(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
 
 VIEW_SDCS := $(FINAL_DIR)/sdc/func.sdc $(FINAL_DIR)/sdc/crossings.sdc
 
-# The slow session also writes the SPEF, LEF and SDC
-$(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).sdc: $(FINAL_DIR)/$(TOP)_slow.lib ;
+# The slow session also writes the SPEF and LEF
+$(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_slow.lib ;
+
+# Each mode's constraints as signed off, with the clocks propagated
+$(FINAL_DIR)/$(TOP)_%.sdc: $(FINAL_DB) constraints/%.sdc constraints/crossings.sdc scripts/write_sdc.tcl
+	mkdir -p $(FINAL_DIR)
+	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(FINAL_DB) VIEWS_SDC=constraints/$*.sdc VIEWS_FILE=$@ \
+	    $(PNR_RUN) scripts/write_sdc.tcl 2>&1 | tee $(FINAL_DIR)/sdc_$*.log
 
 $(FINAL_DIR)/$(TOP)_slow.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl $(SRAM_VIEW_LIB)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(FINAL_DB) \

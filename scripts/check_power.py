@@ -25,6 +25,11 @@ def standard_cell_mw(report):
     return 1000.0 * total
 
 
+def macro_mw(report):
+    with open(f"{report}.json") as file:
+        return 1000.0 * json.load(file)["Macro"]["total"]
+
+
 def annotated_pct(report):
     counts = {}
     with open(f"{report}.annotation") as file:
@@ -45,6 +50,7 @@ parser.add_argument("--spef", default="")
 arguments = parser.parse_args()
 
 power = {}
+sram = {}
 try:
     for run in RUNS:
         report = f"{arguments.report_dir}/{run}"
@@ -52,6 +58,7 @@ try:
         if coverage < MIN_ANNOTATED:
             verdict(False, f"{run}: activity on only {coverage:.1f}% of pins")
         power[run] = standard_cell_mw(report)
+        sram[run] = macro_mw(report)
 except (OSError, ValueError, KeyError) as problem:
     verdict(False, f"cannot read the power reports: {problem}")
 
@@ -66,6 +73,10 @@ for run, limit in LIMITS.items():
     share = 100.0 * power[run] / power["workload"]
     passed = passed and share <= limit
     print(f"power: {run:<9} {power[run]:8.3f} mW  {share:5.1f}% of full load (at most {limit:.0f}%)")
+
+# The SRAMs are budgeted apart from the measure, from their Liberty power
+# tables at the same corner
+print("power: SRAMs     " + "  ".join(f"{run} {sram[run]:.3f} mW" for run in RUNS) + " (not judged)")
 
 # Without extracted wires the figures rest on pin loads alone
 basis = f"parasitics {arguments.spef}" if arguments.spef else "estimate without parasitics"

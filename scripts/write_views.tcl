@@ -32,7 +32,6 @@ read_spef $spef
 
 if {$corner eq "slow"} {
     file rename -force $spef $views/$top.spef
-    write_sdc $views/$top.sdc
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
 } else {
     file delete $spef
