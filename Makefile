@@ -283,10 +283,13 @@ signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_slack
 
 # Whole sign-off from the committed files: layout, views, every check of the
-# sign-off command in both modes, then the project's own checks.
+# sign-off command in both modes, then the project's own checks. A release
+# is run as make signoff SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS :=
+
 signoff: layout views picture
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

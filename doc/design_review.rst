@@ -12,9 +12,11 @@ MACKAY-EMU design review
 The plan was reviewed twice before design work, each time from the requirements
 and the plan alone. The first review worked ordinary operation (O), limits,
 errors and mode changes (L) and the budgets (B) through the design. The second
-worked six cases of its own (R1 to R6). The table below gives each failing case,
-its severity, the fix and the bench run, assertion or flow run that covers it.
-Bench runs are named by their plusargs (``test=NAME``).
+worked six cases of its own (R1 to R6). A later review of the routed block, read
+as a hand-off, found two faults in the netlist and the scan structure (H1, H2),
+which changed the design after its first freeze. The table below gives each
+failing case, its severity, the fix and the bench run, assertion or flow run
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 ======  =========================================================  ========  ==========================================================  ==========================================
 ID      Failing case                                               Severity  Fix                                                         Covered by
@@ -59,4 +61,10 @@ R5      The crossfade weight has no defined start, limit or        serious   Zer
         behaviour across blanks.                                             overlap bin, saturating at 32768.
 R6      Samples beyond bin 2047 overwrite the start of the line.   serious   Such samples are dropped and counted; the extent ends at    test=windows
                                                                              bin 2047.
+H1      TAPS = 7 was chosen against 32,000 by synthesized count,   serious   TAPS = 6 and TAPS = 7 built through routing with the same   runs route_8 and route_9 (sizing record);
+        but the estimate counts placed cells: 35,010 placed, 9%              scripts; TAPS = 6 places 31,779 and is set. The outline    goal die_area_um2; floorplan check in CI
+        over.                                                                shrinks with the netlist at 52%.
+H2      Chain 7 holds all 1,212 hclk flops against 677 on each     serious   Six chains on clk and two on hclk, each clock's chains     floorplan check in CI (chain clocks,
+        clk chain, so every shift takes 1.79 times as long.                  balanced to one flop; the longest is within 10% of the      balance, 10% bound); scan shift check
+                                                                             mean.
 ======  =========================================================  ========  ==========================================================  ==========================================
