@@ -217,7 +217,13 @@ VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP)
              $(FINAL_DIR)/$(TOP)_func.sdc $(FINAL_DIR)/$(TOP)_shift.sdc \
              $(FINAL_DIR)/$(TOP).scan_chains.txt
 
-views: $(VIEWS)
+views: $(VIEWS) $(FINAL_DIR)/view_figures.txt
+
+# Figures that an integrator reads first, taken from the views
+$(FINAL_DIR)/view_figures.txt: $(VIEWS) flow/pdn.tcl scripts/view_figures.py
+	python3 scripts/view_figures.py $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_slow.lib \
+	    $(FINAL_DIR)/$(TOP)_fast.lib $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).scan_chains.txt \
+	    --pdn flow/pdn.tcl --out $@ > /dev/null
 
 $(FINAL_DIR)/$(TOP).gds: $(GDS)
 	mkdir -p $(FINAL_DIR)
@@ -424,9 +430,9 @@ $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) tb/mackay_emu_tb
 
 TEST_DIR := $(CHECK_DIR)/tests
 
-.PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power
+.PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-views
 
-test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power
+test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-views
 
 # The bad netlists are made from the synthesized netlist as it stands, so that
 # a test never starts synthesis.
@@ -463,3 +469,14 @@ test-checks-power: | $(SYNTH_NETLIST)
 	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power.log \
 	    $(MAKE) --no-print-directory power CHECK_NETLIST=$(TEST_DIR)/enable_muxes.v \
 	    CHECK_DIR=$(TEST_DIR)/power
+
+# A grid plan whose TopMetal1 pitch differs from the routed straps
+test-checks-views: $(VIEWS)
+	mkdir -p $(TEST_DIR)
+	sed 's/-layer TopMetal1 -width 5.0 -pitch 75.6/-layer TopMetal1 -width 5.0 -pitch 70.0/' flow/pdn.tcl \
+	    > $(TEST_DIR)/pdn_pitch.tcl
+	! cmp -s flow/pdn.tcl $(TEST_DIR)/pdn_pitch.tcl
+	tests/cases/expect_fail.sh view_figures $(TEST_DIR)/views.log \
+	    python3 scripts/view_figures.py $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_slow.lib \
+	    $(FINAL_DIR)/$(TOP)_fast.lib $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).scan_chains.txt \
+	    --pdn $(TEST_DIR)/pdn_pitch.tcl --out $(TEST_DIR)/view_figures.txt
