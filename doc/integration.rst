@@ -9,60 +9,198 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-The block is delivered as one hard macro, ``mackay_emu``. The Makefile builds
-every view from the repository; none is committed. The table below lists them.
+The block is delivered as one hard macro, ``mackay_emu``. ``make views``
+builds every view from the repository into ``build/final/``, and none is
+committed. The figures in these notes are read from the views of the release
+run (``runs/release_1.rst``) by ``scripts/view_figures.py``, which ``make
+views`` runs into ``build/final/view_figures.txt``. The table below lists the
+views.
 
-=====================  ===========================================  ==================
-View                   File                                         Target
-=====================  ===========================================  ==================
-Layout                 ``build/final/mackay_emu.gds``               ``make layout``
-Abstract               ``build/final/mackay_emu.lef``               ``make views``
-Timing, slow corner    ``build/final/mackay_emu_slow.lib``          ``make views``
-Timing, fast corner    ``build/final/mackay_emu_fast.lib``          ``make views``
-Netlist                ``build/final/mackay_emu.v``                 ``make views``
-Parasitics             ``build/final/mackay_emu.spef``              ``make views``
-Constraints            ``constraints/func.sdc``, ``shift.sdc``      committed
-=====================  ===========================================  ==================
+=====================  ==========================================  =================================
+View                   File                                        Content
+=====================  ==========================================  =================================
+Layout                 ``mackay_emu.gds``                          routed block with the SRAM layouts
+Abstract               ``mackay_emu.lef``                          outline, pins, obstructions
+Timing, slow corner    ``mackay_emu_slow.lib``                     1.08 V, 125 C, functional mode
+Timing, fast corner    ``mackay_emu_fast.lib``                     1.32 V, -40 C, functional mode
+Netlist                ``mackay_emu.v``                            routed netlist with scan
+Parasitics             ``mackay_emu.spef``                         extracted from the routed block
+Constraints            ``mackay_emu_func.sdc``,                    both modes, clocks propagated
+                       ``mackay_emu_shift.sdc``
+Scan chains            ``mackay_emu.scan_chains.txt``              order of every chain
+=====================  ==========================================  =================================
 
-Each Liberty view is written in a session with only its own corner loaded,
-from constraints without a driving cell, so the fast view carries fast
-clock-to-output delays.
+Each Liberty view is written in a session with only its own corner loaded, so
+the fast view carries fast delays throughout. The constraints behind them have
+no driving cell, which the model would otherwise count into every arc.
+
+The views leave out the following.
+
+* The timing views model the functional mode only. Shift-mode timing is
+  signed off inside the block, and ``scan_en`` and ``scan_mode`` carry no arc.
+* No arc crosses between ``clk`` and ``hclk``. The block's crossings are
+  synchronized inside it.
+* ``rst_n`` has a setup arc only, since it is asynchronous and released
+  through a synchronizer inside the block.
+* The 22 AHB-Lite inputs that the block never reads (``ahb_haddr[1:0]``,
+  ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:16]``) have no arc, and the
+  8 read-data bits that are constant (``ahb_hrdata[18, 20, 21, 23, 25, 28, 29,
+  31]``) have none either.
+* The timing views hold no power data. Power is given in section 6.
+* The SPEF is one extraction, with the kit's one set of extraction rules for
+  both corners.
+* The GDS holds no metal fill and no seal ring. The kit's density rules were
+  not run on the block.
 
 2 Outline, pins and supplies
 ============================
 
-The outline is a 4:1 rectangle. The receiver pins, ``clk`` and ``rst_n`` lie on
-the north edge between the SRAM strips, the range-compression pins on the south
-edge between the strips, and all other pins on the west edge. Signal pins are
-on Metal2 to Metal5. The block's supply pins are its TopMetal1 straps (VDD and
-VSS), which run across the whole block. TopMetal2 is free for the chip's grid,
-which should drop onto every TopMetal1 strap.
+The outline is a 4:1 rectangle of 4,586.64 x 1,163.61 um (5.337 mm2). The
+table below gives the pins by edge.
+
+====================================  =====  ======  ======
+Ports                                 Pins   Edge    Layer
+====================================  =====  ======  ======
+``rx_*``, ``clk``, ``rst_n``          37     north   Metal2
+``rc_*``                              35     south   Metal2
+``tg_*``, ``hclk``, ``ahb_*``,        106    west    Metal3
+``scan_*``
+====================================  =====  ======  ======
+
+The east edge has no pins. Signals route on Metal2 to Metal5 inside the
+block, and TopMetal2 is left free for the chip.
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+across the whole block. The chip's grid on TopMetal2 should drop onto every one
+of them. The grid is given in the table below, as read from the routed layout.
+
+=========  ==========  ========  ==========  =====================================
+Layer      Width (um)  Pitch     Direction   Extent
+=========  ==========  ========  ==========  =====================================
+TopMetal1  5.0         75.6 um   vertical    whole block, VDD and VSS alternating
+                                             (60 VDD, 61 VSS)
+Metal5     4.0         20.0 um   horizontal  over each SRAM, down to its Metal4
+                                             supply pins
+Metal1     0.44        7.56 um   horizontal  standard-cell rails on every row
+=========  ==========  ========  ==========  =====================================
 
 The static IR-drop limit of 2% per rail holds for the block's own grid, fed on
-its TopMetal1 straps. The chip's grid down to those straps adds its own drop,
-so the chip must budget the two together.
+its TopMetal1 straps, and the block drops 0.03%. The chip's grid down to those
+straps adds its own drop, so the chip must budget the two together.
 
 3 Clocks and resets
 ===================
 
 ``clk`` (100 MHz) and ``hclk`` (50 MHz) are asynchronous and need no phase
-relation. The clock tree inside the block starts at each clock pin; its
-insertion delay is given in the Liberty views. ``rst_n`` may be asserted and
-released at any time, and its release is synchronized inside the block.
-``ahb_hresetn`` must be released in step with ``hclk``, as AHB-Lite requires,
-because it resets the AHB slave directly. Each reset may be applied alone; the
-effect is given in the block specification (section 5).
+relation. The clock tree inside the block starts at each clock pin. The table
+below gives its insertion delay as the Liberty views give it, at a sharp edge
+on the clock pin (rising edge).
 
-4 Test
+=======  ======  ================  ================
+Clock    Corner  Shortest (ns)     Longest (ns)
+=======  ======  ================  ================
+clk      slow    0.876             1.904
+clk      fast    0.388             0.837
+hclk     slow    1.317             1.415
+hclk     fast    0.578             0.618
+=======  ======  ================  ================
+
+The shortest ``clk`` paths are those of the SRAM clock pins, which are taken
+off the tree about 0.8 ns ahead of their pin registers at the slow corner. The
+registers themselves lie near the longest figure. The chip's tree should
+balance the block's clock pins against this insertion delay, which is how the
+port budgets in section 4 were signed off.
+
+``rst_n`` may be asserted and released at any time, and its release is
+synchronized inside the block. ``ahb_hresetn`` must be released in step with
+``hclk``, as AHB-Lite requires, because it resets the AHB slave directly. Each
+reset may be applied alone; the effect is given in the block specification
+(section 5).
+
+4 Port timing
+=============
+
+The sign-off checked every port against the specification's budgets, counted
+from the mean clock arrival at the port registers. The Liberty views give the
+same windows at the block's pins, counted from the edge at the clock pin. The
+table below gives them at sharp edges and, for outputs, at the constraints'
+load of 20 fF, worst over each group's pins. Available time is the period less
+the budget, and the margin is the available time less the setup or
+clock-to-output time at the pin.
+
+========  ======  ======  =========  =========  ============  =========  ========
+Ports     Corner  Budget  Setup      Hold       Clock to      Available  Margin
+                  (ns)    (ns)       (ns)       output (ns)   (ns)       (ns)
+========  ======  ======  =========  =========  ============  =========  ========
+rx_*      slow    4.5     -0.255     1.362      .             5.5        5.755
+rx_*      fast    4.5     -0.149     0.607      .             5.5        5.649
+tg_*      slow    5.0     -0.525     1.348      .             5.0        5.525
+tg_*      fast    5.0     -0.250     0.588      .             5.0        5.250
+ahb_* in  slow    11.0    1.471      1.045      .             9.0        7.529
+ahb_* in  fast    11.0    0.567      0.432      .             9.0        8.433
+rc_*      slow    4.0     .          .          2.430-2.916   6.0        3.084
+rc_*      fast    4.0     .          .          1.046-1.241   6.0        4.759
+ahb_* out slow    11.0    .          .          2.284-5.473   9.0        3.527
+ahb_* out fast    11.0    .          .          0.935-2.299   9.0        6.701
+========  ======  ======  =========  =========  ============  =========  ========
+
+Note that the hold times at the pins are positive. They are met when the
+chip's tree clocks the block's pins early by the insertion delay of section 3,
+as balancing does. A chip that clocks the pins in step with its own registers
+must instead hold the inputs for those times after the edge. The slowest
+output is ``ahb_hrdata``, whose read multiplexer lies between the registers and
+the pins.
+
+5 Test
 ======
 
-``scan_mode`` and ``scan_en`` must be held low in functional operation. In test
-mode the eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5
-shift on ``clk`` and chains 6 and 7 on ``hclk``, at up to 25 MHz. The SRAMs' BIST
-ports are tied off inside the block, so the memories are tested through the
-functional path only.
+``scan_mode`` and ``scan_en`` must be held low in functional operation. In
+test mode the eight chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted
+at up to 25 MHz. The table below gives the chains of the routed block.
 
-5 Latency to range compression
+=======  =====  =====
+Chains   Clock  Flops
+=======  =====  =====
+0 to 4   clk    744 each
+5        clk    743
+6, 7     hclk   558 each
+=======  =====  =====
+
+The 5,579 scan flops are every flop of the block. The longest chain holds 744
+flops, 6.7% over the mean, so a full load takes 744 shift cycles. No chain
+mixes clocks, so no lockup latch is needed, and every chain ends on a flop with
+a reset. Clock gates pass the clock while ``scan_en`` is high. With
+``scan_mode`` high, ``rst_n`` reaches every compute flop directly.
+
+Each chain was shifted in simulation through the routed netlist (``make
+check-scan``). No ATPG was run, and no fault coverage is given. The SRAMs'
+BIST ports are tied off inside the block, so the memories are tested through
+the functional path only.
+
+6 Power
+=======
+
+The specification measures standard-cell power. The table below gives the
+three figures of the release run at the typical corner (1.20 V, 25 C), each
+from the activity of one testbench run on the routed netlist with the
+parasitics of the SPEF view (``make power``). The activity is zero-delay, so
+glitches are not counted. The SRAMs are given on their own line, from the
+same runs.
+
+==============  ========================  ==============  ===============  =============
+Load            Testbench run             Standard cells  Share of full    SRAMs (8)
+                                                          load             (estimate)
+==============  ========================  ==============  ===============  =============
+Full load       ``test=workload``         22.56 mW        100%             1.240 mW
+Partial load    ``test=partial``          7.18 mW         31.8%            0.308 mW
+Idle            ``test=idle``             3.02 mW         13.4%            0.007 mW
+==============  ========================  ==============  ===============  =============
+
+The SRAM figures are estimates. They rest on the power tables of the SRAM's
+typical Liberty view, not on a simulation of the array. Power at the slow and
+fast corners was not computed.
+
+7 Latency to range compression
 ==============================
 
 The first bin of every line leaves exactly 12 clk cycles after the cycle in which

@@ -379,10 +379,11 @@ range compression on the south long edge. Each SRAM strip holds one bank: two
 SRAMs flush with the north core edge in R0, with their pins facing south, and
 two flush with the south edge in MX, with their pins facing north. Beams 0 and
 1 are north, beams 2 and 3 south. The SRAM input and read-data registers sit
-along the pins in the channel between the two rows. The AHB slave, the staging
-copy and the crossing lie at the west end of the west channel, next to their
-pins. The gate and filter lie in the centre below the receiver pins, and the
-readout near the range-compression pins.
+along the pins in the channel between the two rows. The gate and filter lie in
+the centre below the receiver pins, and the readout near the range-compression
+pins. The AHB slave, the staging copy, the crossing and the control unit are
+placed by timing in the west half of the centre, between the filter and the
+west strip, and reach their west-edge pins along the channel.
 
 The outline is derived from the measured area, as below, so that the routed
 block comes out at the specification's 52% utilization.
@@ -390,14 +391,14 @@ block comes out at the specification's 52% utilization.
 ===========================================  ========================
 Quantity                                     Value
 ===========================================  ========================
-Cells of the synthesized netlist             493,533 um2
-Growth of the flops into scan flops          86,380 um2
+Cells of the synthesized netlist             454,854 um2
+Growth of the flops into scan flops          80,980 um2
 Growth in the clock tree, hold and repair    13% of the two above
 Eight SRAMs, 784.48 x 336.46 um each         2,111,569 um2
-Core at 52%, 4:1, whole rows and sites       4,611.84 x 1,152.90 um
-Die, 10.08 um margin                         4,632.24 x 1,174.95 um
-Channel between the SRAM rows                480.0 um
-Centre between the strips                    1,393.9 um
+Core at 52%, 4:1, whole rows and sites       4,566.24 x 1,141.56 um
+Die, 10.08 um margin                         4,586.64 x 1,163.61 um
+Channel between the SRAM rows                468.6 um
+Centre between the strips                    1,348.3 um
 ===========================================  ========================
 
 The receiver pins, ``clk`` and ``rst_n`` lie on the north edge between the

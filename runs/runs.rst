@@ -33,6 +33,10 @@ route_6     GDS and views                +1.141 (3) 0.000    +0.245 (3),        
 route_7     GDS and views                see (8)    0.000    see (8)            0 (7)      0 (8)      53.4%
 route_8     GDS and views, SIGNOFF PASS  +1.108 (3) 0.000    +0.290 (3),        0 (7)      0 (9)      657,364 um2 of cells, 52.1%
                                                              fast +0.076 (3)
+route_9     GDS and views                +0.935 (3) 0.000    +0.278 (3),        0 (10)     not read   607,588 um2 of cells, 52.2%
+                                                             fast +0.082 (3)
+route_10    GDS and views                +1.179 (3) 0.000    +0.308 (3),        0 (11)     0 (5)      608,985 um2 of cells, 52.2%
+                                                             fast +0.064 (3)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -58,6 +62,12 @@ run`_; its DRC markers are counted there.
 (9) The whole sign-off run of route_8, SIGNOFF PASS with DRC and LVS clean,
 is recorded in `Final sign-off run`_.
 
+(10) No gcell edge short of tracks. 38 edges stay one track over the reduced
+capacity, each with free tracks.
+
+(11) No gcell edge short of tracks. 21 edges stay one track over the reduced
+capacity, each with free tracks.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -71,9 +81,17 @@ on a flop with a reset; the four-state check had found ``scan_out[7]``
 unknown after a functional reset. Run route_8 sized the outline for 52% after
 layout rather than at the floorplan (`Utilization after layout`_).
 
+Runs route_9 and route_10 closed the block at TAPS = 6, whose placed count
+comes nearest to the planned 32,000 cells, and with six scan chains on clk and
+two on hclk. Route_9 kept the scripts of route_8 to compare placed counts
+(`Sizing by filter length`_), and route_10 added the balanced chains (`Closure
+at the planned size`_).
+
 .. _First placement: placement_1.rst
 .. _First routed layouts: route_1.rst
 .. _Clock tree power: clock_power.rst
 .. _Utilization after layout: utilization.rst
 .. _Second sign-off run: signoff_2.rst
 .. _Final sign-off run: signoff_3.rst
+.. _Sizing by filter length: sizing.rst
+.. _Closure at the planned size: resize.rst
