@@ -35,7 +35,7 @@ route_8     GDS and views, SIGNOFF PASS  +1.108 (3) 0.000    +0.290 (3),        
                                                              fast +0.076 (3)
 route_9     GDS and views                +0.935 (3) 0.000    +0.278 (3),        0 (10)     not read   607,588 um2 of cells, 52.2%
                                                              fast +0.082 (3)
-route_10    GDS and views                +1.179 (3) 0.000    +0.308 (3),        0 (11)     0 (5)      608,985 um2 of cells, 52.2%
+route_10    GDS and views, SIGNOFF PASS  +1.179 (3) 0.000    +0.308 (3),        0 (11)     0 (12)     608,985 um2 of cells, 52.2%
                                                              fast +0.064 (3)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
@@ -68,6 +68,9 @@ capacity, each with free tracks.
 (11) No gcell edge short of tracks. 21 edges stay one track over the reduced
 capacity, each with free tracks.
 
+(12) The whole sign-off run of route_10, SIGNOFF PASS with DRC and LVS clean,
+is recorded in `Sign-off of the resized block`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -95,3 +98,4 @@ at the planned size`_).
 .. _Final sign-off run: signoff_3.rst
 .. _Sizing by filter length: sizing.rst
 .. _Closure at the planned size: resize.rst
+.. _Sign-off of the resized block: signoff_4.rst
