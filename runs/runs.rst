@@ -37,6 +37,8 @@ route_9     GDS and views                +0.935 (3) 0.000    +0.278 (3),        
                                                              fast +0.082 (3)
 route_10    GDS and views, SIGNOFF PASS  +1.179 (3) 0.000    +0.308 (3),        0 (11)     0 (12)     608,985 um2 of cells, 52.2%
                                                              fast +0.064 (3)
+release_1   release 1.0, SIGNOFF PASS    +1.179 (3) 0.000    +0.308 (3),        0 (11)     0 (13)     608,985 um2 of cells, 52.2%
+                                                             fast +0.064 (3)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -71,6 +73,9 @@ capacity, each with free tracks.
 (12) The whole sign-off run of route_10, SIGNOFF PASS with DRC and LVS clean,
 is recorded in `Sign-off of the resized block`_.
 
+(13) ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+711bf52, SIGNOFF PASS with DRC and LVS clean, recorded in `Release 1.0`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -99,3 +104,4 @@ at the planned size`_).
 .. _Sizing by filter length: sizing.rst
 .. _Closure at the planned size: resize.rst
 .. _Sign-off of the resized block: signoff_4.rst
+.. _Release 1.0: release_1.rst
