@@ -110,5 +110,5 @@ min = 12
 # Outline
 
 [[goal]]
-figure = "die_area_um2"                # 4:1 outline at 52% utilization, fixed at RTL freeze
-max = 5443000
+figure = "die_area_um2"                # outline of release 1.0 (4,586.64 x 1,163.61 um) at 52%; no later release grows it
+max = 5337100
