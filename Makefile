@@ -163,6 +163,14 @@ ROUTE_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 GDS      := $(FLOW_RESULTS)/6_final.gds
 
+# Release 1.1: the ECO writes a routed database of a flow variant of its own,
+# which the flow finishes as it finished release 1.0
+ECO_DIR      := build/eco
+ECO_RESULTS  := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
+ECO_DB       := $(ECO_RESULTS)/5_route.odb
+ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
+ECO_GDS      := $(ECO_RESULTS)/6_final.gds
+
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(word 2,$(SRAM_LIBS))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEW_LIB)
 
@@ -210,7 +218,28 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-FINAL_DIR := build/final
+# RELEASE=1.1 builds the same views from the database of the ECO (see the
+# section of release 1.1 below); the default is release 1.0.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+FINAL_DIR     := build/final
+VIEW_DB       := $(FINAL_DB)
+VIEW_GDS      := $(GDS)
+MODE_SDC_DIR  := constraints
+VIEW_BOUND    :=
+SIGNOFF_TOML  := signoff/$(TOP).toml
+else ifeq ($(RELEASE),1.1)
+FINAL_DIR     := build/eco/final
+VIEW_DB       := $(ECO_FINAL_DB)
+VIEW_GDS      := $(ECO_GDS)
+MODE_SDC_DIR  := eco
+VIEW_BOUND    := eco/transition.sdc
+SIGNOFF_TOML  := signoff/$(TOP)_eco.toml
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+VIEW_RESULTS := $(dir $(VIEW_DB))
+
 VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
              $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).spef \
              $(FINAL_DIR)/$(TOP)_slow.lib $(FINAL_DIR)/$(TOP)_fast.lib \
@@ -225,27 +254,33 @@ $(FINAL_DIR)/view_figures.txt: $(VIEWS) flow/pdn.tcl scripts/view_figures.py
 	    $(FINAL_DIR)/$(TOP)_fast.lib $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).scan_chains.txt \
 	    --pdn flow/pdn.tcl --out $@ > /dev/null
 
-$(FINAL_DIR)/$(TOP).gds: $(GDS)
+$(FINAL_DIR)/$(TOP).gds: $(VIEW_GDS)
 	mkdir -p $(FINAL_DIR)
 	cp $< $@
 
-$(FINAL_DIR)/$(TOP).def: $(FINAL_DB)
+$(FINAL_DIR)/$(TOP).def: $(VIEW_DB)
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.def $@
+	cp $(VIEW_RESULTS)6_final.def $@
 
-$(FINAL_DIR)/$(TOP).v: $(FINAL_DB)
+$(FINAL_DIR)/$(TOP).v: $(VIEW_DB)
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.v $@
+	cp $(VIEW_RESULTS)6_final.v $@
 
-$(FINAL_DIR)/$(TOP).scan_chains.txt: $(FINAL_DB)
+$(FINAL_DIR)/$(TOP).scan_chains.txt: $(VIEW_DB)
 	mkdir -p $(FINAL_DIR)
 	cp $(FLOW_DIR)/scan_chains.txt $@
 
 # The timing views are written from constraints without set_driving_cell,
-# which the models would count into every arc.
-$(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
+# which the models would count into every arc. A release with a bound of its
+# own has it added behind them.
+$(FINAL_DIR)/sdc/func.sdc: constraints/func.sdc $(VIEW_BOUND)
 	mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
+	$(if $(VIEW_BOUND),grep -v '^ *#' $(VIEW_BOUND) >> $@)
+
+$(FINAL_DIR)/sdc/crossings.sdc: constraints/crossings.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
 
 VIEW_SDCS := $(FINAL_DIR)/sdc/func.sdc $(FINAL_DIR)/sdc/crossings.sdc
 
@@ -253,18 +288,19 @@ VIEW_SDCS := $(FINAL_DIR)/sdc/func.sdc $(FINAL_DIR)/sdc/crossings.sdc
 $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_slow.lib ;
 
 # Each mode's constraints as signed off, with the clocks propagated
-$(FINAL_DIR)/$(TOP)_%.sdc: $(FINAL_DB) constraints/%.sdc constraints/crossings.sdc scripts/write_sdc.tcl
+$(FINAL_DIR)/$(TOP)_%.sdc: $(VIEW_DB) $(MODE_SDC_DIR)/%.sdc constraints/%.sdc constraints/crossings.sdc \
+                           $(VIEW_BOUND) scripts/write_sdc.tcl
 	mkdir -p $(FINAL_DIR)
-	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(FINAL_DB) VIEWS_SDC=constraints/$*.sdc VIEWS_FILE=$@ \
+	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEW_DB) VIEWS_SDC=$(MODE_SDC_DIR)/$*.sdc VIEWS_FILE=$@ \
 	    $(PNR_RUN) scripts/write_sdc.tcl 2>&1 | tee $(FINAL_DIR)/sdc_$*.log
 
-$(FINAL_DIR)/$(TOP)_slow.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl $(SRAM_VIEW_LIB)
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(FINAL_DB) \
+$(FINAL_DIR)/$(TOP)_slow.lib: $(VIEW_DB) $(VIEW_SDCS) scripts/write_views.tcl $(SRAM_VIEW_LIB)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEW_DB) \
 	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_slow.log
 
-$(FINAL_DIR)/$(TOP)_fast.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_DB=$(FINAL_DB) \
+$(FINAL_DIR)/$(TOP)_fast.lib: $(VIEW_DB) $(VIEW_SDCS) scripts/write_views.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_DB=$(VIEW_DB) \
 	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_fast.log
 
@@ -272,7 +308,7 @@ $(FINAL_DIR)/$(TOP)_fast.lib: $(FINAL_DB) $(VIEW_SDCS) scripts/write_views.tcl
 # Layout picture
 # -----------------------------------------------------------------------------
 
-PICTURE := build/$(TOP).png
+PICTURE := $(dir $(FINAL_DIR))$(TOP).png
 
 picture: $(PICTURE)
 
@@ -282,6 +318,53 @@ $(PICTURE): $(FINAL_DIR)/$(TOP).def scripts/picture.tcl
 	test $$(stat -c %s $@) -lt 200000
 
 # -----------------------------------------------------------------------------
+# Release 1.1: ECO on the routed database of release 1.0
+# -----------------------------------------------------------------------------
+
+# The ECO starts from a copy of the routed database of release 1.0 and the
+# sign-off command's own extraction of that layout. It adds the maximum
+# transition of eco/transition.sdc and repairs by buffers, which only the
+# changed nets route to (eco/eco.tcl). The flow then finishes the database
+# and writes its GDS, as for release 1.0, in a flow variant of its own.
+ECO_START := $(ECO_DIR)/start
+ECO_SPEF  := $(ECO_START)/parasitics/slow_1p08V_125C.spef
+
+STAMP_eco := eco/eco.tcl eco/layout.sdc eco/transition.sdc $(FLOW_SDC) $(FUNC_SDC) constraints/crossings.sdc
+
+.PHONY: eco eco-start release-1.1
+
+$(ECO_SPEF): build/final/$(TOP).def build/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only parasitics --out $(ECO_START)
+	test -s $@
+
+eco-start: $(ECO_SPEF)
+
+$(ECO_DB): $(FINAL_DB) $(ECO_SPEF) $(STAMP_DIR)/eco.sha $(SLOW_LIBS) $(FAST_LIBS)
+	rm -rf $(ECO_RESULTS) $(ECO_DIR)/reports
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
+	cp $(FINAL_DB) $(ECO_DIR)/start.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(ECO_DIR)/start.odb ECO_SPEF=$(ECO_SPEF) \
+	ECO_SDC=eco/layout.sdc ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
+	ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=Metal5 \
+	ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_OUT_DB=$(ECO_DB).new \
+	ECO_OUT_SDC=$(ECO_RESULTS)/5_route.sdc ECO_REPORT_DIR=$(ECO_DIR)/reports \
+	    $(PNR_RUN) eco/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	rm -f $(ECO_DIR)/start.odb
+	mv $(ECO_DB).new $(ECO_DB)
+
+$(ECO_FINAL_DB): $(ECO_DB)
+	$(FLOW_RUN) FLOW_VARIANT=eco do-finish
+
+$(ECO_GDS): $(ECO_FINAL_DB)
+	$(FLOW_RUN) FLOW_VARIANT=eco do-gds
+
+eco: $(ECO_GDS)
+
+# Views and picture of release 1.1
+release-1.1: eco
+	$(MAKE) --no-print-directory views picture RELEASE=1.1
+
+# -----------------------------------------------------------------------------
 # Sign-off of timing and electrical rules on the layout
 # -----------------------------------------------------------------------------
 
@@ -289,18 +372,33 @@ signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_slack
 
 # Whole sign-off from the committed files: layout, views, every check of the
-# sign-off command in both modes, then the project's own checks. A release
-# is run as make signoff SIGNOFF_FLAGS=--release.
+# sign-off command in both modes, then the project's own checks, for release
+# 1.0 and then for its ECO, release 1.1. A release is run as
+# make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS :=
 
-signoff: layout views picture
+.PHONY: signoff-1.0 signoff-1.1
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: layout views picture
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-1.1: release-1.1
+	status=0; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks RELEASE=1.1 || status=1; \
 	exit $$status
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(FINAL_DIR)
+	rm -rf $(FLOW_DIR) build/final $(ECO_DIR)
 
 # -----------------------------------------------------------------------------
 # Continuous integration: global placement, its checks and equivalence
@@ -348,7 +446,7 @@ test-checks: $(FLOW_DIR)/3_3_place_gp.def $(FLOW_RESULTS)/3_3_place_gp.odb
 	    $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/tests $(PNR_RUN)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_DIR)
 
 # -----------------------------------------------------------------------------
 # Own checks: clock gating, unknown outputs, scan shift and power
