@@ -29,7 +29,7 @@ include tools/tools.mk
 
 .PHONY: FORCE signoff signoff-function all synth synth-units floorplan place place-report place-picture \
         cts tree-report grt route-report route finish layout views picture \
-        signoff-slack ci ci-place check-placed check-floorplan early equiv \
+        signoff-slack ci ci-place ci-eco check-placed check-floorplan early equiv \
         test-checks clean-flow clean
 
 all: layout views picture
@@ -404,7 +404,7 @@ clean-flow:
 # Continuous integration: global placement, its checks and equivalence
 # -----------------------------------------------------------------------------
 
-ci: signoff-function ci-place check-placed check-floorplan early equiv
+ci: signoff-function ci-place check-placed check-floorplan early equiv ci-eco
 
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff_function
@@ -423,6 +423,14 @@ check-floorplan: $(FLOW_DIR)/3_3_place_gp.def
 
 early: $(FLOW_DIR)/3_3_place_gp.def
 	signoff run signoff/$(TOP).toml --early $<
+
+# The ECO of release 1.1 from an empty build folder: layout of release 1.0,
+# its sign-off extraction and the ECO, held to release 1.0 by the frozen check
+ci-eco:
+	$(MAKE) --no-print-directory build/final/$(TOP).def build/final/$(TOP).gds
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory build/eco/final/$(TOP).def build/eco/final/$(TOP).gds RELEASE=1.1
+	signoff run signoff/$(TOP)_eco.toml --only frozen --out build/signoff_eco_frozen
 
 # The checker refuses links and inputs in its working folder: it runs in the
 # real build folder, with its inputs one level down.
