@@ -39,6 +39,8 @@ route_10    GDS and views, SIGNOFF PASS  +1.179 (3) 0.000    +0.308 (3),        
                                                              fast +0.064 (3)
 release_1   release 1.0, SIGNOFF PASS    +1.179 (3) 0.000    +0.308 (3),        0 (11)     0 (13)     608,985 um2 of cells, 52.2%
                                                              fast +0.064 (3)
+eco_1       ECO of release 1.1,          +1.128     0.000    +0.309 (15),       not read   0 (15)     614,392 um2 of cells, 52.3%
+            SIGNOFF PASS                 (15)                fast +0.064 (15)   (14)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -76,6 +78,15 @@ is recorded in `Sign-off of the resized block`_.
 (13) ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
 711bf52, SIGNOFF PASS with DRC and LVS clean, recorded in `Release 1.0`_.
 
+(14) The ECO's global route is incremental. It left a few gcell edges over
+capacity after routing the changed nets and rerouted nearby nets to clear
+them. The overflow at its end was not read, and the router left no
+violation.
+
+(15) The whole sign-off run signoff_5 of the ECO's layout, SIGNOFF PASS with
+DRC and LVS clean, recorded in `Sign-off of release 1.1`_. The ECO itself is
+recorded in `ECO of release 1.1`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -95,13 +106,24 @@ two on hclk. Route_9 kept the scripts of route_8 to compare placed counts
 (`Sizing by filter length`_), and route_10 added the balanced chains (`Closure
 at the planned size`_).
 
+Run eco_1 is release 1.1: a maximum transition of 1.0 ns, closed by an ECO
+of 675 buffers on the routed database of release 1.0, which the frozen check
+holds to release 1.0 in all else. The records of the whole runs signoff_4,
+signoff_5 and release_1 quote the worst setup, hold and shift paths and the
+worst transitions from the sign-off timing reports. The reports of the runs
+in `First whole sign-off run`_, `Second sign-off run`_ and `Final sign-off
+run`_ were not kept, so those records quote none.
+
 .. _First placement: placement_1.rst
 .. _First routed layouts: route_1.rst
 .. _Clock tree power: clock_power.rst
 .. _Utilization after layout: utilization.rst
+.. _First whole sign-off run: signoff_1.rst
 .. _Second sign-off run: signoff_2.rst
 .. _Final sign-off run: signoff_3.rst
 .. _Sizing by filter length: sizing.rst
 .. _Closure at the planned size: resize.rst
 .. _Sign-off of the resized block: signoff_4.rst
 .. _Release 1.0: release_1.rst
+.. _ECO of release 1.1: eco_1.rst
+.. _Sign-off of release 1.1: signoff_5.rst
