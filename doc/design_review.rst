@@ -14,57 +14,68 @@ and the plan alone. The first review worked ordinary operation (O), limits,
 errors and mode changes (L) and the budgets (B) through the design. The second
 worked six cases of its own (R1 to R6). A later review of the routed block, read
 as a hand-off, found two faults in the netlist and the scan structure (H1, H2),
-which changed the design after its first freeze. The table below gives each
-failing case, its severity, the fix and the bench run, assertion or flow run
-that covers it. Bench runs are named by their plusargs (``test=NAME``).
+which changed the design after its first freeze. A review of release 1.0, its
+constraints, routed netlist and records, found three more (H3 to H5). The
+table below gives each failing case, its severity, the fix and the bench run,
+assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
-======  =========================================================  ========  ==========================================================  ==========================================
-ID      Failing case                                               Severity  Fix                                                         Covered by
-======  =========================================================  ========  ==========================================================  ==========================================
-O1      A blank carried as -32768 through the filter leaves as     serious   The blank travels as a flag, enters the history as zero,    test=gaps, test=fullscale
+======  =========================================================  ========  ============================================================  ==========================================
+ID      Failing case                                               Severity  Fix                                                           Covered by
+======  =========================================================  ========  ============================================================  ==========================================
+O1      A blank carried as -32768 through the filter leaves as     serious   The blank travels as a flag, enters the history as zero,      test=gaps, test=fullscale
         -32767, so the readout never sees it, and it spoils the              and is written as -32768 in I and Q after saturation.
         next TAPS-1 outputs.
-O2      Samples still in the pipeline at the swap are written to   serious   Every sample carries its PRI parity from the gate; the      test=workload, test=windows; bank
-        the new bank.                                                        writer selects the bank from it; extents close behind the   assertion in mackay_sram_strip
+O2      Samples still in the pipeline at the swap are written to   serious   Every sample carries its PRI parity from the gate; the        test=workload, test=windows; bank
+        the new bank.                                                        writer selects the bank from it; extents close behind the     assertion in mackay_sram_strip
                                                                              last sample.
-O3, L3  The strobe-cycle sample is gated with the old window and   serious   The gate uses the configuration being applied for the      test=apply
+O3, L3  The strobe-cycle sample is gated with the old window and   serious   The gate uses the configuration being applied for the         test=apply
         offset, or the sample before it is filtered with new                 strobe-cycle sample; the operand stage keeps the old
         coefficients.                                                        coefficients for the sample before it.
-O4, L4  Writes land one edge late and meet the first read; one     serious   One word register per beam, every held half word written   test=windows; read/write assertion
-        word register cannot flush four held half words in time.            in one cycle, input registers at the pins (edge 6), first   in mackay_sram_strip
+O4, L4  Writes land one edge late and meet the first read; one     serious   One word register per beam, every held half word written      test=windows; read/write assertion
+        word register cannot flush four held half words in time.             in one cycle, input registers at the pins (edge 6), first     in mackay_sram_strip
                                                                              read at edge 7.
-O5      Latency 11 against a fixed arming offset of 12.            serious   Latency exactly 12 on every line, cut lines included.      every run (latency assertion); goals
-                                                                                                                                         bench_min and bench_max of
-                                                                                                                                         strobe_to_bin_cycles
-L1      A commit in flight when ``rst_n`` falls is never           serious   Staging writes never stall; the fabric domain drops the     test=compute_reset, test=registers
+O5      Latency 11 against a fixed arming offset of 12.            serious   Latency exactly 12 on every line, cut lines included.         every run (latency assertion); goals
+                                                                                                                                           bench_min and bench_max of
+                                                                                                                                           strobe_to_bin_cycles
+L1      A commit in flight when ``rst_n`` falls is never           serious   Staging writes never stall; the fabric domain drops the       test=compute_reset, test=registers
         acknowledged and stalls the bus.                                     request on the seen compute reset, counts it abandoned and
                                                                              refuses commits with ERROR; the compute domain takes a
                                                                              request only after seeing it low.
-L2      ``ahb_hresetn`` clears the staging copy while the compute  serious   A transfer register that the fabric reset does not clear.   test=fabric_reset
+L2      ``ahb_hresetn`` clears the staging copy while the compute  serious   A transfer register that the fabric reset does not clear.     test=fabric_reset
         domain captures it.
-L5      The AHB slave answers while still in reset after a         serious   ``ahb_hresetn`` resets the slave directly, with recovery    test=fabric_reset; test=compute_reset
+L5      The AHB slave answers while still in reset after a         serious   ``ahb_hresetn`` resets the slave directly, with recovery      test=fabric_reset; test=compute_reset
         two-stage synchronizer.                                              and removal timed.
-B1      Unenabled stage registers cap gating at 87.7% and keep     serious   Every stage loads only with its valid bit; the readout     clock-gating script; power runs
+B1      Unenabled stage registers cap gating at 87.7% and keep     serious   Every stage loads only with its valid bit; the readout        clock-gating script; power runs
         the readout datapath running in idle.                                datapath loads only for a present beam.
-B2      Registers at the SRAM pins miss SRAM input hold by about   serious   SRAM clock pins clocked about 0.8 ns ahead of their pin     post-tree hold report through the SRAM
-        0.8 ns.                                                              registers; delay cells for the rest.                        inputs, both corners
-B3      The size table undercounted the flops.                     minor     Table recounted.                                            first synthesis, per-unit counts
-B4      The planned outline gave 50.8%, not 52%.                   minor     Outline derived from the measured area at 52%.              floorplan check in CI
-R1      Filter history carries the previous PRI's echoes into      serious   The history restarts at each beam's first accepted sample   test=windows
+B2      Registers at the SRAM pins miss SRAM input hold by about   serious   SRAM clock pins clocked about 0.8 ns ahead of their pin       post-tree hold report through the SRAM
+        0.8 ns.                                                              registers; delay cells for the rest.                          inputs, both corners
+B3      The size table undercounted the flops.                     minor     Table recounted.                                              first synthesis, per-unit counts
+B4      The planned outline gave 50.8%, not 52%.                   minor     Outline derived from the measured area at 52%.                floorplan check in CI
+R1      Filter history carries the previous PRI's echoes into      serious   The history restarts at each beam's first accepted sample     test=windows
         the first bins of a line.                                            of a PRI.
-R2      Gap bins repeat the last merged value.                     serious   Gap bins carry zero data.                                   test=gaps, test=fullscale
-R3      A short compute reset between two hclk edges blocks        serious   The compute-reset status is a synchronizer that the reset   test=compute_reset
+R2      Gap bins repeat the last merged value.                     serious   Gap bins carry zero data.                                     test=gaps, test=fullscale
+R3      A short compute reset between two hclk edges blocks        serious   The compute-reset status is a synchronizer that the reset     test=compute_reset
         later commits.                                                       clears asynchronously.
-R4      No rule picks the crossfade pair when three or four        serious   Lowest adjacent pair of present, unblanked beams, else the  test=crossfade
+R4      No rule picks the crossfade pair when three or four        serious   Lowest adjacent pair of present, unblanked beams, else the    test=crossfade
         beams cover a bin.                                                   lowest such beam.
-R5      The crossfade weight has no defined start, limit or        serious   Zero at the pair's first overlap bin, stepped on every      test=crossfade, test=fullscale
+R5      The crossfade weight has no defined start, limit or        serious   Zero at the pair's first overlap bin, stepped on every        test=crossfade, test=fullscale
         behaviour across blanks.                                             overlap bin, saturating at 32768.
-R6      Samples beyond bin 2047 overwrite the start of the line.   serious   Such samples are dropped and counted; the extent ends at    test=windows
+R6      Samples beyond bin 2047 overwrite the start of the line.   serious   Such samples are dropped and counted; the extent ends at      test=windows
                                                                              bin 2047.
-H1      TAPS = 7 was chosen against 32,000 by synthesized count,   serious   TAPS = 6 and TAPS = 7 built through routing with the same   runs route_8 and route_9 (sizing record);
-        but the estimate counts placed cells: 35,010 placed, 9%              scripts; TAPS = 6 places 31,779 and is set. The outline    goal die_area_um2; floorplan check in CI
+H1      TAPS = 7 was chosen against 32,000 by synthesized count,   serious   TAPS = 6 and TAPS = 7 built through routing with the same     runs route_8 and route_9 (sizing record);
+        but the estimate counts placed cells: 35,010 placed, 9%              scripts; TAPS = 6 places 31,779 and is set. The outline       goal die_area_um2; floorplan check in CI
         over.                                                                shrinks with the netlist at 52%.
-H2      Chain 7 holds all 1,212 hclk flops against 677 on each     serious   Six chains on clk and two on hclk, each clock's chains     floorplan check in CI (chain clocks,
-        clk chain, so every shift takes 1.79 times as long.                  balanced to one flop; the longest is within 10% of the      balance, 10% bound); scan shift check
+H2      Chain 7 holds all 1,212 hclk flops against 677 on each     serious   Six chains on clk and two on hclk, each clock's chains        floorplan check in CI (chain clocks,
+        clk chain, so every shift takes 1.79 times as long.                  balanced to one flop; the longest is within 10% of the        balance, 10% bound); scan shift check
                                                                              mean.
-======  =========================================================  ========  ==========================================================  ==========================================
+H3      The constraints set no maximum transition, so only the     serious   A bound of 1.0 ns on every net in both modes and at every     run eco_1 (ECO record); sign-off of
+        Liberty default of 2.5 ns bounds an edge. At the slow                corner, closed by an ECO of buffers on the routed             release 1.1 with max_slew_ns = 1.0 and
+        corner 1,189 pins of release 1.0 are over 1.0 ns, the                database of release 1.0 (release 1.1).                        the frozen table on release 1.0
+        worst at 1.70 ns.
+H4      The README named release 1.0 by a tag that the             minor     A release is named by its commit.                             README, release records
+        repository does not hold.
+H5      The run records gave the verdict lines but no timing       minor     Each record of a whole run quotes the worst setup path of     records signoff_4, release_1, eco_1,
+        paths.                                                               func at the slow corner, the worst hold path of func at       release_2
+                                                                             the fast corner and the worst setup paths of shift, each
+                                                                             with its clock tree part, and the worst transitions.
+======  =========================================================  ========  ============================================================  ==========================================

@@ -9,12 +9,13 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-The block is delivered as one hard macro, ``mackay_emu``. ``make views``
-builds every view from the repository into ``build/final/``, and none is
-committed. The figures in these notes are read from the views of the release
-run (``runs/release_1.rst``) by ``scripts/view_figures.py``, which ``make
-views`` runs into ``build/final/view_figures.txt``. The table below lists the
-views.
+The block is delivered as one hard macro, ``mackay_emu``, of release 1.1.
+``make release-1.1`` builds every view of it from the repository into
+``build/eco/final/`` (``make views`` builds those of release 1.0 into
+``build/final/``), and none is committed. The figures in these notes are read
+from the views of release 1.1 (run signoff_5, ``runs/signoff_5.rst``) by
+``scripts/view_figures.py``, which writes them to ``view_figures.txt`` beside
+the views. The table below lists the views.
 
 =====================  ==========================================  =================================
 View                   File                                        Content
@@ -32,7 +33,12 @@ Scan chains            ``mackay_emu.scan_chains.txt``              order of ever
 
 Each Liberty view is written in a session with only its own corner loaded, so
 the fast view carries fast delays throughout. The constraints behind them have
-no driving cell, which the model would otherwise count into every arc.
+no driving cell, which the model would otherwise count into every arc. They
+carry the maximum transition of release 1.1 (1.0 ns on every net), so the
+views' tables end at an input transition of 1.0 ns, and the chip must drive
+the block's inputs within that bound. Release 1.1 differs from release 1.0
+only by the buffers of its ECO, and its outline, pins and supply straps are
+those of release 1.0.
 
 The views leave out the following.
 
@@ -102,7 +108,7 @@ Clock    Corner  Shortest (ns)     Longest (ns)
 clk      slow    0.876             1.904
 clk      fast    0.388             0.837
 hclk     slow    1.317             1.415
-hclk     fast    0.578             0.618
+hclk     fast    0.578             0.619
 =======  ======  ================  ================
 
 The shortest ``clk`` paths are those of the SRAM clock pins, which are taken
@@ -128,21 +134,25 @@ load of 20 fF, worst over each group's pins. Available time is the period less
 the budget, and the margin is the available time less the setup or
 clock-to-output time at the pin.
 
-========  ======  ======  =========  =========  ============  =========  ========
-Ports     Corner  Budget  Setup      Hold       Clock to      Available  Margin
-                  (ns)    (ns)       (ns)       output (ns)   (ns)       (ns)
-========  ======  ======  =========  =========  ============  =========  ========
-rx_*      slow    4.5     -0.255     1.362      .             5.5        5.755
-rx_*      fast    4.5     -0.149     0.607      .             5.5        5.649
-tg_*      slow    5.0     -0.525     1.348      .             5.0        5.525
-tg_*      fast    5.0     -0.250     0.588      .             5.0        5.250
-ahb_* in  slow    11.0    1.471      1.045      .             9.0        7.529
-ahb_* in  fast    11.0    0.567      0.432      .             9.0        8.433
-rc_*      slow    4.0     .          .          2.430-2.916   6.0        3.084
-rc_*      fast    4.0     .          .          1.046-1.241   6.0        4.759
-ahb_* out slow    11.0    .          .          2.284-5.473   9.0        3.527
-ahb_* out fast    11.0    .          .          0.935-2.299   9.0        6.701
-========  ======  ======  =========  =========  ============  =========  ========
+=========  ======  ======  =========  =========  ============  =========  ========
+Ports      Corner  Budget  Setup      Hold       Clock to      Available  Margin
+                   (ns)    (ns)       (ns)       output (ns)   (ns)       (ns)
+=========  ======  ======  =========  =========  ============  =========  ========
+rx_*       slow    4.5     -0.255     1.362      .             5.5        5.755
+rx_*       fast    4.5     -0.149     0.607      .             5.5        5.649
+tg_*       slow    5.0     -0.525     1.348      .             5.0        5.525
+tg_*       fast    5.0     -0.250     0.588      .             5.0        5.250
+ahb_* in   slow    11.0    0.971      1.046      .             9.0        8.029
+ahb_* in   fast    11.0    0.364      0.432      .             9.0        8.636
+rc_*       slow    4.0     .          .          2.430-2.916   6.0        3.084
+rc_*       fast    4.0     .          .          1.046-1.241   6.0        4.759
+ahb_* out  slow    11.0    .          .          2.284-5.641   9.0        3.359
+ahb_* out  fast    11.0    .          .          0.935-2.344   9.0        6.656
+=========  ======  ======  =========  =========  ============  =========  ========
+
+Release 1.1's buffers changed the AHB windows only. The AHB inputs' setup at
+the pins fell from 1.471 to 0.971 ns at the slow corner, and the slowest AHB
+output rose from 5.473 to 5.641 ns, within the budget.
 
 Note that the hold times at the pins are positive. They are met when the
 chip's tree clocks the block's pins early by the insertion delay of section 3,
@@ -173,17 +183,17 @@ a reset. Clock gates pass the clock while ``scan_en`` is high. With
 ``scan_mode`` high, ``rst_n`` reaches every compute flop directly.
 
 Each chain was shifted in simulation through the routed netlist (``make
-check-scan``). No ATPG was run, and no fault coverage is given. The SRAMs'
-BIST ports are tied off inside the block, so the memories are tested through
-the functional path only.
+check-scan RELEASE=1.1``). No ATPG was run, and no fault coverage is given.
+The SRAMs' BIST ports are tied off inside the block, so the memories are
+tested through the functional path only.
 
 6 Power
 =======
 
 The specification measures standard-cell power. The table below gives the
-three figures of the release run at the typical corner (1.20 V, 25 C), each
+three figures of release 1.1 at the typical corner (1.20 V, 25 C), each
 from the activity of one testbench run on the routed netlist with the
-parasitics of the SPEF view (``make power``). The activity is zero-delay, so
+parasitics of the SPEF view (``make power RELEASE=1.1``). The activity is zero-delay, so
 glitches are not counted. The SRAMs are given on their own line, from the
 same runs.
 
@@ -192,7 +202,7 @@ Load            Testbench run             Standard cells  Share of full    SRAMs
                                                           load             (estimate)
 ==============  ========================  ==============  ===============  =============
 Full load       ``test=workload``         22.56 mW        100%             1.240 mW
-Partial load    ``test=partial``          7.18 mW         31.8%            0.308 mW
+Partial load    ``test=partial``          7.19 mW         31.9%            0.308 mW
 Idle            ``test=idle``             3.02 mW         13.4%            0.007 mW
 ==============  ========================  ==============  ===============  =============
 

@@ -328,6 +328,11 @@ hclk   20 ns   40 ns    0.6 / 0.05 ns           AHB slave, staging copy, transfe
                                                 crossings
 =====  ======  =======  ======================  ====================================
 
+From release 1.1, every net's transition is held to 1.0 ns, a tenth of the
+clk period, in both modes and at every corner. Slow edges cost short-circuit
+current in the gates that they drive and widen the window in which coupling
+can upset a net. Release 1.0 was bound only by the Liberty default of 2.5 ns.
+
 Only these signals cross between the clocks: the request and acknowledge of a
 commit, the transfer register (held still from the commit until the
 acknowledge), the status snapshot of the compute counters under its own
