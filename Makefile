@@ -32,7 +32,7 @@ include tools/tools.mk
         signoff-slack ci ci-place ci-eco check-placed check-floorplan early equiv \
         test-checks clean-flow clean
 
-all: layout views picture
+all: layout views picture release-1.1
 
 # -----------------------------------------------------------------------------
 # Content stamps
