@@ -39,9 +39,9 @@ variant of its own, and ``make release-1.1`` writes the views.
 
 A first trial left the start cells free. It resized 304 of them and added 417
 buffers, and 40 of the resized cells moved, since no free site lay beside
-them. Giving those cells back their size and place and repairing again moved
-other start cells on each of four rounds (16, 11 and 10 after the first), so
-the ECO locks every start cell and repairs by buffers alone, which it sizes.
+them. Giving those cells back their size and place and repairing again still moved
+start cells in every round (16, 11 and 10 in rounds two to four), so the ECO
+locks every start cell and repairs by buffers alone, which it sizes.
 The repair then added 675 buffers and left no pin over the bound on its own
 estimate.
 
@@ -65,10 +65,10 @@ The added cells are 398 sg13g2_buf_1 and 277 sg13g2_buf_2, named
 ``load_slew`` with a number. The ECO removed the wires of 1,349 nets, those
 whose pins changed, and the routers rerouted 125 more around them. The
 incremental global route had left a few gcell edges over capacity and
-cleared them by rerouting nearby nets. The router's
-antenna repair added one antenna diode (26 to 27 in the DEF), which the
-frozen check does not count as a cell. The check held the ports, pins, pin
-order, outline, logic, clock tree and placement of release 1.0 (7 of 7 items).
+cleared them by rerouting nearby nets. The router's antenna repair added one
+antenna diode (26 to 27 in the DEF), which the frozen check does not count
+as a cell. The check held the ports, pins, pin order, outline, logic, clock
+tree and placement of release 1.0 (7 of 7 items).
 
 4 Before and after
 ------------------
