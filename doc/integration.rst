@@ -13,7 +13,8 @@ The block is delivered as one hard macro, ``mackay_emu``, of release 1.1.
 ``make release-1.1`` builds every view of it from the repository into
 ``build/eco/final/`` (``make views`` builds those of release 1.0 into
 ``build/final/``), and none is committed. The figures in these notes are read
-from the views of release 1.1 (run signoff_5, ``runs/signoff_5.rst``) by
+from the views of release 1.1 (run signoff_5, ``runs/signoff_5.rst``, and
+the release run release_2, which built the same files) by
 ``scripts/view_figures.py``, which writes them to ``view_figures.txt`` beside
 the views. The table below lists the views.
 

@@ -41,6 +41,8 @@ release_1   release 1.0, SIGNOFF PASS    +1.179 (3) 0.000    +0.308 (3),        
                                                              fast +0.064 (3)
 eco_1       ECO of release 1.1,          +1.128     0.000    +0.309 (15),       not read   0 (15)     614,392 um2 of cells, 52.3%
             SIGNOFF PASS                 (15)                fast +0.064 (15)   (14)
+release_2   releases 1.0 and 1.1,        +1.128     0.000    +0.309 (16),       not read   0 (16)     614,392 um2 of cells, 52.3%
+            SIGNOFF PASS                 (16)                fast +0.064 (16)   (14)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -87,6 +89,11 @@ violation.
 DRC and LVS clean, recorded in `Sign-off of release 1.1`_. The ECO itself is
 recorded in `ECO of release 1.1`_.
 
+(16) ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+0e58236: SIGNOFF PASS for release 1.0 with the figures of release_1, and for
+release 1.1 with those of eco_1 (given here), DRC and LVS clean, recorded in
+`Release 1.1`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -127,3 +134,4 @@ run`_ were not kept, so those records quote none.
 .. _Release 1.0: release_1.rst
 .. _ECO of release 1.1: eco_1.rst
 .. _Sign-off of release 1.1: signoff_5.rst
+.. _Release 1.1: release_2.rst
