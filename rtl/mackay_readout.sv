@@ -373,26 +373,60 @@ module mackay_readout
   assign bin_stage[4].half    = presence_half;
   assign bin_stage[4].present = presence;
 
+  // The weights load only for a bin with an overlapping pair. A weight is
+  // read only for a pair of its own bin, whose presence bits loaded it at
+  // every stage.
   for (genvar s = 5; s <= 8; s++) begin : g_delay
-    logic delay_gclk;
-    bin_t held;
+    logic                   delay_gclk;
+    logic                   weight_gclk;
+    logic                   load;
+    logic                   overlap_in;
+    logic [PAIRS-1:0][15:0] held_weight;
+    logic                   held_parity;
+    logic                   held_half;
+    logic [BEAMS-1:0]       held_present;
+
+    assign load       = stage_valid[s-1] && !stage_gap[s-1];
+    assign overlap_in = |(bin_stage[s-1].present[BEAMS-2:0] & bin_stage[s-1].present[BEAMS-1:1]);
 
     mackay_clock_gate u_gate_delay (
       .clk     (clk),
-      .enable  (stage_valid[s-1] && !stage_gap[s-1]),
+      .enable  (load),
       .scan_en (scan_en),
       .gclk    (delay_gclk)
     );
 
+    mackay_clock_gate u_gate_weight (
+      .clk     (clk),
+      .enable  (load && overlap_in),
+      .scan_en (scan_en),
+      .gclk    (weight_gclk)
+    );
+
     always_ff @(posedge delay_gclk or negedge rst_n) begin
       if (!rst_n) begin
-        held <= '0;
+        held_parity  <= 1'b0;
+        held_half    <= 1'b0;
+        held_present <= '0;
       end else begin
-        held <= bin_stage[s-1];
+        held_parity  <= bin_stage[s-1].parity;
+        held_half    <= bin_stage[s-1].half;
+        held_present <= bin_stage[s-1].present;
       end
     end
 
-    assign bin_stage[s] = held;
+    always_ff @(posedge weight_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_weight <= '0;
+      end else begin
+        held_weight <= bin_stage[s-1].weight;
+      end
+    end
+
+    assign bin_stage[s].weight  = held_weight;
+    assign bin_stage[s].parity  = held_parity;
+    assign bin_stage[s].half    = held_half;
+    assign bin_stage[s].present = held_present;
   end
 
   // ---------------------------------------------------------------------------
