@@ -478,26 +478,50 @@ module mackay_readout
     end
   end
 
-  // Merge operands
+  // Merge operands. The difference and weight are zero without a pair, so
+  // they load only for a bin with an overlapping pair and once more to
+  // clear after it.
   logic        choice_gclk;
+  logic        fade_gclk;
+  logic        choice_load;
+  logic        overlap_read;
+  logic        mix_live;
   logic [31:0] mix_base;
   logic [33:0] mix_difference;
   logic [15:0] mix_weight;
 
+  assign choice_load  = stage_valid[8] && !stage_gap[8];
+  assign overlap_read = |(read_bin.present[BEAMS-2:0] & read_bin.present[BEAMS-1:1]);
+
   mackay_clock_gate u_gate_choice (
     .clk     (clk),
-    .enable  (stage_valid[8] && !stage_gap[8]),
+    .enable  (choice_load),
     .scan_en (scan_en),
     .gclk    (choice_gclk)
   );
 
+  mackay_clock_gate u_gate_fade (
+    .clk     (clk),
+    .enable  (choice_load && (overlap_read || mix_live)),
+    .scan_en (scan_en),
+    .gclk    (fade_gclk)
+  );
+
   always_ff @(posedge choice_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      mix_base       <= '0;
+      mix_base <= '0;
+    end else begin
+      mix_base <= choice_base;
+    end
+  end
+
+  always_ff @(posedge fade_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mix_live       <= 1'b0;
       mix_difference <= '0;
       mix_weight     <= '0;
     end else begin
-      mix_base       <= choice_base;
+      mix_live       <= overlap_read;
       mix_difference <= choice_difference;
       mix_weight     <= choice_weight;
     end
@@ -508,8 +532,12 @@ module mackay_readout
   // ---------------------------------------------------------------------------
 
   // Each product fits in 32 bits, because the weight is at most 2^15 and a
-  // difference is below 2^16 in size.
+  // difference is below 2^16 in size. The products follow their operands and
+  // load zero once after a pair.
   logic               product_gclk;
+  logic               product_fade_gclk;
+  logic               product_load;
+  logic               product_live;
   logic [31:0]        product_base;
   logic [31:0]        product_i;
   logic [31:0]        product_q;
@@ -521,20 +549,37 @@ module mackay_readout
   assign factor_q      = 32'(signed'(mix_difference[33:17]));
   assign factor_weight = 32'(mix_weight);
 
+  assign product_load = stage_valid[9] && !stage_gap[9];
+
   mackay_clock_gate u_gate_product (
     .clk     (clk),
-    .enable  (stage_valid[9] && !stage_gap[9]),
+    .enable  (product_load),
     .scan_en (scan_en),
     .gclk    (product_gclk)
+  );
+
+  mackay_clock_gate u_gate_product_fade (
+    .clk     (clk),
+    .enable  (product_load && (mix_live || product_live)),
+    .scan_en (scan_en),
+    .gclk    (product_fade_gclk)
   );
 
   always_ff @(posedge product_gclk or negedge rst_n) begin
     if (!rst_n) begin
       product_base <= '0;
+    end else begin
+      product_base <= mix_base;
+    end
+  end
+
+  always_ff @(posedge product_fade_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_live <= 1'b0;
       product_i    <= '0;
       product_q    <= '0;
     end else begin
-      product_base <= mix_base;
+      product_live <= mix_live;
       product_i    <= factor_i * factor_weight;
       product_q    <= factor_q * factor_weight;
     end
