@@ -373,14 +373,15 @@ module mackay_readout
   assign bin_stage[4].half    = presence_half;
   assign bin_stage[4].present = presence;
 
-  // The weights load only for a bin with an overlapping pair. A weight is
-  // read only for a pair of its own bin, whose presence bits loaded it at
-  // every stage.
+  // Weights, presence and parity load only for a bin with an overlapping
+  // pair or with a change of presence or parity. A weight is read only for a
+  // pair of its own bin, whose presence bits loaded it at every stage.
   for (genvar s = 5; s <= 8; s++) begin : g_delay
     logic                   delay_gclk;
-    logic                   weight_gclk;
+    logic                   record_gclk;
     logic                   load;
     logic                   overlap_in;
+    logic                   changed;
     logic [PAIRS-1:0][15:0] held_weight;
     logic                   held_parity;
     logic                   held_half;
@@ -388,6 +389,7 @@ module mackay_readout
 
     assign load       = stage_valid[s-1] && !stage_gap[s-1];
     assign overlap_in = |(bin_stage[s-1].present[BEAMS-2:0] & bin_stage[s-1].present[BEAMS-1:1]);
+    assign changed    = {bin_stage[s-1].present, bin_stage[s-1].parity} != {held_present, held_parity};
 
     mackay_clock_gate u_gate_delay (
       .clk     (clk),
@@ -396,30 +398,30 @@ module mackay_readout
       .gclk    (delay_gclk)
     );
 
-    mackay_clock_gate u_gate_weight (
+    mackay_clock_gate u_gate_record (
       .clk     (clk),
-      .enable  (load && overlap_in),
+      .enable  (load && (overlap_in || changed)),
       .scan_en (scan_en),
-      .gclk    (weight_gclk)
+      .gclk    (record_gclk)
     );
 
     always_ff @(posedge delay_gclk or negedge rst_n) begin
       if (!rst_n) begin
-        held_parity  <= 1'b0;
-        held_half    <= 1'b0;
-        held_present <= '0;
+        held_half <= 1'b0;
       end else begin
-        held_parity  <= bin_stage[s-1].parity;
-        held_half    <= bin_stage[s-1].half;
-        held_present <= bin_stage[s-1].present;
+        held_half <= bin_stage[s-1].half;
       end
     end
 
-    always_ff @(posedge weight_gclk or negedge rst_n) begin
+    always_ff @(posedge record_gclk or negedge rst_n) begin
       if (!rst_n) begin
-        held_weight <= '0;
+        held_weight  <= '0;
+        held_parity  <= 1'b0;
+        held_present <= '0;
       end else begin
-        held_weight <= bin_stage[s-1].weight;
+        held_weight  <= bin_stage[s-1].weight;
+        held_parity  <= bin_stage[s-1].parity;
+        held_present <= bin_stage[s-1].present;
       end
     end
 
