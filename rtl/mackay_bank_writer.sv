@@ -50,6 +50,19 @@ module mackay_bank_writer
     gate_beam_onehot[gate_sample.beam] = gate_valid;
   end
 
+  // Pairing and presence flags of all beams, clocked while a sample, a held
+  // half, a write or a strobe is in flight. The word mask is read only with
+  // its write valid, so the gate may stay closed on its reset value.
+  logic             flag_gclk;
+  logic [BEAMS-1:0] half_held;
+
+  mackay_clock_gate u_gate_flag (
+    .clk     (clk),
+    .enable  (prod_valid || prod_marker || gate_valid || strobe_accept || (|half_held) || (|wr_valid)),
+    .scan_en (scan_en),
+    .gclk    (flag_gclk)
+  );
+
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
 
     // -------------------------------------------------------------------------
@@ -121,7 +134,7 @@ module mackay_bank_writer
 
     // An even half waits for its odd partner. The marker comes with the
     // last slot of the closing PRI and writes every held half at once.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge flag_gclk or negedge rst_n) begin
       if (!rst_n) begin
         held       <= 1'b0;
         word_valid <= 1'b0;
@@ -133,6 +146,7 @@ module mackay_bank_writer
       end
     end
 
+    assign half_held[b] = held;
     assign wr_valid[b]  = word_valid;
     assign wr_parity[b] = word_parity;
     assign wr_addr[b]   = word_addr;
@@ -185,7 +199,7 @@ module mackay_bank_writer
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge flag_gclk or negedge rst_n) begin
       if (!rst_n) begin
         present <= 1'b0;
       end else begin
