@@ -72,7 +72,19 @@ module mackay_ahb_regs
   assign commit_request = take && ahb_hwrite && ahb_haddr[9:2] == ADDR_COMMIT;
   assign commit_refused = commit_request && (!commit_ready || commit);
 
-  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+  // Data-phase registers, clocked for a transfer and the cycle after it. The
+  // address is read only with a write or read flag, so it may go stale. A
+  // commit or the first ERROR cycle always comes with data_write.
+  logic data_gclk;
+
+  mackay_clock_gate u_gate_data (
+    .clk     (hclk),
+    .enable  (take || data_write || data_read || error_second),
+    .scan_en (scan_en),
+    .gclk    (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       data_write   <= 1'b0;
       data_read    <= 1'b0;
