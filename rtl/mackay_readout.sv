@@ -158,8 +158,6 @@ module mackay_readout
       stage_valid     <= '0;
       stage_gap       <= '0;
       stage_last      <= '0;
-      read_request    <= '0;
-      rd_valid        <= '0;
       rc_tvalid       <= 1'b0;
       rc_tuser        <= 1'b0;
       rc_tlast        <= 1'b0;
@@ -171,8 +169,6 @@ module mackay_readout
       stage_valid[4] <= sequencer_valid;
       stage_gap[4]   <= !(|present);
       stage_last[4]  <= sequencer_last;
-      read_request   <= need_read;
-      rd_valid       <= read_request;
 
       for (int s = 5; s <= 8; s++) begin
         stage_valid[s] <= stage_valid[s-1];
@@ -193,6 +189,26 @@ module mackay_readout
       rc_tvalid <= stage_valid[11];
       rc_tuser  <= stage_valid[11] && stage_gap[11];
       rc_tlast  <= stage_valid[11] && stage_last[11];
+    end
+  end
+
+  // Read requests, which a gap line leaves at zero
+  logic request_valid_gclk;
+
+  mackay_clock_gate u_gate_request_valid (
+    .clk     (clk),
+    .enable  ((|need_read) || (|read_request) || (|rd_valid)),
+    .scan_en (scan_en),
+    .gclk    (request_valid_gclk)
+  );
+
+  always_ff @(posedge request_valid_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= '0;
+      rd_valid     <= '0;
+    end else begin
+      read_request <= need_read;
+      rd_valid     <= read_request;
     end
   end
 
