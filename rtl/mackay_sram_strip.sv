@@ -23,6 +23,18 @@ module mackay_sram_strip
 
   logic [BEAMS-1:0] write;
   logic [BEAMS-1:0] read;
+  logic [BEAMS-1:0] access;
+  logic [BEAMS-1:0] read_pending;
+  logic             pin_gclk;
+
+  // SRAM enables of the whole strip, clocked for an access and the two
+  // cycles that clear its enables and read flag
+  mackay_clock_gate u_gate_pin (
+    .clk     (clk),
+    .enable  ((|write) || (|read) || (|access) || (|read_pending)),
+    .scan_en (scan_en),
+    .gclk    (pin_gclk)
+  );
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
     assign write[b] = wr_valid[b] && wr_parity[b] == BANK;
@@ -59,7 +71,7 @@ module mackay_sram_strip
       .gclk    (data_gclk)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pin_gclk or negedge rst_n) begin
       if (!rst_n) begin
         memory_enable <= 1'b0;
         write_enable  <= 1'b0;
@@ -83,6 +95,9 @@ module mackay_sram_strip
           else $error("bank %0d beam %0d: writes to both banks in one cycle", BANK, b);
       end
     end
+
+    assign access[b]       = memory_enable;
+    assign read_pending[b] = read_done;
 
     always_ff @(posedge address_gclk or negedge rst_n) begin
       if (!rst_n) begin
