@@ -359,6 +359,34 @@ accepted sample, which holds the multipliers still when there is nothing to
 compute. In the idle run the SRAMs are not enabled, the filter and writer are
 stopped, and the readout streams gap bins with its datapath held.
 
+The register groups below have a narrower enable of their own, because their
+values change far less often than their stage loads. None of them changes
+what is read.
+
+==========================================  ===================================
+Register group                              Loads
+==========================================  ===================================
+Crossfade weights, presence and parity in   for a bin with an overlapping
+the readout delay stages (edges 5 to 8)     pair, or whose presence or parity
+                                            differs from the stage's copy
+Crossfade difference, weight and products   for a bin with an overlapping
+(edges 9 and 10)                            pair, and once after it to load
+                                            zero
+Read request flags                          while a read is requested, and
+                                            for the two cycles that clear it
+Writer pairing and presence flags           while a sample, a held half word,
+                                            a write or an accepted strobe is
+                                            in flight
+SRAM enables and read flag of a strip       for an access to that strip, and
+                                            for the two cycles that clear it
+AHB data-phase registers                    for a transfer, and for the
+                                            cycles that clear its flags
+==========================================  ===================================
+
+A weight is read only for a pair of its own bin, and the presence bits that
+travel with the bin load it at every stage, so a skipped load is never used.
+The data-phase address is read only with a write or read flag.
+
 9 Size
 ======
 
