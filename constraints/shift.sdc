@@ -39,6 +39,16 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # -----------------------------------------------------------------------------
+# Maximum transition
+# -----------------------------------------------------------------------------
+
+# Every net's edge is held to a tenth of the clk period. A slow edge spends
+# short-circuit current in every gate that it drives and widens the window in
+# which coupling from a neighbouring wire can upset the net. The slow corner
+# binds.
+set_max_transition 1.0 [current_design]
+
+# -----------------------------------------------------------------------------
 # Compute clock ports (clk): chains 0 to 5 and the stream interfaces
 # -----------------------------------------------------------------------------
 

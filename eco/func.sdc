@@ -1,7 +1,0 @@
-# =============================================================================
-# func.sdc : functional mode constraints of release 1.1
-# =============================================================================
-
-# The constraints of release 1.0 with the maximum transition of release 1.1
-source [file join [file dirname [info script]] .. constraints func.sdc]
-source [file join [file dirname [info script]] transition.sdc]
