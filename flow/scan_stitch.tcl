@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]]} {
         continue
     }
+
+    # Spare flops carry no function and join no chain
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set clock [clock_port [$inst findITerm CLK]]
     if {![dict exists $flops $clock]} {
         error "scan_stitch: [$inst getName] is clocked by '$clock', neither clk nor hclk"

@@ -82,13 +82,19 @@ proc net_is_gated {net} {
 # Flops
 # -----------------------------------------------------------------------------
 
-# Flops and latches, scan flops included, without the SRAMs
+# Flops and latches, scan flops included, without the SRAMs. Spare flops
+# carry no function and are counted apart.
 set flops    0
 set gated    0
+set spares   0
 set ungated  {}
 foreach pin [all_registers -clock_pins] {
     set cell [$pin instance]
     if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+        continue
+    }
+    if {[string match spare_* [get_full_name $cell]]} {
+        incr spares
         continue
     }
     incr flops
@@ -110,6 +116,6 @@ foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated] {
 }
 
 set share [expr {100.0 * $gated / $flops}]
-set figure [format "%.1f%% of %d flops behind clock gates (target %.0f%%) in %s" \
-    $share $flops $target $design]
+set figure [format "%.1f%% of %d flops behind clock gates (target %.0f%%, %d spare flops apart) in %s" \
+    $share $flops $target $spares $design]
 verdict [expr {$share >= $target ? "PASS" : "FAIL"}] $figure

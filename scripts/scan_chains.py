@@ -29,7 +29,11 @@ def net_name(text):
 # -----------------------------------------------------------------------------
 
 # Each net maps to the nets that it feeds through a buffer, an inverter or an
-# assign, with the inversion, and to the scan flops whose scan input it drives
+# assign, with the inversion, and to the scan flops whose scan input it drives.
+# Spare flops join no chain and are counted apart.
+spares = []
+
+
 def read_netlist(path):
     with open(path) as file:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", file.read(), flags=re.S)
@@ -50,6 +54,8 @@ def read_netlist(path):
             followers.setdefault(pins["A"], []).append((pins["X"], 0))
         elif INVERTER.match(cell) and "A" in pins and "Y" in pins:
             followers.setdefault(pins["A"], []).append((pins["Y"], 1))
+        elif "SCD" in pins and name.startswith("spare_"):
+            spares.append(name)
         elif "SCD" in pins and "Q" in pins:
             readers.setdefault(pins["SCD"], []).append(name)
             outputs[name] = pins["Q"]
@@ -135,5 +141,5 @@ with open(arguments.plusargs, "w") as file:
     for chain, length in enumerate(lengths):
         file.write(f"+length{chain}={length} +inverted{chain}={inversions[chain]}\n")
 source = f", in the order of {arguments.order}" if arguments.order else ""
-print(f"scan_chains: {len(outputs)} scan flops, chain lengths {' '.join(map(str, lengths))}{source}, "
+print(f"scan_chains: {len(outputs)} scan flops and {len(spares)} spare flops, chain lengths {' '.join(map(str, lengths))}{source}, "
       f"inverting chains {[chain for chain in range(CHAINS) if inversions[chain]]}")
