@@ -4,6 +4,8 @@
 
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 # -----------------------------------------------------------------------------
 # Clock gates beside their registers
 # -----------------------------------------------------------------------------

@@ -17,9 +17,24 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set ::wire_corner $corner
+source [file join [file dirname [info script]] .. flow wire_rc.tcl]
+
+# Extraction gives the typical corner's capacitance, which the SPEF unit
+# scales to this corner's
 if {$::env(REPORT_PARASITICS) eq "extraction"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $reports/extracted.spef
+    set file [open $reports/extracted.spef]
+    set spef [read $file]
+    close $file
+    set scale [dict get $wire_scales $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" spef]} {
+        error "report_tree: no capacitance unit of 1 PF in $reports/extracted.spef"
+    }
+    set file [open $reports/extracted.spef w]
+    puts -nonewline $file $spef
+    close $file
     read_spef $reports/extracted.spef
 } else {
     estimate_parasitics -placement
