@@ -10,6 +10,9 @@ import sys
 
 RUNS = ("workload", "partial", "idle")
 LIMITS = {"partial": 40.0, "idle": 15.0}
+
+# Release 1.2 spends at least 10% less than the 22.56 mW of releases 1.0 and 1.1
+FULL_LOAD_MW = 20.30
 MIN_ANNOTATED = 95.0
 
 
@@ -47,6 +50,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("report_dir")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", default="")
+parser.add_argument("--def", dest="layout", default="")
 arguments = parser.parse_args()
 
 power = {}
@@ -67,8 +71,8 @@ if power["workload"] <= 0.0:
 
 # Results
 print(f"power: netlist {arguments.netlist}, typical corner, macros excluded")
-print(f"power: {'workload':<9} {power['workload']:8.3f} mW")
-passed = True
+passed = power["workload"] <= FULL_LOAD_MW
+print(f"power: {'workload':<9} {power['workload']:8.3f} mW  (at most {FULL_LOAD_MW:.2f} mW)")
 for run, limit in LIMITS.items():
     share = 100.0 * power[run] / power["workload"]
     passed = passed and share <= limit
@@ -79,8 +83,13 @@ for run, limit in LIMITS.items():
 print("power: SRAMs     " + "  ".join(f"{run} {sram[run]:.3f} mW" for run in RUNS) + " (not judged)")
 
 # Without extracted wires the figures rest on pin loads alone
-basis = f"parasitics {arguments.spef}" if arguments.spef else "estimate without parasitics"
+if arguments.spef:
+    basis = f"parasitics {arguments.spef}"
+elif arguments.layout:
+    basis = f"wires estimated on the placement of {arguments.layout}"
+else:
+    basis = "estimate without parasitics"
 idle = 100.0 * power["idle"] / power["workload"]
 partial = 100.0 * power["partial"] / power["workload"]
-verdict(passed, f"idle {idle:.1f}%, partial {partial:.1f}% of full load "
-                f"{power['workload']:.2f} mW ({basis})")
+verdict(passed, f"full load {power['workload']:.2f} mW (at most {FULL_LOAD_MW:.2f}), "
+                f"idle {idle:.1f}%, partial {partial:.1f}% of it ({basis})")

@@ -20,9 +20,18 @@ read_lef $platform/lef/$sram.lef
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $platform/lib/${sram}_typ_1p20V_25C.lib
 
-read_verilog $netlist
-link_design mackay_emu
-read_sdc $::env(POWER_SDC)
+# A layout stage before routing comes as DEF and is priced on estimated
+# wires; a routed netlist comes with its SPEF
+if {[info exists ::env(POWER_DEF)] && $::env(POWER_DEF) ne ""} {
+    read_def $::env(POWER_DEF)
+    read_sdc $::env(POWER_SDC)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_verilog $netlist
+    link_design mackay_emu
+    read_sdc $::env(POWER_SDC)
+}
 
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
