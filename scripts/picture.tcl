@@ -20,16 +20,17 @@ gui::show {
     # -------------------------------------------------------------------------
 
     # The Metal1 obstruction of the SRAM covers the whole macro and draws it.
-    # Standard cells outside a unit are hidden, because the GUI drops cells
-    # below about a pixel and they would appear only in wide pictures.
-    # Highlighted cells are drawn at any size.
+    # The GUI drops cells below about a pixel unless the detailed view is on,
+    # which outlines every cell in grey at any width. The units are highlighted
+    # over them. Fill and antenna cells hold no logic and stay hidden.
     gui::set_display_controls "Layers/*"             visible false
     gui::set_display_controls "Layers/Metal1"        visible true
-    gui::set_display_controls "Layers/Metal1"        color   "#505050"
+    gui::set_display_controls "Layers/Metal1"        color   "#34466e"
     gui::set_display_controls "Nets/*"               visible false
-    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Misc/Detailed view"   visible true
 
     # -------------------------------------------------------------------------
     # Units
@@ -131,12 +132,11 @@ gui::show {
     # cannot be measured
     set x [expr {$die_left + 10 * $pixel}]
     set y [expr {$die_bottom - 38 * $pixel}]
-    foreach {group color text patterns} [concat $units {- "#808080" "SRAM" {}}] {
+    set extra {- "#a0a0a4" "other cells" {} - "#4e69a5" "SRAM" {}}
+    foreach {group color text patterns} [concat $units $extra] {
         add_label -position [list $x $y] -anchor "left center" -color $color -size 10 "\u25a0 $text"
         set x [expr {$x + ([string length $text] * 7 + 34) * $pixel}]
     }
-    add_label -position [list [expr {$die_right - 10 * $pixel}] $y] -anchor "right center" \
-        -color "#a0a0a0" -size 10 "other cells not shown"
 
     save_image -width $width -area $area $::env(PICTURE_FILE)
 
