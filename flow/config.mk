@@ -36,8 +36,13 @@ export CORNERS = slow fast
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# DIE_AREA and CORE_AREA: 52% utilization of the measured cell area, 4:1
--include $(PROJECT_DIR)/build/flow/outline.mk
+# The outline of release 1.0, which the chip's floorplan holds. It was sized
+# for 52% utilization of the routed cells at 4:1.
+export DIE_AREA  = 0 0 4586.640 1163.610
+export CORE_AREA = 10.080 10.080 4576.560 1153.530
+
+# Pins stand where the floorplan of release 1.0 put them
+export FLOORPLAN_PINS = $(FLOW_SETTINGS)/mackay_emu.floorplan.def
 
 export PLACE_SITE         = CoreSite
 export MIN_ROUTING_LAYER  = Metal2
@@ -51,6 +56,7 @@ export MACRO_PLACE_HALO    = 20 20
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_SETTINGS)/rows.tcl
 export PDN_TCL             = $(FLOW_SETTINGS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SETTINGS)/spares.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -59,6 +65,10 @@ export PDN_TCL             = $(FLOW_SETTINGS)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)/pins.tcl
 export IO_PLACER_H          = Metal3
 export IO_PLACER_V          = Metal2
+
+# Estimates take sign-off's wire values by corner before every repair
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/wire_rc.tcl
+export PRE_RESIZE_TCL       = $(FLOW_SETTINGS)/wire_rc.tcl
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
@@ -73,13 +83,20 @@ export SCAN_CHAINS_FILE              = $(PROJECT_DIR)/build/flow/scan_chains.txt
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 holds on the clock nets too. The tree is
-# built of buffers up to sg13g2_buf_8: from the whole library the tree builder
-# took 16x cells for nets that a buf_8 or smaller drives within its slew aim,
-# at twice the power of a buf_8.
+# The Liberty fanout limit of 8 holds on the clock nets too. The register
+# clock pins aim at 0.2 ns of slew at the slow corner: the flops' clock pin
+# energy is flat up to 0.33 ns, and the tree builder's own aim of 84 ps took
+# sg13g2_buf_8 leaves at four times the internal energy of a buf_2. The
+# tree is built of buffers up to sg13g2_buf_4, which drive a leaf of eight
+# flops within that aim.
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
-export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 \
-                     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.2 \
+                     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# Repair drives a long load from a flop through a buffer rather than the 2x
+# scan flop. The flop spends its larger clock-pin energy on every edge, the
+# buffer only when the value changes.
+export DONT_USE_CELLS = sg13g2_sdfrbpq_2
 
 # The constraints are read again on the built tree before repair, and hold
 # into the SRAM inputs wants a margin
