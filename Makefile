@@ -28,11 +28,11 @@ UNITS := mackay_rx_gate mackay_fd_filter mackay_bank_writer mackay_sram_strip \
 include tools/tools.mk
 
 .PHONY: FORCE signoff signoff-function all synth synth-units floorplan place place-report place-picture \
-        cts tree-report grt route-report route finish layout views picture \
-        signoff-slack ci ci-place ci-eco check-placed check-floorplan early equiv \
+        cts tree-report grt route-report route finish layout views picture picture-tree \
+        signoff-slack ci ci-place ci-layout check-placed check-floorplan early equiv floorplan-def \
         test-checks clean-flow clean
 
-all: layout views picture release-1.1
+all: layout views picture picture-tree
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -105,22 +105,15 @@ $(SRAM_VIEW_LIB): $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(STAMP_DIR)/s
 	python3 flow/sram_view.py $< $@
 
 # Floorplan and placement hooks; a change to any of them starts the flow again
-PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/rows.tcl flow/tracks.tcl \
-               flow/routing_layers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_TOOL_HOOKS)
+PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/wire_rc.tcl flow/mackay_emu.floorplan.def flow/pdn.tcl flow/spares.tcl \
+               flow/rows.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl \
+               flow/scan_stitch.tcl $(FLOW_TOOL_HOOKS)
 
 STAMP_place := $(PLACE_HOOKS)
 
-FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_DIR)/outline.mk $(SRAM_LIBS) \
-               $(STAMP_DIR)/flow.sha $(STAMP_DIR)/place.sha
+FLOW_INPUTS := $(SYNTH_NETLIST) $(SRAM_LIBS) $(STAMP_DIR)/flow.sha $(STAMP_DIR)/place.sha
 
-STAMP_outline := flow/outline.tcl
-
-$(FLOW_DIR)/outline.mk: $(SYNTH_NETLIST) $(STAMP_DIR)/outline.sha
-	mkdir -p $(FLOW_DIR)
-	OUTLINE_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_RUN) flow/outline.tcl 2>&1 | tee $(FLOW_DIR)/outline.log
-
-# A new netlist, outline or constraint starts the flow again from the floorplan.
+# A new netlist, floorplan or constraint starts the flow again from the floorplan.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_INPUTS)
 	rm -rf $(FLOW_RESULTS) $(CURDIR)/$(FLOW_DIR)/logs $(CURDIR)/$(FLOW_DIR)/reports
 	mkdir -p $(FLOW_RESULTS)
@@ -162,14 +155,6 @@ GRT_DB   := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 GDS      := $(FLOW_RESULTS)/6_final.gds
-
-# Release 1.1: the ECO writes a routed database of a flow variant of its own,
-# which the flow finishes as it finished release 1.0
-ECO_DIR      := build/eco
-ECO_RESULTS  := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
-ECO_DB       := $(ECO_RESULTS)/5_route.odb
-ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
-ECO_GDS      := $(ECO_RESULTS)/6_final.gds
 
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(word 2,$(SRAM_LIBS))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEW_LIB)
@@ -218,26 +203,9 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# RELEASE=1.1 builds the same views from the database of the ECO (see the
-# section of release 1.1 below); the default is release 1.0.
-RELEASE ?= 1.0
-ifeq ($(RELEASE),1.0)
-FINAL_DIR     := build/final
-VIEW_DB       := $(FINAL_DB)
-VIEW_GDS      := $(GDS)
-MODE_SDC_DIR  := constraints
-VIEW_BOUND    :=
-SIGNOFF_TOML  := signoff/$(TOP).toml
-else ifeq ($(RELEASE),1.1)
-FINAL_DIR     := build/eco/final
-VIEW_DB       := $(ECO_FINAL_DB)
-VIEW_GDS      := $(ECO_GDS)
-MODE_SDC_DIR  := eco
-VIEW_BOUND    := eco/transition.sdc
-SIGNOFF_TOML  := signoff/$(TOP)_eco.toml
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
+FINAL_DIR    := build/final
+VIEW_DB      := $(FINAL_DB)
+VIEW_GDS     := $(GDS)
 VIEW_RESULTS := $(dir $(VIEW_DB))
 
 VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
@@ -271,12 +239,10 @@ $(FINAL_DIR)/$(TOP).scan_chains.txt: $(VIEW_DB)
 	cp $(FLOW_DIR)/scan_chains.txt $@
 
 # The timing views are written from constraints without set_driving_cell,
-# which the models would count into every arc. A release with a bound of its
-# own has it added behind them.
-$(FINAL_DIR)/sdc/func.sdc: constraints/func.sdc $(VIEW_BOUND)
+# which the models would count into every arc
+$(FINAL_DIR)/sdc/func.sdc: constraints/func.sdc
 	mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
-	$(if $(VIEW_BOUND),grep -v '^ *#' $(VIEW_BOUND) >> $@)
 
 $(FINAL_DIR)/sdc/crossings.sdc: constraints/crossings.sdc
 	mkdir -p $(dir $@)
@@ -288,10 +254,9 @@ VIEW_SDCS := $(FINAL_DIR)/sdc/func.sdc $(FINAL_DIR)/sdc/crossings.sdc
 $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_slow.lib ;
 
 # Each mode's constraints as signed off, with the clocks propagated
-$(FINAL_DIR)/$(TOP)_%.sdc: $(VIEW_DB) $(MODE_SDC_DIR)/%.sdc constraints/%.sdc constraints/crossings.sdc \
-                           $(VIEW_BOUND) scripts/write_sdc.tcl
+$(FINAL_DIR)/$(TOP)_%.sdc: $(VIEW_DB) constraints/%.sdc constraints/crossings.sdc scripts/write_sdc.tcl
 	mkdir -p $(FINAL_DIR)
-	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEW_DB) VIEWS_SDC=$(MODE_SDC_DIR)/$*.sdc VIEWS_FILE=$@ \
+	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEW_DB) VIEWS_SDC=constraints/$*.sdc VIEWS_FILE=$@ \
 	    $(PNR_RUN) scripts/write_sdc.tcl 2>&1 | tee $(FINAL_DIR)/sdc_$*.log
 
 $(FINAL_DIR)/$(TOP)_slow.lib: $(VIEW_DB) $(VIEW_SDCS) scripts/write_views.tcl $(SRAM_VIEW_LIB)
@@ -317,52 +282,27 @@ $(PICTURE): $(FINAL_DIR)/$(TOP).def scripts/picture.tcl
 	    $(PICTURE_RUN) scripts/picture.tcl
 	test $$(stat -c %s $@) -lt 200000
 
+# Clock tree by level, with a table of its cells in the log
+PICTURE_TREE := $(dir $(FINAL_DIR))$(TOP)_tree.png
+
+picture-tree: $(PICTURE_TREE)
+
+$(PICTURE_TREE): $(FINAL_DIR)/$(TOP).def scripts/picture_tree.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PICTURE_RUN) scripts/picture_tree.tcl | tee $(basename $@).log
+	test $$(stat -c %s $@) -lt 200000
+
 # -----------------------------------------------------------------------------
-# Release 1.1: ECO on the routed database of release 1.0
+# Floorplan of the block
 # -----------------------------------------------------------------------------
 
-# The ECO starts from a copy of the routed database of release 1.0 and the
-# sign-off command's own extraction of that layout. It adds the maximum
-# transition of eco/transition.sdc and repairs by buffers, which only the
-# changed nets route to (eco/eco.tcl). The flow then finishes the database
-# and writes its GDS, as for release 1.0, in a flow variant of its own.
-ECO_START := $(ECO_DIR)/start
-ECO_SPEF  := $(ECO_START)/parasitics/slow_1p08V_125C.spef
-
-STAMP_eco := eco/eco.tcl eco/layout.sdc eco/transition.sdc $(FLOW_SDC) $(FUNC_SDC) constraints/crossings.sdc
-
-.PHONY: eco eco-start release-1.1
-
-$(ECO_SPEF): build/final/$(TOP).def build/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --only parasitics --out $(ECO_START)
-	test -s $@
-
-eco-start: $(ECO_SPEF)
-
-$(ECO_DB): $(FINAL_DB) $(ECO_SPEF) $(STAMP_DIR)/eco.sha $(SLOW_LIBS) $(FAST_LIBS)
-	rm -rf $(ECO_RESULTS) $(ECO_DIR)/reports
-	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
-	cp $(FINAL_DB) $(ECO_DIR)/start.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(ECO_DIR)/start.odb ECO_SPEF=$(ECO_SPEF) \
-	ECO_SDC=eco/layout.sdc ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
-	ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=Metal5 \
-	ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_OUT_DB=$(ECO_DB).new \
-	ECO_OUT_SDC=$(ECO_RESULTS)/5_route.sdc ECO_REPORT_DIR=$(ECO_DIR)/reports \
-	    $(PNR_RUN) eco/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
-	rm -f $(ECO_DIR)/start.odb
-	mv $(ECO_DB).new $(ECO_DB)
-
-$(ECO_FINAL_DB): $(ECO_DB)
-	$(FLOW_RUN) FLOW_VARIANT=eco do-finish
-
-$(ECO_GDS): $(ECO_FINAL_DB)
-	$(FLOW_RUN) FLOW_VARIANT=eco do-gds
-
-eco: $(ECO_GDS)
-
-# Views and picture of release 1.1
-release-1.1: eco
-	$(MAKE) --no-print-directory views picture RELEASE=1.1
+# The outline, rows, pins and SRAMs of release 1.0, which the chip's floorplan
+# holds. It is written from the routed DEF of release 1.0, built by make at
+# commit 0e58236, given as FLOORPLAN_FROM.
+floorplan-def:
+	test -f "$(FLOORPLAN_FROM)"
+	python3 scripts/write_floorplan.py $(FLOORPLAN_FROM) flow/$(TOP).floorplan.def \
+	    --origin "the routed layout of release 1.0 (make at commit 0e58236)"
 
 # -----------------------------------------------------------------------------
 # Sign-off of timing and electrical rules on the layout
@@ -372,39 +312,24 @@ signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_slack
 
 # Whole sign-off from the committed files: layout, views, every check of the
-# sign-off command in both modes, then the project's own checks, for release
-# 1.0 and then for its ECO, release 1.1. A release is run as
-# make signoff SIGNOFF_FLAGS=--release.
+# sign-off command in both modes, then the project's own checks. A release is
+# run as make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS :=
 
-.PHONY: signoff-1.0 signoff-1.1
-
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	exit $$status
-
-signoff-1.0: layout views picture
+signoff: layout views picture picture-tree
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-1.1: release-1.1
-	status=0; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks RELEASE=1.1 || status=1; \
-	exit $$status
-
 clean-flow:
-	rm -rf $(FLOW_DIR) build/final $(ECO_DIR)
+	rm -rf $(FLOW_DIR) build/final
 
 # -----------------------------------------------------------------------------
 # Continuous integration: global placement, its checks and equivalence
 # -----------------------------------------------------------------------------
 
-ci: signoff-function ci-place check-placed check-floorplan early equiv ci-eco
+ci: signoff-function ci-place check-placed check-floorplan early equiv ci-layout
 
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff_function
@@ -424,13 +349,10 @@ check-floorplan: $(FLOW_DIR)/3_3_place_gp.def
 early: $(FLOW_DIR)/3_3_place_gp.def
 	signoff run signoff/$(TOP).toml --early $<
 
-# The ECO of release 1.1 from an empty build folder: layout of release 1.0,
-# its sign-off extraction and the ECO, held to release 1.0 by the frozen check
-ci-eco:
-	$(MAKE) --no-print-directory build/final/$(TOP).def build/final/$(TOP).gds
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory build/eco/final/$(TOP).def build/eco/final/$(TOP).gds RELEASE=1.1
-	signoff run signoff/$(TOP)_eco.toml --only frozen --out build/signoff_eco_frozen
+# The routed layout, held to the floorplan of release 1.0 by the frozen check
+ci-layout: layout
+	$(MAKE) --no-print-directory build/final/$(TOP).def
+	signoff run signoff/$(TOP).toml --only frozen --out build/signoff_frozen
 
 # The checker refuses links and inputs in its working folder: it runs in the
 # real build folder, with its inputs one level down.
@@ -454,7 +376,7 @@ test-checks: $(FLOW_DIR)/3_3_place_gp.def $(FLOW_RESULTS)/3_3_place_gp.odb
 	    $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/tests $(PNR_RUN)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
 
 # -----------------------------------------------------------------------------
 # Own checks: clock gating, unknown outputs, scan shift and power
@@ -467,6 +389,7 @@ CHECK_DIR     := build/checks
 CHECK_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_CHECK   := $(filter $(FINAL_DIR)/$(TOP).v,$(CHECK_NETLIST))
 CHECK_SPEF    := $(if $(FINAL_CHECK),$(wildcard $(FINAL_DIR)/$(TOP).spef))
+CHECK_DEF     :=
 SCAN_ORDER    := $(if $(FINAL_CHECK),$(wildcard $(FINAL_DIR)/$(TOP).scan_chains.txt))
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -512,7 +435,8 @@ check-scan:
 
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	scripts/run_check.sh check_power $(POWER_DIR)/check_power.log 60 \
-	    python3 scripts/check_power.py $(POWER_DIR) --netlist $(CHECK_NETLIST) --spef "$(CHECK_SPEF)"
+	    python3 scripts/check_power.py $(POWER_DIR) --netlist $(CHECK_NETLIST) --spef "$(CHECK_SPEF)" \
+	    --def "$(CHECK_DEF)"
 
 # Activity of one testbench run on the netlist, then its power. The VCD of the
 # full load takes over a gigabyte, so it is removed once read.
@@ -525,10 +449,25 @@ $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) tb/mackay_emu_tb
 	    > $(POWER_DIR)/$*.sim.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.sim.log \
 	    || { echo "check_power: FAIL the $* run did not pass on the netlist (see $(POWER_DIR)/$*.sim.log)"; exit 1; }
 	POWER_NETLIST=$(CHECK_NETLIST) POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SDC=$(FUNC_SDC) \
-	POWER_SPEF="$(CHECK_SPEF)" POWER_SCOPE=mackay_emu_tb/dut POWER_REPORT=$(POWER_DIR)/$* \
+	POWER_SPEF="$(CHECK_SPEF)" POWER_DEF="$(CHECK_DEF)" POWER_SCOPE=mackay_emu_tb/dut POWER_REPORT=$(POWER_DIR)/$* \
 	PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 $(POWER_RUN) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
 	    || { echo "check_power: FAIL no power for the $* run (see $(POWER_DIR)/$*.power.log)"; exit 1; }
 	rm -f $(POWER_DIR)/$*.vcd
+
+# Power of a saved layout stage before routing, such as STAGE=4_cts, on wires
+# estimated from its placement
+STAGE     ?= 4_cts
+STAGE_DIR := build/stage/$(STAGE)
+
+.PHONY: stage-power
+
+STAGE_DB  ?= $(FLOW_RESULTS)/$(STAGE).odb
+
+stage-power: $(STAGE_DB)
+	mkdir -p $(STAGE_DIR)
+	STAGE_DB=$< STAGE_NETLIST=$(STAGE_DIR)/$(TOP).v STAGE_DEF=$(STAGE_DIR)/$(TOP).def \
+	    $(PNR_RUN) scripts/write_stage.tcl > $(STAGE_DIR)/write_stage.log 2>&1
+	$(MAKE) --no-print-directory power CHECK_NETLIST=$(STAGE_DIR)/$(TOP).v CHECK_DEF=$(STAGE_DIR)/$(TOP).def
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs
@@ -536,9 +475,11 @@ $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) tb/mackay_emu_tb
 
 TEST_DIR := $(CHECK_DIR)/tests
 
-.PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-views
+.PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
+        test-checks-views
 
-test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-views
+test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
+             test-checks-views
 
 # The bad netlists are made from the synthesized netlist as it stands, so that
 # a test never starts synthesis.
@@ -575,6 +516,11 @@ test-checks-power: | $(SYNTH_NETLIST)
 	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power.log \
 	    $(MAKE) --no-print-directory power CHECK_NETLIST=$(TEST_DIR)/enable_muxes.v \
 	    CHECK_DIR=$(TEST_DIR)/power
+
+# The power reports of release 1.1, over the full-load limit of release 1.2
+test-checks-power-limit:
+	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power_limit.log \
+	    python3 scripts/check_power.py tests/cases/power_release_1_1 --netlist release_1.1
 
 # A grid plan whose TopMetal1 pitch differs from the routed straps
 test-checks-views: $(VIEWS)

@@ -15,6 +15,17 @@ def   = "build/final/mackay_emu.def"
 gds   = "build/final/mackay_emu.gds"
 
 # ------------------------------------------------------------------------------
+# Floorplan held by the chip
+# ------------------------------------------------------------------------------
+
+# The chip's floorplan holds the outline, rows and pins of release 1.0, which
+# the floorplan DEF of the block keeps with its SRAMs
+[frozen]
+start  = "flow/mackay_emu.floorplan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the outline, pin places and pin order of release 1.0 stay, so the block fits the chip's floorplan"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -25,6 +36,13 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Maximum transition, set in both modes' constraints
+# ------------------------------------------------------------------------------
+
+[timing]
+max_slew_ns = 1.0
 
 # ------------------------------------------------------------------------------
 # Scan, added by the flow
