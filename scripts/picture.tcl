@@ -50,6 +50,9 @@ gui::show {
             select -type Inst -name $pattern -filter "Placement status=PLACED" -highlight $group
         }
     }
+
+    # Spare cells stand fixed in groups
+    select -type Inst -name spare_* -highlight 7
     gui::clear_selections
 
     # -------------------------------------------------------------------------
@@ -132,10 +135,10 @@ gui::show {
     # cannot be measured
     set x [expr {$die_left + 10 * $pixel}]
     set y [expr {$die_bottom - 38 * $pixel}]
-    set extra {- "#a0a0a4" "other cells" {} - "#4e69a5" "SRAM" {}}
+    set extra {- "#0000ff" "spares" {} - "#a0a0a4" "other cells" {} - "#4e69a5" "SRAM" {}}
     foreach {group color text patterns} [concat $units $extra] {
         add_label -position [list $x $y] -anchor "left center" -color $color -size 10 "\u25a0 $text"
-        set x [expr {$x + ([string length $text] * 7 + 34) * $pixel}]
+        set x [expr {$x + ([string length $text] * 7 + 26) * $pixel}]
     }
 
     save_image -width $width -area $area $::env(PICTURE_FILE)
