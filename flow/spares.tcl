@@ -124,6 +124,9 @@ for {set line 0} {$line < $lines} {incr line} {
         incr cells [llength $members]
     }
 }
+# Supplies of the new cells, by the grid's connection rules
+global_connect
+
 # Farthest point of the rows from a group, sampled every 10 um
 set anchors {}
 foreach inst [$block getInsts] {
