@@ -46,8 +46,27 @@ foreach query $::empty_queries {
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+# Spare flops are built with their clock pin tied low, so they are the only
+# registers allowed without a clock
 foreach kind {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks} {
     with_output_to_variable text { check_setup -verbose $kind }
+    if {$kind eq "-no_clock"} {
+        set pins {}
+        set spares 0
+        foreach line [split $text \n] {
+            set pin [string trim $line]
+            if {$pin eq "" || [string match "Warning:*" $pin]} {
+                continue
+            }
+            if {[string match spare_*/CLK $pin]} {
+                incr spares
+            } else {
+                lappend pins $pin
+            }
+        }
+        puts "check_placed: $spares spare flops without a clock"
+        set text [join $pins \n]
+    }
     if {[string trim $text] ne ""} {
         lappend failures "check_setup $kind:\n$text"
     }
