@@ -314,19 +314,26 @@ foreach bterm [$block getBTerms] {
 # Scan flops and chains
 # -----------------------------------------------------------------------------
 
+# Spare flops join no chain until a change in metal uses them
 set plain   0
+set spares  0
 set flops   {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_dfrbpq?_[12]$} $master]} {
         incr plain
     } elseif {[regexp {^sg13g2_sdfrbpq?_[12]$} $master]} {
-        lappend flops $inst
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        } else {
+            lappend flops $inst
+        }
     }
 }
 if {$plain} {
     fail "$plain flops have no scan twin"
 }
+puts "scan: $spares spare flops apart"
 
 # The source of a net, looking back through buffers and inverters: an
 # instance or a port
