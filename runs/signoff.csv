@@ -2,19 +2,19 @@ name,figure,value
 mackay_emu,bench_bins_per_kcycle,1000
 mackay_emu,bench_samples_per_kcycle,1000
 mackay_emu,bench_strobe_to_bin_cycles,12
-mackay_emu,cell_area_um2,608985
+mackay_emu,cell_area_um2,629082
 mackay_emu,core_area_um2,5.21264e+06
 mackay_emu,die_area_um2,5.33706e+06
-mackay_emu,excepted_endpoints,11282
+mackay_emu,excepted_endpoints,11286
 mackay_emu,exceptions,14
-mackay_emu,hold_slack_ns,0.064362
+mackay_emu,hold_slack_ns,0.075878
 mackay_emu,max_delays_ns,10
 mackay_emu,period_ns,10
-mackay_emu,power_mw,23.7253
-mackay_emu,setup_slack_ns,1.17947
-mackay_emu,synth_cells,24295
-mackay_emu,timed_endpoints,35110
-mackay_emu,wire_length_um,3.20033e+06
+mackay_emu,power_mw,20.8491
+mackay_emu,setup_slack_ns,1.5035
+mackay_emu,synth_cells,24248
+mackay_emu,timed_endpoints,35144
+mackay_emu,wire_length_um,3.15934e+06
 mackay_emu-eco,bench_bins_per_kcycle,1000
 mackay_emu-eco,bench_samples_per_kcycle,1000
 mackay_emu-eco,bench_strobe_to_bin_cycles,12
