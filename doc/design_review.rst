@@ -15,7 +15,8 @@ errors and mode changes (L) and the budgets (B) through the design. The second
 worked six cases of its own (R1 to R6). A later review of the routed block, read
 as a hand-off, found two faults in the netlist and the scan structure (H1, H2),
 which changed the design after its first freeze. A review of release 1.0, its
-constraints, routed netlist and records, found three more (H3 to H5). The
+constraints, routed netlist and records, found three more (H3 to H5), and a
+review of release 1.1 three more (H6 to H8). The
 table below gives each failing case, its severity, the fix and the bench run,
 assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -78,4 +79,17 @@ H5      The run records gave the verdict lines but no timing       minor     Eac
         paths.                                                               func at the slow corner, the worst hold path of func at       release_2
                                                                              the fast corner and the worst setup paths of shift, each
                                                                              with its clock tree part, and the worst transitions.
+H6      On the routed layout of release 1.1 the flow's own timing  serious   The flow's estimates and stage reports take sign-off's wire   power recovery record, section 3:
+        read +1.424 ns of setup slack where sign-off read +1.128             values: capacitance times 1.12 at the slow corner and 0.88    endpoints of release 1.0 and 1.2 against
+        ns. The flow scaled no capacitance by corner and gave                at the fast one, vias at the LEF's 20 ohm. No step spends     sign-off
+        each via a tenth of the LEF's resistance, so it was up to            setup slack for power.
+        0.34 ns optimistic at the slow corner and 50 ps at the
+        fast one.
+H7      The layout picture draws only the cells that carry a       minor     Every placed standard cell is outlined in grey under the      make picture and make picture-tree on
+        unit's name, about 22% of them, so the clock tree, repair            unit colours, spare cells in blue, and a second picture       release 1.2
+        and ECO buffers and unnamed logic do not show.                       draws the clock tree by level.
+H8      The ECO put a buf_1 on an SRAM read-data branch within     minor     Release 1.2 has no ECO: the flow's repair meets the bound     worst setup path of release 1.2 in its
+        its 10% slew margin, and that branch became the worst                before the clock tree, ahead of timing repair. An ECO of      release record
+        setup path of release 1.1, 51 ps under release 1.0.                  slew is to leave out or size a buffer on a path within its
+                                                                             margin of the worst slack.
 ======  =========================================================  ========  ============================================================  ==========================================

@@ -9,12 +9,11 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-The block is delivered as one hard macro, ``mackay_emu``, of release 1.1.
-``make release-1.1`` builds every view of it from the repository into
-``build/eco/final/`` (``make views`` builds those of release 1.0 into
-``build/final/``), and none is committed. The figures in these notes are read
-from the views of release 1.1 (run signoff_5, ``runs/signoff_5.rst``, and
-the release run release_2, which built the same files) by
+The block is delivered as one hard macro, ``mackay_emu``, of release 1.2.
+``make views`` builds every view of it from the repository into
+``build/final/``, and none is committed. The figures in these notes are read
+from the views of release 1.2 (run signoff_6, ``runs/signoff_6.rst``, and
+the release run release_3, which built the same files) by
 ``scripts/view_figures.py``, which writes them to ``view_figures.txt`` beside
 the views. The table below lists the views.
 
@@ -35,11 +34,12 @@ Scan chains            ``mackay_emu.scan_chains.txt``              order of ever
 Each Liberty view is written in a session with only its own corner loaded, so
 the fast view carries fast delays throughout. The constraints behind them have
 no driving cell, which the model would otherwise count into every arc. They
-carry the maximum transition of release 1.1 (1.0 ns on every net), so the
-views' tables end at an input transition of 1.0 ns, and the chip must drive
-the block's inputs within that bound. Release 1.1 differs from release 1.0
-only by the buffers of its ECO, and its outline, pins and supply straps are
-those of release 1.0.
+carry the maximum transition of 1.0 ns on every net, so the views' tables end
+at an input transition of 1.0 ns, and the chip must drive the block's inputs
+within that bound. Release 1.2 is laid out anew, but its outline, pins and
+supply straps are those of releases 1.0 and 1.1, so it drops into the same
+place in the chip's floorplan. Its timing views and netlist differ from
+theirs.
 
 The views leave out the following.
 
@@ -92,8 +92,29 @@ Metal1     0.44        7.56 um   horizontal  standard-cell rails on every row
 =========  ==========  ========  ==========  =====================================
 
 The static IR-drop limit of 2% per rail holds for the block's own grid, fed on
-its TopMetal1 straps, and the block drops 0.03%. The chip's grid down to those
+its TopMetal1 straps, and the block drops 0.03% (0.32 mV). The chip's grid down to those
 straps adds its own drop, so the chip must budget the two together.
+
+The standard-cell area carries 32 groups of spare cells for a later change in
+the metal layers alone, on a grid of 360 x 230 um. Each group holds two
+sg13g2_inv_1, two sg13g2_nand2_1, two sg13g2_nor2_1, an sg13g2_a21oi_1, an
+sg13g2_mux2_1, an sg13g2_buf_2 and an sg13g2_sdfrbpq_1, in one row, with three
+sg13g2_tielo cells that hold every input low. The outputs are open, and the
+scan flop's clock and reset are tied low as well, so a change that uses it
+must connect them. The instances are named ``spare_LINE_COLUMN_N`` (the tie
+cells ``_tieN``), and their places are fixed. The table below gives the
+groups by region, with the lower-left corner of each group's first tie cell.
+
+=====================================  ======  ===========================  ====================
+Region                                 Groups  x (um)                       y (um)
+=====================================  ======  ===========================  ====================
+Centre, between the strips             16      1,753, 2,113, 2,473, 2,833   234, 465, 696, 926
+Channel of the west strip (bank 0)     8       313, 673, 1,033, 1,393       465, 696
+Channel of the east strip (bank 1)     8       3,193, 3,553, 3,913, 4,273   465, 696
+=====================================  ======  ===========================  ====================
+
+No row of the core lies farther than 323 um from a group. The spare cells and
+their tie cells are counted apart from the design's cells.
 
 3 Clocks and resets
 ===================
@@ -106,15 +127,17 @@ on the clock pin (rising edge).
 =======  ======  ================  ================
 Clock    Corner  Shortest (ns)     Longest (ns)
 =======  ======  ================  ================
-clk      slow    0.876             1.904
-clk      fast    0.388             0.837
-hclk     slow    1.317             1.415
-hclk     fast    0.578             0.619
+clk      slow    1.229             2.260
+clk      fast    0.542             0.968
+hclk     slow    1.657             1.777
+hclk     fast    0.749             0.795
 =======  ======  ================  ================
 
 The shortest ``clk`` paths are those of the SRAM clock pins, which are taken
-off the tree about 0.8 ns ahead of their pin registers at the slow corner. The
-registers themselves lie near the longest figure. The chip's tree should
+off the tree ahead of their pin registers. The registers themselves lie near
+the longest figure. The tree of release 1.2 aims at 0.2 ns of slew at the
+register clock pins with smaller buffers, so its insertion delay is about
+0.35 ns longer than that of release 1.1 at the slow corner. The chip's tree should
 balance the block's clock pins against this insertion delay, which is how the
 port budgets in section 4 were signed off.
 
@@ -139,21 +162,21 @@ clock-to-output time at the pin.
 Ports      Corner  Budget  Setup      Hold       Clock to      Available  Margin
                    (ns)    (ns)       (ns)       output (ns)   (ns)       (ns)
 =========  ======  ======  =========  =========  ============  =========  ========
-rx_*       slow    4.5     -0.255     1.362      .             5.5        5.755
-rx_*       fast    4.5     -0.149     0.607      .             5.5        5.649
-tg_*       slow    5.0     -0.525     1.348      .             5.0        5.525
-tg_*       fast    5.0     -0.250     0.588      .             5.0        5.250
-ahb_* in   slow    11.0    0.971      1.046      .             9.0        8.029
-ahb_* in   fast    11.0    0.364      0.432      .             9.0        8.636
-rc_*       slow    4.0     .          .          2.430-2.916   6.0        3.084
-rc_*       fast    4.0     .          .          1.046-1.241   6.0        4.759
-ahb_* out  slow    11.0    .          .          2.284-5.641   9.0        3.359
-ahb_* out  fast    11.0    .          .          0.935-2.344   9.0        6.656
+rx_*       slow    4.5     -0.926     1.782      .             5.5        6.426
+rx_*       fast    4.5     -0.410     0.769      .             5.5        5.910
+tg_*       slow    5.0     -0.842     1.417      .             5.0        5.842
+tg_*       fast    5.0     -0.370     0.571      .             5.0        5.370
+ahb_* in   slow    11.0    0.771      1.447      .             9.0        8.229
+ahb_* in   fast    11.0    0.259      0.630      .             9.0        8.741
+rc_*       slow    4.0     .          .          2.649-3.083   6.0        2.917
+rc_*       fast    4.0     .          .          1.127-1.300   6.0        4.700
+ahb_* out  slow    11.0    .          .          2.876-5.628   9.0        3.372
+ahb_* out  fast    11.0    .          .          1.261-2.380   9.0        6.620
 =========  ======  ======  =========  =========  ============  =========  ========
 
-Release 1.1's buffers changed the AHB windows only. The AHB inputs' setup at
-the pins fell from 1.471 to 0.971 ns at the slow corner, and the slowest AHB
-output rose from 5.473 to 5.641 ns, within the budget.
+Against release 1.1 the windows move with the longer insertion delay: setup at
+the input pins falls and hold rises by about the same amount, and the outputs
+leave later. Every window stays within its budget.
 
 Note that the hold times at the pins are positive. They are met when the
 chip's tree clocks the block's pins early by the insertion delay of section 3,
@@ -172,19 +195,20 @@ at up to 25 MHz. The table below gives the chains of the routed block.
 =======  =====  =====
 Chains   Clock  Flops
 =======  =====  =====
-0 to 4   clk    744 each
-5        clk    743
+0        clk    745
+1 to 5   clk    744 each
 6, 7     hclk   558 each
 =======  =====  =====
 
-The 5,579 scan flops are every flop of the block. The longest chain holds 744
-flops, 6.7% over the mean, so a full load takes 744 shift cycles. No chain
+The 5,581 scan flops are every flop of the design. The 32 spare scan flops are
+on no chain. The longest chain holds 745 flops, 6.8% over the mean, so a full
+load takes 745 shift cycles. No chain
 mixes clocks, so no lockup latch is needed, and every chain ends on a flop with
 a reset. Clock gates pass the clock while ``scan_en`` is high. With
 ``scan_mode`` high, ``rst_n`` reaches every compute flop directly.
 
 Each chain was shifted in simulation through the routed netlist (``make
-check-scan RELEASE=1.1``). No ATPG was run, and no fault coverage is given.
+check-scan``). No ATPG was run, and no fault coverage is given.
 The SRAMs' BIST ports are tied off inside the block, so the memories are
 tested through the functional path only.
 
@@ -192,9 +216,9 @@ tested through the functional path only.
 =======
 
 The specification measures standard-cell power. The table below gives the
-three figures of release 1.1 at the typical corner (1.20 V, 25 C), each
+three figures of release 1.2 at the typical corner (1.20 V, 25 C), each
 from the activity of one testbench run on the routed netlist with the
-parasitics of the SPEF view (``make power RELEASE=1.1``). The activity is zero-delay, so
+parasitics of the SPEF view (``make power``). The activity is zero-delay, so
 glitches are not counted. The SRAMs are given on their own line, from the
 same runs.
 
@@ -202,10 +226,17 @@ same runs.
 Load            Testbench run             Standard cells  Share of full    SRAMs (8)
                                                           load             (estimate)
 ==============  ========================  ==============  ===============  =============
-Full load       ``test=workload``         22.56 mW        100%             1.240 mW
-Partial load    ``test=partial``          7.19 mW         31.9%            0.308 mW
-Idle            ``test=idle``             3.02 mW         13.4%            0.007 mW
+Full load       ``test=workload``         19.66 mW        100%             1.240 mW
+Partial load    ``test=partial``          5.70 mW         29.0%            0.308 mW
+Idle            ``test=idle``             1.91 mW         9.7%             0.007 mW
 ==============  ========================  ==============  ===============  =============
+
+Full load is 12.9% under the 22.56 mW of releases 1.0 and 1.1. In idle, 0.92
+of the 1.91 mW goes to the clock tree buffers, whose trunk ahead of the clock
+gates runs in every cycle, 0.62 mW to the flops that idle still clocks (the
+synchronizers, the receiver's input registers, the readout's tags while gap
+lines stream, the status copy), 0.19 mW to the clock gates' own clock pins and
+0.19 mW to the rest.
 
 The SRAM figures are estimates. They rest on the power tables of the SRAM's
 typical Liberty view, not on a simulation of the array. Power at the slow and

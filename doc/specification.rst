@@ -332,6 +332,8 @@ From release 1.1, every net's transition is held to 1.0 ns, a tenth of the
 clk period, in both modes and at every corner. Slow edges cost short-circuit
 current in the gates that they drive and widen the window in which coupling
 can upset a net. Release 1.0 was bound only by the Liberty default of 2.5 ns.
+Release 1.1 met the bound by an ECO; from release 1.2 both modes' constraints
+set it and the flow's repair meets it.
 
 Only these signals cross between the clocks: the request and acknowledge of a
 commit, the transfer register (held still from the commit until the
@@ -395,14 +397,19 @@ throughput unchanged. The planned size of about 32,000 cells counts the block
 as placed, with scan, the clock tree, hold cells and repair. The table below
 gives both settings that were built through routing with the same scripts.
 
-=====  ==================  ======  ===========  ============
-TAPS   Cells synthesized   Flops   Clock gates  Cells placed
-=====  ==================  ======  ===========  ============
-6      24,303              5,579   130          31,779
-7      26,785              5,951   134          35,010
-=====  ==================  ======  ===========  ============
+=============================  ==================  ======  ===========  ============
+TAPS                           Cells synthesized   Flops   Clock gates  Cells placed
+=============================  ==================  ======  ===========  ============
+6                              24,303              5,579   130          31,779
+7                              26,785              5,951   134          35,010
+6, release 1.2                 24,248              5,581   141          34,765
+=============================  ==================  ======  ===========  ============
 
-TAPS is set to 6, whose placed count comes nearest to 32,000.
+TAPS is set to 6, whose placed count came nearest to 32,000. Release 1.2
+places 34,765 cells, 8.6% over the estimate. Its narrower clock enables add
+11 clock gates, and the rest of the growth is buffers and hold cells of the
+repairs, which meet the 1.0 ns bound and time on sign-off's wire values. Its
+320 spare cells and their 96 tie cells are counted apart.
 
 10 Floorplan
 ============
@@ -418,8 +425,11 @@ pins. The AHB slave, the staging copy, the crossing and the control unit are
 placed by timing in the west half of the centre, between the filter and the
 west strip, and reach their west-edge pins along the channel.
 
-The outline is derived from the measured area, as below, so that the routed
-block comes out at the specification's 52% utilization.
+The outline of release 1.0 was derived from the measured area, as below, so
+that the routed block came out at the specification's 52% utilization. The
+chip's floorplan holds that outline and the pins, so from release 1.2 the
+outline is fixed at these figures and each pin keeps its layer, shape and
+place, and the utilization is what the netlist gives.
 
 ===========================================  ========================
 Quantity                                     Value
@@ -442,4 +452,17 @@ Metal4 supply pins, and TopMetal1 straps over the whole block, which are its
 supply pins. TopMetal2 is left to the chip. The clock enters at the north
 centre and is distributed along the long axis to both strips, with each clock
 gate at the median of its registers and the SRAM clock pins taken off the tree
-about 0.8 ns ahead of their pin registers.
+about 0.8 ns ahead of their pin registers. From release 1.2 the register clock
+pins aim at 0.2 ns of slew at the slow corner, with buffers up to the 4x size.
+A flop's clock-pin energy stays flat up to 0.33 ns of slew, and the sharper
+aim of earlier releases built the leaves of 8x buffers.
+
+From release 1.2 the standard-cell area carries spare cells, so that a later
+change of function can be made in the metal layers alone. They stand in 32
+groups on a grid of 360 x 230 um, and no row lies more than 323 um from a
+group. Each group holds two inverters, two two-input NANDs, two two-input
+NORs, an AND-OR-invert (A21OI), a two-input multiplexer, a buffer and a scan
+flop with reset, with three tie cells that hold their inputs low. Their places
+are fixed before placement, their outputs are open, and repair, resizing,
+fill and the scan chains leave them out. They are counted apart from the
+design's size.
