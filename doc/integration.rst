@@ -114,7 +114,10 @@ Channel of the east strip (bank 1)     8       3,193, 3,553, 3,913, 4,273   465,
 =====================================  ======  ===========================  ====================
 
 No row of the core lies farther than 323 um from a group. The spare cells and
-their tie cells are counted apart from the design's cells.
+their tie cells are counted apart from the design's cells. Sign-off asked for
+no allowance for them: its structure, electrical, equivalence and LVS checks
+pass with them as they stand. The project's own checks count the spare flops
+apart from the clock gating share and the chains, and allow them no clock.
 
 3 Clocks and resets
 ===================
