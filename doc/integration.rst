@@ -177,9 +177,9 @@ ahb_* out  slow    11.0    .          .          2.876-5.628   9.0        3.372
 ahb_* out  fast    11.0    .          .          1.261-2.380   9.0        6.620
 =========  ======  ======  =========  =========  ============  =========  ========
 
-Against release 1.1 the windows move with the longer insertion delay: setup at
-the input pins falls and hold rises by about the same amount, and the outputs
-leave later. Every window stays within its budget.
+Against release 1.1 the registers are clocked later after the clock pin, so
+setup at the input pins falls, hold rises and the outputs leave later. Every
+window stays within its budget.
 
 Note that the hold times at the pins are positive. They are met when the
 chip's tree clocks the block's pins early by the insertion delay of section 3,
