@@ -147,21 +147,21 @@ held zero, and the AHB data-phase registers followed ``HADDR`` on every hclk
 edge. The filter's products and operands lose about half their edges too, but
 on random data, which no enable can save.
 
-Seven RTL changes narrow these enables (commits 64a2642 to 6fba4e1 on the
-branch that was merged): the delay stages' weights, presence and parity load
-only for a bin with an overlapping pair or a change, the crossfade operands
-only around pairs, and the read requests, the writer's pairing flags, each
-strip's SRAM enables and the AHB data-phase registers on gates of their own.
-The receiver registers were left as they are: gating them off with every beam
-disabled would need the synchronizer's first stage, which the crossing rules
-forbid. A history kept as a ring would save 128 more edges, but adds a rotating
-multiplexer on the tight operand path and was not made. The testbench, the
-four-state check, coverage (100% of lines and branches), mutants (29 of 30,
-19 of 20 in control) and the equivalence of the synthesized netlist pass. The
-gated share of the flops rose from 98.2% to 99.4%, and synthesis gives 5,581
-flops and 141 clock gates, against 5,579 and 130. One new mutant survives: a
-lost reset of a strip's read flag, which the strip's new gate clears at its
-first edge (listed in the README).
+Seven RTL changes narrow these enables (commits 64a2642 to 6fba4e1): the delay
+stages' weights, presence and parity load only for a bin with an overlapping
+pair or a change, the crossfade operands only around pairs, and the read
+requests, the writer's pairing flags, each strip's SRAM enables and the AHB
+data-phase registers on gates of their own. The receiver registers were left
+as they are: gating them off with every beam disabled would need the
+synchronizer's first stage, which the crossing rules forbid. A history kept as
+a ring would save 128 more edges, but adds a rotating multiplexer on the tight
+operand path and was not made. The testbench, the four-state check, coverage
+(100% of lines and branches), mutants (29 of 30, 19 of 20 in control) and the
+equivalence of the synthesized netlist pass. The gated share of the flops rose
+from 98.2% to 99.4%, and synthesis gives 5,581 flops and 141 clock gates,
+against 5,579 and 130. One new mutant survives: a lost reset of a strip's read
+flag, which the strip's new gate clears at its first edge (listed in the
+README).
 
 The table below compares the clock-tree stage before and after. Both layouts
 have the outline, pins and spare cells of release 1.2 and the tree of release
