@@ -43,6 +43,14 @@ eco_1       ECO of release 1.1,          +1.128     0.000    +0.309 (15),       
             SIGNOFF PASS                 (15)                fast +0.064 (15)   (14)
 release_2   releases 1.0 and 1.1,        +1.128     0.000    +0.309 (16),       not read   0 (16)     614,392 um2 of cells, 52.3%
             SIGNOFF PASS                 (16)                fast +0.064 (16)   (14)
+power_1     clock tree stage, power      +1.191     0.000    +0.098 (18)        not routed not routed not recorded
+            trials (17)                  (18)
+route_11    GDS and views                +1.500 (3) 0.000    +0.260 (3),        not read   0 (5)      628,450 um2 of cells, 52.6%
+                                                             fast +0.090 (3)
+signoff_6   release 1.2, SIGNOFF PASS    +1.504     0.000    +0.175 (20),       0 (19)     0 (20)     629,082 um2 of cells, 52.6%
+                                         (20)                fast +0.076 (20)
+release_3   release 1.2, SIGNOFF PASS    +1.504     0.000    +0.175 (21),       0 (19)     0 (21)     629,082 um2 of cells, 52.6%
+                                         (21)                fast +0.076 (21)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -94,6 +102,23 @@ recorded in `ECO of release 1.1`_.
 release 1.1 with those of eco_1 (given here), DRC and LVS clean, recorded in
 `Release 1.1`_.
 
+(17) Twelve trees and repairs built on one placement and priced at the clock
+tree stage, on wires estimated from the placement, recorded in `Power
+recovery of release 1.2`_. The figures are those of the tree that was taken.
+
+(18) The flow's stage report on estimated wires, with sign-off's wire values
+by corner.
+
+(19) No gcell edge short of tracks. 13 edges stay one track over the reduced
+capacity, each with free tracks.
+
+(20) The whole sign-off run of release 1.2, SIGNOFF PASS with DRC and LVS
+clean, recorded in `Sign-off of release 1.2`_.
+
+(21) ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+f4b8914: SIGNOFF PASS with the figures of signoff_6, DRC and LVS clean,
+recorded in `Release 1.2`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -121,6 +146,12 @@ worst transitions from the sign-off timing reports. The reports of the runs
 in `First whole sign-off run`_, `Second sign-off run`_ and `Final sign-off
 run`_ were not kept, so those records quote none.
 
+Runs power_1, route_11 and signoff_6 are release 1.2: narrower clock enables,
+a clock tree aimed at 0.2 ns of slew, spare cells and the 1.0 ns bound in the
+design's constraints, laid out within the outline and pins of release 1.0.
+Route_11 let the repairs use the 2x scan flop, which signoff_6 bars. The
+records of signoff_6 and release_3 quote the worst paths and transitions.
+
 .. _First placement: placement_1.rst
 .. _First routed layouts: route_1.rst
 .. _Clock tree power: clock_power.rst
@@ -135,3 +166,6 @@ run`_ were not kept, so those records quote none.
 .. _ECO of release 1.1: eco_1.rst
 .. _Sign-off of release 1.1: signoff_5.rst
 .. _Release 1.1: release_2.rst
+.. _Power recovery of release 1.2: power_recovery.rst
+.. _Sign-off of release 1.2: signoff_6.rst
+.. _Release 1.2: release_3.rst
