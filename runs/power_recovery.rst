@@ -283,12 +283,45 @@ Clock tree and gates          4.63 mW       2.89 mW
 Flops                         10.46 mW      9.05 mW
 Setup, slow                   +1.128 ns     +1.504 ns
 Hold, fast                    +0.064 ns     +0.076 ns
-Flops                         5,579         5,581 and 32 spare
+Flop count                    5,579         5,581 and 32 spare
 Clock tree buffers            1,544         1,513
 Clock gates                   130           141
 Placed cells                  32,669        34,765 and 416
                                             spare and tie
 ============================  ============  ============
+
+The power report of the full-load run (``make power``, ``report_power`` of
+``scripts/power.tcl``) read as follows for release 1.1:
+
+.. code-block:: text
+
+   Group                  Internal  Switching    Leakage      Total
+                             Power      Power      Power      Power (Watts)
+   ----------------------------------------------------------------
+   Sequential             9.10e-03   1.28e-03   3.93e-06   1.04e-02  43.7%
+   Combinational          2.10e-03   5.35e-03   3.21e-06   7.45e-03  31.3%
+   Clock                  2.37e-03   2.34e-03   7.40e-07   4.71e-03  19.8%
+   Macro                  1.24e-03   0.00e+00   6.34e-06   1.24e-03   5.2%
+   Pad                    0.00e+00   0.00e+00   0.00e+00   0.00e+00   0.0%
+   ----------------------------------------------------------------
+   Total                  1.48e-02   8.97e-03   1.42e-05   2.38e-02 100.0%
+                             62.3%      37.7%       0.1%
+
+and for release 1.2:
+
+.. code-block:: text
+
+   Group                  Internal  Switching    Leakage      Total
+                             Power      Power      Power      Power (Watts)
+   ----------------------------------------------------------------
+   Sequential             8.05e-03   1.00e-03   3.95e-06   9.05e-03  43.4%
+   Combinational          2.18e-03   5.52e-03   3.61e-06   7.70e-03  36.9%
+   Clock                  1.13e-03   1.75e-03   3.89e-07   2.89e-03  13.8%
+   Macro                  1.24e-03   0.00e+00   6.34e-06   1.24e-03   6.0%
+   Pad                    0.00e+00   0.00e+00   0.00e+00   0.00e+00   0.0%
+   ----------------------------------------------------------------
+   Total                  1.26e-02   8.27e-03   1.43e-05   2.09e-02 100.0%
+                             60.3%      39.6%       0.1%
 
 Full load is 12.9% under releases 1.0 and 1.1, and the sign-off power check
 gives 19.60 mW against 22.47 mW. In idle the 1.91 mW go to the clock tree
