@@ -30,6 +30,9 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) \
 SYNTH_RUN       = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
 
+# $(call SYNTH_COPY_RUN,DIR,FILES) synthesizes a patched copy of the RTL
+SYNTH_COPY_RUN  = $(SYNTH_ENV) SYNTH_DIR=$(1) SYNTH_FILES="$(2)" $(GATESYN) tools/synth.tcl
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
