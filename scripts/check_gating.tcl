@@ -47,7 +47,7 @@ switch [file extension $design] {
 set gated_nets {}
 
 proc enable_is_live {gate} {
-    set net [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "name == GATE"]]
+    set net [net_of [get_pins -of_objects $gate -filter "name == GATE"]]
     if {$net eq ""} {
         return 0
     }
@@ -79,30 +79,109 @@ proc net_is_gated {net} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# An unused spare has every input on a net that a tie-low cell drives and its
+# outputs open. Names are not read, so a spare flop that a metal change wired
+# up counts as a design flop, gated or not by what drives its clock.
+set tied_nets {}
+
+proc net_is_tied {net} {
+    set name [get_full_name $net]
+    if {![dict exists $::tied_nets $name]} {
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set tied [string equal [get_property [$driver instance] ref_name] sg13g2_tielo]
+        }
+        dict set ::tied_nets $name $tied
+    }
+    return [dict get $::tied_nets $name]
+}
+
+# The layout tool answers NULL for the net of an open pin
+proc net_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc pin_is_tied {pin} {
+    set net [net_of $pin]
+    return [expr {$net ne "" && [net_is_tied $net]}]
+}
+
+proc tied_off {cell} {
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    foreach pin $inputs {
+        if {![pin_is_tied $pin]} {
+            return 0
+        }
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[net_of $pin] ne ""} {
+            return 0
+        }
+    }
+    return [expr {[llength $inputs] > 0}]
+}
+
+# -----------------------------------------------------------------------------
+# List of used spare cells
+# -----------------------------------------------------------------------------
+
+# A metal change may list the spare cells that it used, one line each with
+# instance, cell and role. The list must then agree with the connections.
+set listed {}
+set list_file ""
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set list_file $::env(SPARES_USED)
+    if {[catch {open $list_file} channel]} {
+        verdict FAIL "cannot read the spare list $list_file"
+    }
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {![llength $fields] || [string match #* [lindex $fields 0]]} {
+            continue
+        }
+        if {[llength $fields] < 3 || [dict exists $listed [lindex $fields 0]]} {
+            verdict FAIL "cannot read line $number of the spare list $list_file: $line"
+        }
+        dict set listed [lindex $fields 0] [list [lindex $fields 1] [join [lrange $fields 2 end]]]
+    }
+    close $channel
+}
+
+# -----------------------------------------------------------------------------
 # Flops
 # -----------------------------------------------------------------------------
 
-# Flops and latches, scan flops included, without the SRAMs. Spare flops
-# carry no function and are counted apart.
-set flops    0
-set gated    0
-set spares   0
-set ungated  {}
+# Flops and latches, scan flops included, without the SRAMs
+set flops     0
+set gated     0
+set spares    0
+set ungated   {}
+set registers {}
 foreach pin [all_registers -clock_pins] {
     set cell [$pin instance]
     if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
         continue
     }
-    if {[string match spare_* [get_full_name $cell]]} {
+    set name [get_full_name $cell]
+    dict set registers $name $pin
+    if {[pin_is_tied $pin] && [tied_off $cell]} {
         incr spares
         continue
     }
     incr flops
-    set net [get_nets -quiet -of_objects $pin]
+    set net [net_of $pin]
     if {$net ne "" && [net_is_gated $net]} {
         incr gated
+    } elseif {[dict exists $listed $name]} {
+        dict incr ungated [lindex [split [lindex [dict get $listed $name] 1] .] 0]
     } else {
-        dict incr ungated [lindex [split [get_full_name $cell] .] 0]
+        dict incr ungated [lindex [split $name .] 0]
     }
 }
 
@@ -110,12 +189,37 @@ if {$flops == 0} {
     verdict FAIL "no flops found in $design"
 }
 
+# A listed flop has a clock that is not tied low, and a listed gate is wired
+set disagreements {}
+set used_flops    0
+dict for {name entry} $listed {
+    lassign $entry master role
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$cell eq ""} {
+        lappend disagreements "$name ($role) is not in the design"
+    } elseif {[get_property $cell ref_name] ne $master} {
+        lappend disagreements "$name ($role) is listed as $master but is [get_property $cell ref_name]"
+    } elseif {[dict exists $registers $name]} {
+        if {[pin_is_tied [dict get $registers $name]]} {
+            lappend disagreements "$name ($role) is listed as used but its clock is tied low"
+        } else {
+            incr used_flops
+        }
+    } elseif {[tied_off $cell]} {
+        lappend disagreements "$name ($role) is listed as used but has every input tied low"
+    }
+}
+if {[llength $disagreements]} {
+    verdict FAIL "the spare list $list_file disagrees with the design: [join $disagreements {; }]"
+}
+
 # Ungated flops by unit, the largest groups first
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated] {
     puts [format "  ungated %-30s %6d" $unit $count]
 }
 
-set share [expr {100.0 * $gated / $flops}]
-set figure [format "%.1f%% of %d flops behind clock gates (target %.0f%%, %d spare flops apart) in %s" \
-    $share $flops $target $spares $design]
+set listing [expr {$list_file ne "" ? ", $used_flops used spare flops of $list_file counted" : ""}]
+set share   [expr {100.0 * $gated / $flops}]
+set figure  [format "%.1f%% of %d flops behind clock gates (target %.0f%%%s, %d unused spare flops apart) in %s" \
+    $share $flops $target $listing $spares $design]
 verdict [expr {$share >= $target ? "PASS" : "FAIL"}] $figure

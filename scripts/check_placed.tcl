@@ -40,14 +40,65 @@ foreach query $::empty_queries {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# An unused spare has every input on a net that a tie-low cell drives and its
+# outputs open, clock included. Only such registers may stay without a clock:
+# a spare flop that a metal change wired up is held to the rules of any
+# design flop, whatever its name.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set tie_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+
+proc iterm_is_tied {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && [dict exists $::tie_nets [$net getName]]}]
+}
+
+proc tied_off {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {![iterm_is_tied $iterm]} {
+                return 0
+            }
+            incr inputs
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return [expr {$inputs > 0}]
+}
+
+# Input pins of the unused spare registers, named as the timer prints them
+set spare_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [tied_off $inst]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict set spare_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+            }
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Unconstrained endpoints and unclocked registers
 # -----------------------------------------------------------------------------
 
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# Spare flops are built with their clock pin tied low, so they are the only
-# registers allowed without a clock
 foreach kind {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks} {
     with_output_to_variable text { check_setup -verbose $kind }
     if {$kind eq "-no_clock"} {
@@ -58,13 +109,13 @@ foreach kind {-unconstrained_endpoints -no_clock -multiple_clock -loops -generat
             if {$pin eq "" || [string match "Warning:*" $pin]} {
                 continue
             }
-            if {[string match spare_*/CLK $pin]} {
+            if {[dict exists $spare_pins $pin]} {
                 incr spares
             } else {
                 lappend pins $pin
             }
         }
-        puts "check_placed: $spares spare flops without a clock"
+        puts "check_placed: $spares unused spare flops without a clock"
         set text [join $pins \n]
     }
     if {[string trim $text] ne ""} {
@@ -73,10 +124,61 @@ foreach kind {-unconstrained_endpoints -no_clock -multiple_clock -loops -generat
 }
 
 # -----------------------------------------------------------------------------
+# List of used spare cells
+# -----------------------------------------------------------------------------
+
+# A metal change may list the spare cells that it used (instance, cell, role).
+# A listed flop must have its clock off the tie net and a listed gate must be
+# wired, and each of them is then checked above like any other cell.
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set list_file $::env(SPARES_USED)
+    set used_flops 0
+    if {[catch {open $list_file} channel]} {
+        lappend failures "cannot read the spare list $list_file"
+        set lines {}
+    } else {
+        set lines [split [read $channel] \n]
+        close $channel
+    }
+    set number 0
+    set seen   {}
+    foreach line $lines {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {![llength $fields] || [string match #* [lindex $fields 0]]} {
+            continue
+        }
+        if {[llength $fields] < 3 || [dict exists $seen [lindex $fields 0]]} {
+            lappend failures "cannot read line $number of the spare list $list_file: $line"
+            continue
+        }
+        dict set seen [lindex $fields 0] 1
+        set name   [lindex $fields 0]
+        set master [lindex $fields 1]
+        set role   [join [lrange $fields 2 end]]
+        set inst   [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend failures "spare list: $name ($role) is not in the design"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            lappend failures "spare list: $name ($role) is listed as $master but is [[$inst getMaster] getName]"
+        } elseif {[[$inst getMaster] isSequential]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [iterm_is_tied $iterm]} {
+                    lappend failures "spare list: $name ($role) is listed as used but its clock is tied low"
+                }
+            }
+            incr used_flops
+        } elseif {[tied_off $inst]} {
+            lappend failures "spare list: $name ($role) is listed as used but has every input tied low"
+        }
+    }
+    puts "check_placed: $used_flops used spare flops of $list_file checked as design flops"
+}
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set grid  [[ord::get_db_tech] getManufacturingGrid]
 
