@@ -158,6 +158,20 @@ GDS      := $(FLOW_RESULTS)/6_final.gds
 
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(word 2,$(SRAM_LIBS))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEW_LIB)
+TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(word 3,$(SRAM_LIBS))
+
+# Release 1.3: the ECO writes a routed database of a flow variant of its own,
+# which the flow finishes as it finished release 1.2
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_BENCH    := $(ECO_SRC)/tb/mackay_model.sv $(ECO_SRC)/tb/mackay_emu_tb.sv
+ECO_SYNTH    := $(ECO_DIR)/synth/$(TOP).v
+ECO_START    := $(ECO_DIR)/start/$(TOP).def
+ECO_RESULTS  := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
+ECO_DB       := $(ECO_RESULTS)/5_route.odb
+ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
+ECO_GDS      := $(ECO_RESULTS)/6_final.gds
 
 $(CTS_DB): $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(FLOW_RUN) do-cts
@@ -203,16 +217,38 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 # Hand-off views
 # -----------------------------------------------------------------------------
 
+# RELEASE=1.3 builds the same views from the database of the ECO (see the
+# section of release 1.3 below); the default is release 1.2.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
 FINAL_DIR    := build/final
 VIEW_DB      := $(FINAL_DB)
 VIEW_GDS     := $(GDS)
+VIEW_CHAINS  := $(FLOW_DIR)/scan_chains.txt
+BENCH_FILES  := tb/mackay_model.sv tb/mackay_emu_tb.sv
+CHECK_RTL    := $(RTL_FILES)
+SIGNOFF_TOML := signoff/$(TOP).toml
+else ifeq ($(RELEASE),1.3)
+FINAL_DIR    := build/eco/final
+VIEW_DB      := $(ECO_FINAL_DB)
+VIEW_GDS     := $(ECO_GDS)
+VIEW_CHAINS  := $(ECO_DIR)/scan_chains.txt
+BENCH_FILES  := $(ECO_BENCH)
+CHECK_RTL    := $(ECO_RTL)
+SIGNOFF_TOML := signoff/$(TOP)_eco.toml
+SPARES_USED  ?= $(FINAL_DIR)/$(TOP).spares_used.txt
+export SPARES_USED
+else
+$(error RELEASE is 1.2 or 1.3)
+endif
 VIEW_RESULTS := $(dir $(VIEW_DB))
 
 VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
              $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).spef \
              $(FINAL_DIR)/$(TOP)_slow.lib $(FINAL_DIR)/$(TOP)_fast.lib \
              $(FINAL_DIR)/$(TOP)_func.sdc $(FINAL_DIR)/$(TOP)_shift.sdc \
-             $(FINAL_DIR)/$(TOP).scan_chains.txt
+             $(FINAL_DIR)/$(TOP).scan_chains.txt \
+             $(if $(filter 1.3,$(RELEASE)),$(FINAL_DIR)/$(TOP).spares_used.txt)
 
 views: $(VIEWS) $(FINAL_DIR)/view_figures.txt
 
@@ -236,7 +272,12 @@ $(FINAL_DIR)/$(TOP).v: $(VIEW_DB)
 
 $(FINAL_DIR)/$(TOP).scan_chains.txt: $(VIEW_DB)
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_DIR)/scan_chains.txt $@
+	cp $(VIEW_CHAINS) $@
+
+# Spare cells that the ECO of release 1.3 made design cells
+$(FINAL_DIR)/$(TOP).spares_used.txt: $(VIEW_DB)
+	mkdir -p $(FINAL_DIR)
+	cp $(ECO_DIR)/spares_used.txt $@
 
 # The timing views are written from constraints without set_driving_cell,
 # which the models would count into every arc
@@ -268,6 +309,69 @@ $(FINAL_DIR)/$(TOP)_fast.lib: $(VIEW_DB) $(VIEW_SDCS) scripts/write_views.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_DB=$(VIEW_DB) \
 	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_fast.log
+
+# -----------------------------------------------------------------------------
+# Release 1.3: blank marker by a metal-only ECO on the spare cells
+# -----------------------------------------------------------------------------
+
+# The RTL and testbench of release 1.2 stay as they are. Release 1.3 is a
+# patch to copies of them (eco/rtl.patch, eco/tb.patch), synthesized in a
+# folder of its own and mapped by hand onto spare cells of the routed
+# database of release 1.2 (eco/connections.tcl, eco/eco.tcl). The routed DEF
+# of release 1.2 is kept as the start of the ECO's frozen check.
+STAMP_eco_src := eco/rtl.patch eco/tb.patch $(RTL_FILES) tb/mackay_model.sv tb/mackay_emu_tb.sv
+STAMP_eco     := eco/eco.tcl eco/connections.tcl flow/wire_rc.tcl $(FUNC_SDC) constraints/crossings.sdc
+
+.PHONY: eco-src eco-synth eco-start eco release-1.3
+
+$(ECO_SRC)/patched: $(STAMP_DIR)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < eco/rtl.patch
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_RTL) $(ECO_BENCH): $(ECO_SRC)/patched ;
+
+$(ECO_SYNTH): $(ECO_SRC)/patched $(STAMP_DIR)/synth.sha
+	mkdir -p $(dir $@)
+	$(call SYNTH_COPY_RUN,$(dir $@),$(ECO_RTL)) 2>&1 | tee $(dir $@)synth.log
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_START): build/final/$(TOP).def
+	mkdir -p $(dir $@)
+	cp $< $@
+
+eco-start: $(ECO_START)
+
+$(ECO_DB): $(FINAL_DB) $(ECO_START) $(STAMP_DIR)/eco.sha $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS)
+	rm -rf $(ECO_RESULTS) $(ECO_DIR)/reports
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(FINAL_DB) ECO_SDC=$(FUNC_SDC) \
+	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_TYP_LIBS="$(TYP_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
+	ECO_WIRE_RC=flow/wire_rc.tcl ECO_LAYERS="Metal1 Via1 Metal2 Via2 Metal3" ECO_MAX_FANOUT=8 \
+	ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=Metal3 ECO_REPORT_DIR=$(ECO_DIR)/reports \
+	ECO_CHAINS_IN=$(FLOW_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_DIR)/scan_chains.txt \
+	ECO_SPARES_FILE=$(ECO_DIR)/spares_used.txt ECO_OUT_DB=$(ECO_DB).new \
+	    $(PNR_RUN) eco/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	mv $(ECO_DB).new $(ECO_DB)
+
+$(ECO_FINAL_DB): $(ECO_DB)
+	$(FLOW_RUN) FLOW_VARIANT=eco do-finish
+
+$(ECO_GDS): $(ECO_FINAL_DB)
+	$(FLOW_RUN) FLOW_VARIANT=eco do-gds
+
+eco: $(ECO_GDS) $(ECO_SYNTH)
+
+# Views and pictures of release 1.3
+release-1.3: eco
+	$(MAKE) --no-print-directory views picture RELEASE=1.3
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -316,20 +420,35 @@ signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 # run as make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS :=
 
-signoff: layout views picture picture-tree
+# Release 1.2 first, then its ECO, release 1.3
+.PHONY: signoff-1.2 signoff-1.3
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
+	exit $$status
+
+signoff-1.2: layout views picture picture-tree
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+signoff-1.3: release-1.3
+	status=0; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks RELEASE=1.3 || status=1; \
+	exit $$status
+
 clean-flow:
-	rm -rf $(FLOW_DIR) build/final
+	rm -rf $(FLOW_DIR) build/final $(ECO_DIR)
 
 # -----------------------------------------------------------------------------
 # Continuous integration: global placement, its checks and equivalence
 # -----------------------------------------------------------------------------
 
-ci: signoff-function ci-place check-placed check-floorplan early equiv ci-layout
+ci: signoff-function ci-place check-placed check-floorplan early equiv ci-layout ci-eco
 
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff_function
@@ -354,6 +473,21 @@ ci-layout: layout
 	$(MAKE) --no-print-directory build/final/$(TOP).def
 	signoff run signoff/$(TOP).toml --only frozen --out build/signoff_frozen
 
+# The ECO of release 1.3 on the routed layout of release 1.2, held to it by
+# the ECO's frozen check, and its netlist proved equal to the patched RTL
+ci-eco: ci-layout
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory build/eco/final/$(TOP).def build/eco/final/$(TOP).gds RELEASE=1.3
+	signoff run signoff/$(TOP)_eco.toml --only frozen --out build/signoff_eco_frozen
+	$(MAKE) --no-print-directory check-placed-eco equiv-eco
+
+# Clocking of the routed ECO, its used spare flops held as design flops
+.PHONY: check-placed-eco
+
+check-placed-eco: $(ECO_FINAL_DB)
+	CHECK_DB=$(ECO_FINAL_DB) CHECK_SDC=$(ECO_RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/check_placed.tcl 2>&1 | tee $(ECO_DIR)/check_placed.log
+
 # The checker refuses links and inputs in its working folder: it runs in the
 # real build folder, with its inputs one level down.
 equiv: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -365,6 +499,22 @@ equiv: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
+
+# The netlist of the ECO against the patched RTL, with the stages of release
+# 1.2's synthesis as hints, since all but the patch comes from that netlist
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+.PHONY: equiv-eco
+
+equiv-eco: $(ECO_FINAL_DB) $(ECO_SRC)/patched $(SYNTH_NETLIST)
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	EQUIV_DB=$(ECO_FINAL_DB) EQUIV_NETLIST=$(ECO_EQUIV_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/write_equiv_netlist.tcl
+	$(REFERENCE_RUN) -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL)
+	cp $(SYNTH_LIBS) $(ECO_EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	cp tools/equiv.yaml $(ECO_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
 # -----------------------------------------------------------------------------
 # Tests of the project's own checks
@@ -416,7 +566,7 @@ check-xprop: check-xprop-rtl check-xprop-netlist
 
 check-xprop-rtl:
 	scripts/run_check.sh check_xprop $(CHECK_DIR)/xprop_rtl.log 600 \
-	    $(call SIMULATE,mackay_xcheck_tb) $(RTL_FILES) tests/mackay_xcheck_tb.sv $(KIT_MODELS) +design=rtl
+	    $(call SIMULATE,mackay_xcheck_tb) $(CHECK_RTL) tests/mackay_xcheck_tb.sv $(KIT_MODELS) +design=rtl
 
 check-xprop-netlist:
 	scripts/run_check.sh check_xprop $(CHECK_DIR)/xprop_netlist.log 600 \
@@ -440,12 +590,12 @@ power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 
 # Activity of one testbench run on the netlist, then its power. The VCD of the
 # full load takes over a gigabyte, so it is removed once read.
-$(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) tb/mackay_emu_tb.sv tb/mackay_model.sv \
+$(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) \
                      scripts/power.tcl $(FUNC_SDC)
 	mkdir -p $(POWER_DIR)
 	test -f $(CHECK_NETLIST) || { echo "check_power: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
 	timeout 1800 $(call SIMULATE_GATES,mackay_emu_tb) rtl/mackay_pkg.sv $(CHECK_NETLIST) \
-	    tb/mackay_model.sv tb/mackay_emu_tb.sv $(KIT_MODELS) +test=$* $(call SIM_VCD,$(POWER_DIR)/$*.vcd) \
+	    $(BENCH_FILES) $(KIT_MODELS) +test=$* $(call SIM_VCD,$(POWER_DIR)/$*.vcd) \
 	    > $(POWER_DIR)/$*.sim.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.sim.log \
 	    || { echo "check_power: FAIL the $* run did not pass on the netlist (see $(POWER_DIR)/$*.sim.log)"; exit 1; }
 	POWER_NETLIST=$(CHECK_NETLIST) POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SDC=$(FUNC_SDC) \
@@ -476,10 +626,10 @@ stage-power: $(STAGE_DB)
 TEST_DIR := $(CHECK_DIR)/tests
 
 .PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
-        test-checks-views
+        test-checks-views test-checks-spare-scan test-checks-spare-gating test-checks-spare-placed
 
 test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
-             test-checks-views
+             test-checks-views test-checks-spare-scan test-checks-spare-gating test-checks-spare-placed
 
 # The bad netlists are made from the synthesized netlist as it stands, so that
 # a test never starts synthesis.
@@ -508,6 +658,56 @@ test-checks-scan:
 	tests/cases/expect_fail.sh check_scan $(TEST_DIR)/scan.log \
 	    $(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(TEST_DIR)/scan_gate_off.v \
 	    SCAN_ORDER=tests/cases/scan_stitched_order.txt CHECK_DIR=$(TEST_DIR)/scan_bad
+
+# Spare cells: a small netlist with one used and one unused spare group, made
+# by tests/cases/spare_netlist.py, and a placed database with a wired spare
+# flop. The used spare flop is found by its connections, and the list of used
+# spares must agree with them.
+SPARE_CASES := spare_stitched.v spare_stitched_order.txt spare_used.txt
+
+$(TEST_DIR)/spare_used_unwired.txt: tests/cases/spare_used.txt
+	mkdir -p $(TEST_DIR)
+	{ cat $<; echo "spare_0_0_9 sg13g2_sdfrbpq_1 flag_unwired"; } > $@
+
+# The used spare flop taken out of its chain, and a list that calls an unused
+# spare flop used
+test-checks-spare-scan: $(TEST_DIR)/spare_used_unwired.txt
+	python3 tests/cases/spare_netlist.py $(TEST_DIR)/spare_cases
+	for file in $(SPARE_CASES); do cmp tests/cases/$$file $(TEST_DIR)/spare_cases/$$file; done
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=tests/cases/spare_stitched.v \
+	    SCAN_ORDER=tests/cases/spare_stitched_order.txt SPARES_USED=tests/cases/spare_used.txt \
+	    CHECK_DIR=$(TEST_DIR)/spare_scan_good
+	python3 tests/cases/netlist_fault.py spare-unchained tests/cases/spare_stitched.v \
+	    $(TEST_DIR)/spare_unchained.v --instance spare_0_1_9
+	tests/cases/expect_fail.sh check_scan $(TEST_DIR)/spare_unchained.log \
+	    $(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(TEST_DIR)/spare_unchained.v \
+	    SCAN_ORDER=tests/cases/spare_stitched_order.txt CHECK_DIR=$(TEST_DIR)/spare_scan_bad
+	grep -q "left out of scan: spare_0_1_9" $(TEST_DIR)/spare_unchained.log
+	tests/cases/expect_fail.sh check_scan $(TEST_DIR)/spare_list.log \
+	    python3 scripts/scan_chains.py tests/cases/spare_stitched.v $(TEST_DIR)/spare_list_lengths.txt \
+	    --spares $(TEST_DIR)/spare_used_unwired.txt
+	grep -q "spare_0_0_9 (flag_unwired) is listed as used" $(TEST_DIR)/spare_list.log
+
+# The used spare flop clocked ahead of its clock gate, and the same wrong list
+test-checks-spare-gating: $(TEST_DIR)/spare_used_unwired.txt
+	$(MAKE) --no-print-directory check-gating CHECK_NETLIST=tests/cases/spare_stitched.v \
+	    SPARES_USED=tests/cases/spare_used.txt CHECK_DIR=$(TEST_DIR)/spare_gating_good
+	python3 tests/cases/netlist_fault.py spare-free-clock tests/cases/spare_stitched.v \
+	    $(TEST_DIR)/spare_free_clock.v --instance spare_0_1_9
+	tests/cases/expect_fail.sh check_gating $(TEST_DIR)/spare_free_clock.log \
+	    $(MAKE) --no-print-directory check-gating CHECK_NETLIST=$(TEST_DIR)/spare_free_clock.v \
+	    CHECK_DIR=$(TEST_DIR)/spare_gating_bad
+	grep -q "FAIL 88.0% of 25 flops" $(TEST_DIR)/spare_free_clock.log
+	tests/cases/expect_fail.sh check_gating $(TEST_DIR)/spare_gating_list.log \
+	    $(MAKE) --no-print-directory check-gating CHECK_NETLIST=tests/cases/spare_stitched.v \
+	    SPARES_USED=$(TEST_DIR)/spare_used_unwired.txt CHECK_DIR=$(TEST_DIR)/spare_gating_list
+	grep -q "spare_0_0_9 (flag_unwired) is listed as used" $(TEST_DIR)/spare_gating_list.log
+
+# A spare flop wired beside the readout, on its gated clock and then with its
+# clock left tied low
+test-checks-spare-placed: | $(FLOW_RESULTS)/3_3_place_gp.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/spare_clock_tied.sh $(FLOW_RESULTS)/3_3_place_gp.odb \
+	    $(FLOW_RESULTS)/1_2_yosys.sdc $(TEST_DIR)/spare_placed $(PNR_RUN)
 
 # Every clock gate replaced by enable muxes, so the idle run clocks every flop
 test-checks-power: | $(SYNTH_NETLIST)
