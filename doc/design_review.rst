@@ -16,7 +16,9 @@ worked six cases of its own (R1 to R6). A later review of the routed block, read
 as a hand-off, found two faults in the netlist and the scan structure (H1, H2),
 which changed the design after its first freeze. A review of release 1.0, its
 constraints, routed netlist and records, found three more (H3 to H5), and a
-review of release 1.1 three more (H6 to H8). The
+review of release 1.1 three more (H6 to H8). A review of the change of
+release 1.3, made in metal on the spare cells of release 1.2, found four more
+(H9 to H12), and the clock tree of release 1.2 gave one more (H13). The
 table below gives each failing case, its severity, the fix and the bench run,
 assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -92,4 +94,28 @@ H8      The ECO put a buf_1 on an SRAM read-data branch within     minor     Rel
         its 10% slew margin, and that branch became the worst                before the clock tree, ahead of timing repair. An ECO of      release record
         setup path of release 1.1, 51 ps under release 1.0.                  slew is to leave out or size a buffer on a path within its
                                                                              margin of the worst slack.
+H9      A blanked bin that follows a zero gap bin is never         serious   The output registers also load for a blanked bin and          test=gaps of release 1.3 (also run alone
+        loaded, because the output registers load only for a                 whenever the port shows both sign bits set, which of the      as test=blank_marker), with both orders
+        merged bin or for ``rc_tvalid`` with ``rc_tuser`` low. A             gap data only the marker has. Three registers on the gated    of marker and zero gap bins and a marker
+        marker on the last bin of a line stays on the port                   clock of the readout's control flags carry the blanked        ending a line that is followed by an
+        through the uncovered bins that open the next line,                  flag from edge 9 to edge 12.                                  uncovered bin
+        because ``rc_tuser`` is high under it.
+H10     The scan-chain, clock-gating and placed-design checks      serious   The checks tell a used spare flop by its connections or by    make test-checks: each check seen to fail
+        know spare flops by the name ``spare_*``, which the                  the list of used cells that the ECO writes.                   once on a bad input, such as a used spare
+        frozen check forbids changing. A spare flop used as a                                                                              flop left out of every chain
+        register would stop the chain walk and drop out of the
+        gating share.
+H11     An ECO sign-off configuration that reuses the synthesized  serious   The patched copy of the RTL is synthesized on its own, and    sign-off of release 1.3 (configuration
+        netlist of release 1.2 fails equivalence and the                     the ECO writes its own DEF and GDS under ``build/eco/``. The  mackay_emu_eco): equivalence and frozen
+        gate-level testbench on the new rule. ECO views written              routed DEF of release 1.2 is kept as a copy under             checks
+        over the DEF of release 1.2 destroy the frozen start.                ``build/eco/start/``, where the ECO's views cannot overwrite
+                                                                             it.
+H12     A spare flop hung 300 um from a buf_2 leaf that already    serious   Each spare flop joins a nearby leaf of its gated clock that   sign-off of release 1.3: clock slew and
+        drives eight sinks breaks the 150 ps clock-pin slew at               has at most seven sinks, or a spare buf_2 becomes a new       fanout; clock-pin slews in run eco_2
+        the typical corner and the fanout of 8. The ECO may                  leaf.
+        neither add nor resize a buffer.
+H13     The clock tree of release 1.2 reaches the registers        minor     None in the layout of release 1.2. The run record of the ECO  run eco_2, section "Clock spread and
+        through up to ten levels, with insertion delays from                 gives where the spread between the gated branches comes       hold"
+        1.23 to 2.26 ns at the slow corner, and the routed hold              from, and whether the new clock connections of the spare
+        cells rose from 130 to 769.                                          flops meet hold without a new cell.
 ======  =========================================================  ========  ============================================================  ==========================================

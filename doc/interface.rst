@@ -24,7 +24,7 @@ rx_tuser           in   2      clk    north  beam ID
 tg_pri_strobe      in   1      clk    west   PRI strobe, one cycle high
 tg_tx_blank        in   1      clk    west   transmit blanking, level
 rc_tvalid          out  1      clk    south  merged bin valid
-rc_tdata           out  32     clk    south  merged bin, I in 15:0, Q in 31:16
+rc_tdata           out  32     clk    south  bin, I in 15:0, Q in 31:16
 rc_tuser           out  1      clk    south  gap flag
 rc_tlast           out  1      clk    south  last bin of the line
 hclk               in   1      .      west   fabric clock, 50 MHz
@@ -48,8 +48,6 @@ scan_out           out  8      .      west   scan chain outputs
 In functional operation ``scan_en`` and ``scan_mode`` must be low. With
 ``scan_mode`` high and ``scan_en`` low the block works as in functional
 operation, but ``rst_n`` is released without its synchronizers (section 4.4).
-While ``rc_tvalid`` is low, ``rc_tdata``, ``rc_tuser`` and ``rc_tlast`` are low
-too.
 
 2 Receiver and timing generator
 ===============================
@@ -67,7 +65,29 @@ gate, the filter and the readout are given in the block specification
 One line is sent after each accepted strobe that closes a PRI, with its first
 bin exactly 12 cycles after the strobe's cycle and one bin in every following
 cycle. ``rc_tlast`` marks the last bin of the line, also when a strobe cuts the
-line short. ``rc_tuser`` is high on a gap bin, whose data is zero.
+line short.
+
+Every bin is a merged bin or one of two kinds of gap bin, chosen by the rules
+of the block specification (section 3.5). A blanked bin has beams present, all
+of them blanked, and carries the blank marker so that range compression can
+tell a bin under transmit blanking from a bin that no beam covers. The table
+below gives what the port shows for each kind, and in a cycle without a bin
+(after reset, between lines and after the last bin of a line).
+
+================  =========  ========  ========  ===================  =====
+Cycle             rc_tvalid  rc_tuser  rc_tlast  rc_tdata             Rule
+================  =========  ========  ========  ===================  =====
+Merged bin        1          0         last bin  crossfade or beam    1, 2
+                                                 value
+Blanked bin       1          1         last bin  0x8000_8000          3
+                                                 (-32768 in I and Q)
+Uncovered bin     1          1         last bin  0x0000_0000          4
+No bin            0          0         0         0x0000_0000          .
+================  =========  ========  ========  ===================  =====
+
+In a cycle without a bin ``rc_tdata`` carries no meaning, and the receiver must
+not rely on its value. Releases up to 1.2 send zero for a blanked bin, as for an
+uncovered one.
 
 4 AHB-Lite slave
 ================

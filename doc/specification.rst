@@ -132,7 +132,11 @@ chosen as follows:
 1. the lowest k for which beams k and k+1 are both present and not blanked:
    the crossfade of a = beam k and b = beam k+1 with weight w_k(j);
 2. otherwise the lowest present beam that is not blanked: its value;
-3. otherwise zero, with ``rc_tuser`` (gap) high.
+3. otherwise, when at least one beam is present, so that every present beam is
+   blanked: the blank marker in I and Q, with ``rc_tuser`` (gap) high;
+4. otherwise, with no beam present: zero, with ``rc_tuser`` high.
+
+Releases up to 1.2 send zero in rule 3, as in rule 4.
 
 The weight of pair k (k = 0, 1, 2) is zero in the first bin in which beams k and
 k+1 are both present, and grows by XFADE_STEP[k] in every later bin in which both
@@ -232,11 +236,16 @@ Edge  Readout stage
 6     read address registers at the read strip
 7     SRAM read
 8     read-data registers at the SRAM pins
-9     transport to the centre, half-word select, blank test, pair choice
+9     transport to the centre, half-word select, blank test and blanked flag,
+      pair choice
 10    crossfade products
 11    sum, round, saturate, gap flag
 12    output registers at the south pins, carrying bin 0
 ====  ==========================================================================
+
+The blanked flag marks a bin for rule 3 of section 3.5. It travels with the
+valid, gap and last flags of the bin to edge 12, where it selects the blank
+marker for the output registers.
 
 The first read of a bank (edge 7) follows its last write (edge 6), so no SRAM
 sees a read and a write in one cycle and no word is read before it is written.
@@ -354,8 +363,11 @@ the mean of all eight, which sets the shift time.
 
 Every pipeline stage loads only when its valid bit is set, and every register
 group with such an enable is behind a clock gate. The readout datapath loads
-only for a bin in which some beam is present, so a gap bin clocks only the
-valid, user and last bits, plus one load of zero after a bin with data.
+only for a bin in which some beam is present, so a bin with no beam present
+clocks only the control flags. The output registers load the result of a
+merged bin and the marker of a blanked bin. Otherwise they load zero only while
+the port shows a merged bin or the marker, so that a run of uncovered bins
+holds them at zero.
 Multiplier operands come only from gated registers that load only for an
 accepted sample, which holds the multipliers still when there is nothing to
 compute. In the idle run the SRAMs are not enabled, the filter and writer are
@@ -466,3 +478,8 @@ flop with reset, with three tie cells that hold their inputs low. Their places
 are fixed before placement, their outputs are open, and repair, resizing,
 fill and the scan chains leave them out. They are counted apart from the
 design's size.
+
+Release 1.3 places no new cell. It is made in the metal layers of the routed
+layout of release 1.2, with spare gates for its changed logic and three spare
+flops as the blanked-flag registers of section 4. Those three flops become
+design registers and are stitched into three different clk chains.
