@@ -369,9 +369,47 @@ $(ECO_GDS): $(ECO_FINAL_DB)
 
 eco: $(ECO_GDS) $(ECO_SYNTH)
 
+# Worst paths through the ECO's nets and the clock pins on its clock nets,
+# before and after, on the extraction of each release's sign-off run
+TOUCHED_DIR := $(ECO_DIR)/touched
+
+.PHONY: eco-paths
+
+eco-paths: $(ECO_FINAL_DB)
+	mkdir -p $(TOUCHED_DIR)
+	for corner in slow typ fast; do \
+	    case $$corner in \
+	        slow) libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C.spef ;; \
+	        typ)  libs="$(TYP_LIBS)";  spef=typ_1p20V_25C.spef ;; \
+	        fast) libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    for release in 1.2 1.3; do \
+	        if [ $$release = 1.2 ]; then db=$(FINAL_DB); run=build/signoff/$(TOP); \
+	        else db=$(ECO_FINAL_DB); run=build/signoff/$(TOP)-eco; fi; \
+	        test -s $$run/parasitics/$$spef; \
+	        TOUCHED_LIBS="$$libs" TOUCHED_DB=$$db TOUCHED_SDC=$(FUNC_SDC) TOUCHED_SPEF=$$run/parasitics/$$spef \
+	        TOUCHED_NETS=$(ECO_DIR)/reports/changed_nets.txt \
+	        TOUCHED_REPORT=$(TOUCHED_DIR)/release_$${release}_$$corner.txt \
+	            $(PNR_RUN) eco/report_touched.tcl > $(TOUCHED_DIR)/release_$${release}_$$corner.log 2>&1; \
+	    done; \
+	done
+
+# Changed nets and spare cells used, near the readout
+PICTURE_ECO := $(ECO_DIR)/mackay_emu_eco.png
+
+.PHONY: picture-eco
+
+picture-eco: $(PICTURE_ECO)
+
+$(PICTURE_ECO): $(ECO_GDS) scripts/picture_eco.tcl
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_NETS=$(ECO_DIR)/reports/changed_nets.txt \
+	PICTURE_SPARES=$(ECO_DIR)/spares_used.txt PICTURE_FILE=$@ PICTURE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PICTURE_RUN) scripts/picture_eco.tcl
+	test $$(stat -c %s $@) -lt 200000
+
 # Views and pictures of release 1.3
 release-1.3: eco
-	$(MAKE) --no-print-directory views picture RELEASE=1.3
+	$(MAKE) --no-print-directory views picture picture-eco RELEASE=1.3
 
 # -----------------------------------------------------------------------------
 # Layout picture
