@@ -9,13 +9,14 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-The block is delivered as one hard macro, ``mackay_emu``, of release 1.2.
-``make views`` builds every view of it from the repository into
-``build/final/``, and none is committed. The figures in these notes are read
-from the views of release 1.2 (run signoff_6, ``runs/signoff_6.rst``, and
-the release run release_3, which built the same files) by
+The block is delivered as one hard macro, ``mackay_emu``, of release 1.3.
+``make release-1.3`` builds every view of it from the repository into
+``build/eco/final/``, and ``make views`` those of release 1.2 into
+``build/final/``; none is committed. The figures in these notes are read from
+the views of release 1.3 (run signoff_7, ``runs/eco_2.rst``) by
 ``scripts/view_figures.py``, which writes them to ``view_figures.txt`` beside
-the views. The table below lists the views.
+the views, and equal those of release 1.2 (run signoff_6) where no release
+is named. The table below lists the views.
 
 =====================  ==========================================  =================================
 View                   File                                        Content
@@ -29,7 +30,21 @@ Parasitics             ``mackay_emu.spef``                         extracted fro
 Constraints            ``mackay_emu_func.sdc``,                    both modes, clocks propagated
                        ``mackay_emu_shift.sdc``
 Scan chains            ``mackay_emu.scan_chains.txt``              order of every chain
+Spare cells used       ``mackay_emu.spares_used.txt``              release 1.3: the spare cells that
+                                                                   are design cells, with their roles
 =====================  ==========================================  =================================
+
+Release 1.3 changes one rule at ``rc_tdata``: a bin whose present beams are
+all blanked carries the blank marker, 0x8000_8000, where release 1.2 sent
+zero (interface datasheet, section 3). Nothing else at the ports changes. It
+is a change in the metal layers alone, made on the routed layout of release
+1.2 with 12 of its spare cells (``runs/eco_2.rst``), so its outline, pins,
+LEF, supply grid and cell placement are those of release 1.2. Its netlist,
+DEF, GDS, SPEF, chain order and timing views are its own. The timing views
+differ from those of release 1.2 by at most 7 ps, at the ``rc_*`` outputs
+and the longest clock path. The masks that change are Via1, Metal2, Via2 and
+Metal3, and Metal1 by the landing pads of the Via1 cuts at the pins of the
+changed cells. Every layer from Via3 up is that of release 1.2.
 
 Each Liberty view is written in a session with only its own corner loaded, so
 the fast view carries fast delays throughout. The constraints behind them have
@@ -116,8 +131,29 @@ Channel of the east strip (bank 1)     8       3,193, 3,553, 3,913, 4,273   465,
 No row of the core lies farther than 323 um from a group. The spare cells and
 their tie cells are counted apart from the design's cells. Sign-off asked for
 no allowance for them: its structure, electrical, equivalence and LVS checks
-pass with them as they stand. The project's own checks count the spare flops
-apart from the clock gating share and the chains, and allow them no clock.
+pass with them as they stand. The project's own checks tell a used spare cell
+from an unused one by its connections, count unused spare flops apart from
+the clock gating share and the chains, and allow them no clock.
+
+Release 1.3 uses 12 spare cells, listed in ``mackay_emu.spares_used.txt``,
+and leaves 308. The table below gives them by region.
+
+=====================================  ======================================  ====
+Region                                 Used in release 1.3                     Left
+=====================================  ======================================  ====
+Centre, between the strips             group 1_4: 2 gates and the flop;        150
+                                       group 0_4: 5 gates and the flop;
+                                       group 0_5: the mux2
+Channel of the west strip (bank 0)     group 1_3: the buf_2 and the flop       78
+Channel of the east strip (bank 1)     none                                    80
+=====================================  ======================================  ====
+
+Of the spare flops, 29 are left: every group's but those of groups 1_4, 1_3
+and 0_4. In release 1.2, Metal2 wires of other nets ran over 25 pins of spare
+cells, and the router found no access to two of them, the outputs of
+spare_1_4_0 and spare_1_4_9. Release 1.3 routed the net over spare_1_4_9
+again. A later change that needs such a pin must route the net over it again
+as well.
 
 3 Clocks and resets
 ===================
@@ -171,15 +207,17 @@ tg_*       slow    5.0     -0.842     1.417      .             5.0        5.842
 tg_*       fast    5.0     -0.370     0.571      .             5.0        5.370
 ahb_* in   slow    11.0    0.771      1.447      .             9.0        8.229
 ahb_* in   fast    11.0    0.259      0.630      .             9.0        8.741
-rc_*       slow    4.0     .          .          2.649-3.083   6.0        2.917
-rc_*       fast    4.0     .          .          1.127-1.300   6.0        4.700
+rc_*       slow    4.0     .          .          2.649-3.090   6.0        2.910
+rc_*       fast    4.0     .          .          1.127-1.301   6.0        4.699
 ahb_* out  slow    11.0    .          .          2.876-5.628   9.0        3.372
 ahb_* out  fast    11.0    .          .          1.261-2.380   9.0        6.620
 =========  ======  ======  =========  =========  ============  =========  ========
 
 Against release 1.1 the registers are clocked later after the clock pin, so
-setup at the input pins falls, hold rises and the outputs leave later. Every
-window stays within its budget.
+setup at the input pins falls, hold rises and the outputs leave later. The
+``rc_*`` rows are those of release 1.3, whose outputs 15 and 31 drive one more
+gate than in release 1.2 (3.083 and 1.300 ns at the slow and fast corners).
+Every window stays within its budget.
 
 Note that the hold times at the pins are positive. They are met when the
 chip's tree clocks the block's pins early by the insertion delay of section 3,
@@ -195,17 +233,19 @@ the pins.
 test mode the eight chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted
 at up to 25 MHz. The table below gives the chains of the routed block.
 
-=======  =====  =====
+=======  =====  =================================
 Chains   Clock  Flops
-=======  =====  =====
+=======  =====  =================================
 0        clk    745
-1 to 5   clk    744 each
+1, 2     clk    744 each
+3 to 5   clk    745 each (744 in release 1.2)
 6, 7     hclk   558 each
-=======  =====  =====
+=======  =====  =================================
 
-The 5,581 scan flops are every flop of the design. The 32 spare scan flops are
-on no chain. The longest chain holds 745 flops, 6.8% over the mean, so a full
-load takes 745 shift cycles. No chain
+The 5,584 scan flops are every flop of the design, the three spare flops
+that release 1.3 uses among them, one in each of chains 3, 4 and 5. The 29
+unused spare scan flops are on no chain. The longest chain holds 745 flops,
+6.7% over the mean, so a full load takes 745 shift cycles. No chain
 mixes clocks, so no lockup latch is needed, and every chain ends on a flop with
 a reset. Clock gates pass the clock while ``scan_en`` is high. With
 ``scan_mode`` high, ``rst_n`` reaches every compute flop directly.
@@ -219,7 +259,7 @@ tested through the functional path only.
 =======
 
 The specification measures standard-cell power. The table below gives the
-three figures of release 1.2 at the typical corner (1.20 V, 25 C), each
+three figures of release 1.3 at the typical corner (1.20 V, 25 C), each
 from the activity of one testbench run on the routed netlist with the
 parasitics of the SPEF view (``make power``). The activity is zero-delay, so
 glitches are not counted. The SRAMs are given on their own line, from the
@@ -230,12 +270,13 @@ Load            Testbench run             Standard cells  Share of full    SRAMs
                                                           load             (estimate)
 ==============  ========================  ==============  ===============  =============
 Full load       ``test=workload``         19.66 mW        100%             1.240 mW
-Partial load    ``test=partial``          5.70 mW         29.0%            0.308 mW
-Idle            ``test=idle``             1.91 mW         9.7%             0.007 mW
+Partial load    ``test=partial``          5.71 mW         29.1%            0.308 mW
+Idle            ``test=idle``             1.93 mW         9.8%             0.007 mW
 ==============  ========================  ==============  ===============  =============
 
-Full load is 12.9% under the 22.56 mW of releases 1.0 and 1.1. In idle, 0.92
-of the 1.91 mW goes to the clock tree buffers, whose trunk ahead of the clock
+Release 1.2 gives 19.66, 5.70 and 1.91 mW. Release 1.3 takes 0.01 mW more at
+partial load and 0.02 mW more in idle, which was not split by cell. Full load is 12.9% under the 22.56
+mW of releases 1.0 and 1.1. In release 1.2's idle, 0.92 of the 1.91 mW goes to the clock tree buffers, whose trunk ahead of the clock
 gates runs in every cycle, 0.62 mW to the flops that idle still clocks (the
 synchronizers, the receiver's input registers, the readout's tags while gap
 lines stream, the status copy), 0.19 mW to the clock gates' own clock pins and

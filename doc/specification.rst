@@ -415,13 +415,17 @@ TAPS                           Cells synthesized   Flops   Clock gates  Cells pl
 6                              24,303              5,579   130          31,779
 7                              26,785              5,951   134          35,010
 6, release 1.2                 24,248              5,581   141          34,765
+6, release 1.3                 24,311              5,584   141          34,765
 =============================  ==================  ======  ===========  ============
 
 TAPS is set to 6, whose placed count came nearest to 32,000. Release 1.2
 places 34,765 cells, 8.6% over the estimate. Its narrower clock enables add
 11 clock gates, and the rest of the growth is buffers and hold cells of the
 repairs, which meet the 1.0 ns bound and time on sign-off's wire values. Its
-320 spare cells and their 96 tie cells are counted apart.
+320 spare cells and their 96 tie cells are counted apart. Release 1.3 is
+synthesized from its patched RTL for equivalence only; its layout is that of
+release 1.2 with three spare flops and nine spare gates made design cells,
+which the placed count leaves apart with the other spares.
 
 10 Floorplan
 ============

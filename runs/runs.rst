@@ -51,6 +51,9 @@ signoff_6   release 1.2, SIGNOFF PASS    +1.504     0.000    +0.175 (20),       
                                          (20)                fast +0.076 (20)
 release_3   release 1.2, SIGNOFF PASS    +1.504     0.000    +0.175 (21),       0 (19)     0 (21)     629,082 um2 of cells, 52.6%
                                          (21)                fast +0.076 (21)
+eco_2       ECO of release 1.3, 30 of    +1.504     0.000    +0.176 (23),       0 (24)     0 (23)     629,082 um2 of cells, 52.6%
+            31 checks, record renewed    (23)                fast +0.075 (23)
+            (22)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -119,6 +122,19 @@ clean, recorded in `Sign-off of release 1.2`_.
 f4b8914: SIGNOFF PASS with the figures of signoff_6, DRC and LVS clean,
 recorded in `Release 1.2`_.
 
+(22) The ECO of release 1.3 on the routed database of release 1.2, recorded
+in `ECO of release 1.3`_. Its whole sign-off run (signoff_7) failed only the
+record check, on figures of release 1.1 left in ``runs/signoff.csv``, which
+were then renewed with ``--record``.
+
+(23) The whole sign-off run signoff_7 of the ECO's layout, DRC and LVS clean,
+with the frozen check and the ECO's goals passed.
+
+(24) The global route of the ECO routes only the 43 changed nets, with every
+other net held as fixed metal. Its first routes left 2 tracks over on 2
+gcell edges, which its extra iterations cleared, and the detailed router left
+no violation.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -152,6 +168,11 @@ design's constraints, laid out within the outline and pins of release 1.0.
 Route_11 let the repairs use the 2x scan flop, which signoff_6 bars. The
 records of signoff_6 and release_3 quote the worst paths and transitions.
 
+Run eco_2 is release 1.3: the blank marker, made in metal on 12 spare cells
+of the routed database of release 1.2, whose every layer from Via3 up it
+keeps. Its record quotes the paths through the changed nets at both corners
+before and after, and the worst paths of its sign-off run.
+
 .. _First placement: placement_1.rst
 .. _First routed layouts: route_1.rst
 .. _Clock tree power: clock_power.rst
@@ -169,3 +190,4 @@ records of signoff_6 and release_3 quote the worst paths and transitions.
 .. _Power recovery of release 1.2: power_recovery.rst
 .. _Sign-off of release 1.2: signoff_6.rst
 .. _Release 1.2: release_3.rst
+.. _ECO of release 1.3: eco_2.rst

@@ -18,16 +18,16 @@ mackay_emu,wire_length_um,3.15934e+06
 mackay_emu-eco,bench_bins_per_kcycle,1000
 mackay_emu-eco,bench_samples_per_kcycle,1000
 mackay_emu-eco,bench_strobe_to_bin_cycles,12
-mackay_emu-eco,cell_area_um2,614392
+mackay_emu-eco,cell_area_um2,629082
 mackay_emu-eco,core_area_um2,5.21264e+06
 mackay_emu-eco,die_area_um2,5.33706e+06
-mackay_emu-eco,excepted_endpoints,11282
+mackay_emu-eco,excepted_endpoints,11292
 mackay_emu-eco,exceptions,14
-mackay_emu-eco,hold_slack_ns,0.06444
+mackay_emu-eco,hold_slack_ns,0.075204
 mackay_emu-eco,max_delays_ns,10
 mackay_emu-eco,period_ns,10
-mackay_emu-eco,power_mw,23.7652
-mackay_emu-eco,setup_slack_ns,1.12819
-mackay_emu-eco,synth_cells,24295
-mackay_emu-eco,timed_endpoints,35110
-mackay_emu-eco,wire_length_um,3.2068e+06
+mackay_emu-eco,power_mw,20.871
+mackay_emu-eco,setup_slack_ns,1.50352
+mackay_emu-eco,synth_cells,24311
+mackay_emu-eco,timed_endpoints,35162
+mackay_emu-eco,wire_length_um,3.16319e+06
