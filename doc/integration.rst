@@ -13,7 +13,8 @@ The block is delivered as one hard macro, ``mackay_emu``, of release 1.3.
 ``make release-1.3`` builds every view of it from the repository into
 ``build/eco/final/``, and ``make views`` those of release 1.2 into
 ``build/final/``; none is committed. The figures in these notes are read from
-the views of release 1.3 (run signoff_7, ``runs/eco_2.rst``) by
+the views of release 1.3 (run signoff_7, ``runs/eco_2.rst``, and the release run
+release_4, which built the same files) by
 ``scripts/view_figures.py``, which writes them to ``view_figures.txt`` beside
 the views, and equal those of release 1.2 (run signoff_6) where no release
 is named. The table below lists the views.

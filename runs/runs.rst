@@ -54,6 +54,8 @@ release_3   release 1.2, SIGNOFF PASS    +1.504     0.000    +0.175 (21),       
 eco_2       ECO of release 1.3, 30 of    +1.504     0.000    +0.176 (23),       0 (24)     0 (23)     629,082 um2 of cells, 52.6%
             31 checks, record renewed    (23)                fast +0.075 (23)
             (22)
+release_4   releases 1.2 and 1.3,        +1.504     0.000    +0.176 (25),       0 (24)     0 (25)     629,082 um2 of cells, 52.6%
+            SIGNOFF PASS                 (25)                fast +0.075 (25)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -135,6 +137,11 @@ other net held as fixed metal. Its first routes left 2 tracks over on 2
 gcell edges, which its extra iterations cleared, and the detailed router left
 no violation.
 
+(25) ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+ec615f4: SIGNOFF PASS for release 1.2 with the figures of signoff_6, and for
+release 1.3 with those of eco_2 (given here), DRC and LVS clean, recorded in
+`Release 1.3`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -191,3 +198,4 @@ before and after, and the worst paths of its sign-off run.
 .. _Sign-off of release 1.2: signoff_6.rst
 .. _Release 1.2: release_3.rst
 .. _ECO of release 1.3: eco_2.rst
+.. _Release 1.3: release_4.rst
