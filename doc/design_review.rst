@@ -110,9 +110,9 @@ H11     An ECO sign-off configuration that reuses the synthesized  serious   The
         gate-level testbench on the new rule. ECO views written              routed DEF of release 1.2 is kept as a copy under             checks
         over the DEF of release 1.2 destroy the frozen start.                ``build/eco/start/``, where the ECO's views cannot overwrite
                                                                              it.
-H12     A spare flop hung 300 um from a buf_2 leaf that already    serious   Each spare flop joins a nearby leaf of its gated clock that   sign-off of release 1.3: clock slew and
-        drives eight sinks breaks the 150 ps clock-pin slew at               has at most seven sinks, or a spare buf_2 becomes a new       fanout; clock-pin slews in run eco_2
-        the typical corner and the fanout of 8. The ECO may                  leaf.
+H12     A spare flop hung 300 um from a buf_2 leaf that already    serious   Each spare flop joins a leaf of its gated clock within 154    sign-off of release 1.3: clock slew and
+        drives eight sinks breaks the 150 ps clock-pin slew at               um that has at most seven sinks: leaves of 5, 5 and 3 sinks   fanout; clock-pin slews of 52 to 104 ps
+        the typical corner and the fanout of 8. The ECO may                  take one each. No spare buf_2 had to become a new leaf.       in run eco_2
         neither add nor resize a buffer.
 H13     The clock tree of release 1.2 reaches the registers        minor     None in the layout of release 1.2. The run record of the ECO  run eco_2, section "Clock spread and
         through up to ten levels, with insertion delays from                 gives where the spread between the gated branches comes       hold"
