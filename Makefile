@@ -14,6 +14,9 @@ RTL_FILES    := rtl/mackay_pkg.sv $(filter-out rtl/mackay_pkg.sv,$(sort $(wildca
 FUNC_SDC     := constraints/func.sdc
 FLOW_SDC     := flow/mackay_emu.sdc
 
+# Sign-off configuration of the 125 MHz grade
+SIGNOFF_TOML := signoff/$(TOP)_125.toml
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM         := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
@@ -160,19 +163,6 @@ FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(word 2,$(S
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEW_LIB)
 TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(word 3,$(SRAM_LIBS))
 
-# Release 1.3: the ECO writes a routed database of a flow variant of its own,
-# which the flow finishes as it finished release 1.2
-ECO_DIR      := build/eco
-ECO_SRC      := $(ECO_DIR)/src
-ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_BENCH    := $(ECO_SRC)/tb/mackay_model.sv $(ECO_SRC)/tb/mackay_emu_tb.sv
-ECO_SYNTH    := $(ECO_DIR)/synth/$(TOP).v
-ECO_START    := $(ECO_DIR)/start/$(TOP).def
-ECO_RESULTS  := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
-ECO_DB       := $(ECO_RESULTS)/5_route.odb
-ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
-ECO_GDS      := $(ECO_RESULTS)/6_final.gds
-
 $(CTS_DB): $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(FLOW_RUN) do-cts
 
@@ -217,38 +207,19 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# RELEASE=1.3 builds the same views from the database of the ECO (see the
-# section of release 1.3 below); the default is release 1.2.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
 FINAL_DIR    := build/final
 VIEW_DB      := $(FINAL_DB)
 VIEW_GDS     := $(GDS)
 VIEW_CHAINS  := $(FLOW_DIR)/scan_chains.txt
 BENCH_FILES  := tb/mackay_model.sv tb/mackay_emu_tb.sv
 CHECK_RTL    := $(RTL_FILES)
-SIGNOFF_TOML := signoff/$(TOP).toml
-else ifeq ($(RELEASE),1.3)
-FINAL_DIR    := build/eco/final
-VIEW_DB      := $(ECO_FINAL_DB)
-VIEW_GDS     := $(ECO_GDS)
-VIEW_CHAINS  := $(ECO_DIR)/scan_chains.txt
-BENCH_FILES  := $(ECO_BENCH)
-CHECK_RTL    := $(ECO_RTL)
-SIGNOFF_TOML := signoff/$(TOP)_eco.toml
-SPARES_USED  ?= $(FINAL_DIR)/$(TOP).spares_used.txt
-export SPARES_USED
-else
-$(error RELEASE is 1.2 or 1.3)
-endif
 VIEW_RESULTS := $(dir $(VIEW_DB))
 
 VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v \
              $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).spef \
              $(FINAL_DIR)/$(TOP)_slow.lib $(FINAL_DIR)/$(TOP)_fast.lib \
              $(FINAL_DIR)/$(TOP)_func.sdc $(FINAL_DIR)/$(TOP)_shift.sdc \
-             $(FINAL_DIR)/$(TOP).scan_chains.txt \
-             $(if $(filter 1.3,$(RELEASE)),$(FINAL_DIR)/$(TOP).spares_used.txt)
+             $(FINAL_DIR)/$(TOP).scan_chains.txt
 
 views: $(VIEWS) $(FINAL_DIR)/view_figures.txt
 
@@ -273,11 +244,6 @@ $(FINAL_DIR)/$(TOP).v: $(VIEW_DB)
 $(FINAL_DIR)/$(TOP).scan_chains.txt: $(VIEW_DB)
 	mkdir -p $(FINAL_DIR)
 	cp $(VIEW_CHAINS) $@
-
-# Spare cells that the ECO of release 1.3 made design cells
-$(FINAL_DIR)/$(TOP).spares_used.txt: $(VIEW_DB)
-	mkdir -p $(FINAL_DIR)
-	cp $(ECO_DIR)/spares_used.txt $@
 
 # The timing views are written from constraints without set_driving_cell,
 # which the models would count into every arc
@@ -309,107 +275,6 @@ $(FINAL_DIR)/$(TOP)_fast.lib: $(VIEW_DB) $(VIEW_SDCS) scripts/write_views.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_DB=$(VIEW_DB) \
 	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_fast.log
-
-# -----------------------------------------------------------------------------
-# Release 1.3: blank marker by a metal-only ECO on the spare cells
-# -----------------------------------------------------------------------------
-
-# The RTL and testbench of release 1.2 stay as they are. Release 1.3 is a
-# patch to copies of them (eco/rtl.patch, eco/tb.patch), synthesized in a
-# folder of its own and mapped by hand onto spare cells of the routed
-# database of release 1.2 (eco/connections.tcl, eco/eco.tcl). The routed DEF
-# of release 1.2 is kept as the start of the ECO's frozen check.
-STAMP_eco_src := eco/rtl.patch eco/tb.patch $(RTL_FILES) tb/mackay_model.sv tb/mackay_emu_tb.sv
-STAMP_eco     := eco/eco.tcl eco/connections.tcl flow/wire_rc.tcl $(FUNC_SDC) constraints/crossings.sdc
-
-.PHONY: eco-src eco-synth eco-start eco release-1.3
-
-$(ECO_SRC)/patched: $(STAMP_DIR)/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < eco/rtl.patch
-	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < eco/tb.patch
-	touch $@
-
-eco-src: $(ECO_SRC)/patched
-
-$(ECO_RTL) $(ECO_BENCH): $(ECO_SRC)/patched ;
-
-$(ECO_SYNTH): $(ECO_SRC)/patched $(STAMP_DIR)/synth.sha
-	mkdir -p $(dir $@)
-	$(call SYNTH_COPY_RUN,$(dir $@),$(ECO_RTL)) 2>&1 | tee $(dir $@)synth.log
-
-eco-synth: $(ECO_SYNTH)
-
-$(ECO_START): build/final/$(TOP).def
-	mkdir -p $(dir $@)
-	cp $< $@
-
-eco-start: $(ECO_START)
-
-$(ECO_DB): $(FINAL_DB) $(ECO_START) $(STAMP_DIR)/eco.sha $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS)
-	rm -rf $(ECO_RESULTS) $(ECO_DIR)/reports
-	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(FINAL_DB) ECO_SDC=$(FUNC_SDC) \
-	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_TYP_LIBS="$(TYP_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
-	ECO_WIRE_RC=flow/wire_rc.tcl ECO_LAYERS="Metal1 Via1 Metal2 Via2 Metal3" ECO_MAX_FANOUT=8 \
-	ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=Metal3 ECO_REPORT_DIR=$(ECO_DIR)/reports \
-	ECO_CHAINS_IN=$(FLOW_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_DIR)/scan_chains.txt \
-	ECO_SPARES_FILE=$(ECO_DIR)/spares_used.txt ECO_OUT_DB=$(ECO_DB).new \
-	    $(PNR_RUN) eco/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	mv $(ECO_DB).new $(ECO_DB)
-
-$(ECO_FINAL_DB): $(ECO_DB)
-	$(FLOW_RUN) FLOW_VARIANT=eco do-finish
-
-$(ECO_GDS): $(ECO_FINAL_DB)
-	$(FLOW_RUN) FLOW_VARIANT=eco do-gds
-
-eco: $(ECO_GDS) $(ECO_SYNTH)
-
-# Worst paths through the ECO's nets and the clock pins on its clock nets,
-# before and after, on the extraction of each release's sign-off run
-TOUCHED_DIR := $(ECO_DIR)/touched
-
-.PHONY: eco-paths
-
-eco-paths: $(ECO_FINAL_DB)
-	mkdir -p $(TOUCHED_DIR)
-	for corner in slow typ fast; do \
-	    case $$corner in \
-	        slow) libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C.spef ;; \
-	        typ)  libs="$(TYP_LIBS)";  spef=typ_1p20V_25C.spef ;; \
-	        fast) libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C.spef ;; \
-	    esac; \
-	    for release in 1.2 1.3; do \
-	        if [ $$release = 1.2 ]; then db=$(FINAL_DB); run=build/signoff/$(TOP); \
-	        else db=$(ECO_FINAL_DB); run=build/signoff/$(TOP)-eco; fi; \
-	        test -s $$run/parasitics/$$spef; \
-	        TOUCHED_LIBS="$$libs" TOUCHED_DB=$$db TOUCHED_SDC=$(FUNC_SDC) TOUCHED_SPEF=$$run/parasitics/$$spef \
-	        TOUCHED_NETS=$(ECO_DIR)/reports/changed_nets.txt \
-	        TOUCHED_REPORT=$(TOUCHED_DIR)/release_$${release}_$$corner.txt \
-	            $(PNR_RUN) eco/report_touched.tcl > $(TOUCHED_DIR)/release_$${release}_$$corner.log 2>&1; \
-	    done; \
-	done
-
-# Changed nets and spare cells used, near the readout
-PICTURE_ECO := $(ECO_DIR)/mackay_emu_eco.png
-
-.PHONY: picture-eco
-
-picture-eco: $(PICTURE_ECO)
-
-$(PICTURE_ECO): $(ECO_GDS) scripts/picture_eco.tcl
-	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_NETS=$(ECO_DIR)/reports/changed_nets.txt \
-	PICTURE_SPARES=$(ECO_DIR)/spares_used.txt PICTURE_FILE=$@ PICTURE_WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PICTURE_RUN) scripts/picture_eco.tcl
-	test $$(stat -c %s $@) -lt 200000
-
-# Views and pictures of release 1.3
-release-1.3: eco
-	$(MAKE) --no-print-directory views picture picture-eco RELEASE=1.3
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -451,45 +316,30 @@ floorplan-def:
 # -----------------------------------------------------------------------------
 
 signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_slack
+	signoff run $(SIGNOFF_TOML) --only slack,electrical --out build/signoff_slack
 
 # Whole sign-off from the committed files: layout, views, every check of the
 # sign-off command in both modes, then the project's own checks. A release is
 # run as make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS :=
 
-# Release 1.2 first, then its ECO, release 1.3
-.PHONY: signoff-1.2 signoff-1.3
-
-signoff:
+signoff: layout views picture picture-tree
 	status=0; \
-	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
-	exit $$status
-
-signoff-1.2: layout views picture picture-tree
-	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-1.3: release-1.3
-	status=0; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks RELEASE=1.3 || status=1; \
-	exit $$status
-
 clean-flow:
-	rm -rf $(FLOW_DIR) build/final $(ECO_DIR)
+	rm -rf $(FLOW_DIR) build/final
 
 # -----------------------------------------------------------------------------
 # Continuous integration: global placement, its checks and equivalence
 # -----------------------------------------------------------------------------
 
-ci: signoff-function ci-place check-placed check-floorplan early equiv ci-layout ci-eco
+ci: signoff-function ci-place check-placed check-floorplan early equiv ci-layout
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff_function
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 ci-place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_RUN) $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -504,27 +354,12 @@ check-floorplan: $(FLOW_DIR)/3_3_place_gp.def
 	    $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
 
 early: $(FLOW_DIR)/3_3_place_gp.def
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run $(SIGNOFF_TOML) --early $<
 
 # The routed layout, held to the floorplan of release 1.0 by the frozen check
 ci-layout: layout
 	$(MAKE) --no-print-directory build/final/$(TOP).def
-	signoff run signoff/$(TOP).toml --only frozen --out build/signoff_frozen
-
-# The ECO of release 1.3 on the routed layout of release 1.2, held to it by
-# the ECO's frozen check, and its netlist proved equal to the patched RTL
-ci-eco: ci-layout
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory build/eco/final/$(TOP).def build/eco/final/$(TOP).gds RELEASE=1.3
-	signoff run signoff/$(TOP)_eco.toml --only frozen --out build/signoff_eco_frozen
-	$(MAKE) --no-print-directory check-placed-eco equiv-eco
-
-# Clocking of the routed ECO, its used spare flops held as design flops
-.PHONY: check-placed-eco
-
-check-placed-eco: $(ECO_FINAL_DB)
-	CHECK_DB=$(ECO_FINAL_DB) CHECK_SDC=$(ECO_RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_RUN) scripts/check_placed.tcl 2>&1 | tee $(ECO_DIR)/check_placed.log
+	signoff run $(SIGNOFF_TOML) --only frozen --out build/signoff_frozen
 
 # The checker refuses links and inputs in its working folder: it runs in the
 # real build folder, with its inputs one level down.
@@ -537,22 +372,6 @@ equiv: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
-
-# The netlist of the ECO against the patched RTL, with the stages of release
-# 1.2's synthesis as hints, since all but the patch comes from that netlist
-ECO_EQUIV_DIR := $(ECO_DIR)/equiv
-
-.PHONY: equiv-eco
-
-equiv-eco: $(ECO_FINAL_DB) $(ECO_SRC)/patched $(SYNTH_NETLIST)
-	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	EQUIV_DB=$(ECO_FINAL_DB) EQUIV_NETLIST=$(ECO_EQUIV_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_RUN) scripts/write_equiv_netlist.tcl
-	$(REFERENCE_RUN) -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL)
-	cp $(SYNTH_LIBS) $(ECO_EQUIV_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
-	cp tools/equiv.yaml $(ECO_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
 # -----------------------------------------------------------------------------
 # Tests of the project's own checks

@@ -121,6 +121,14 @@ package mackay_model_pkg;
     bit          line_slot;
     beat_t       beat;
 
+    // Presence and blanking behind each bin, and cut lines, for the testbench
+    logic [BEAMS-1:0] line_present [2][BINS];
+    logic [BEAMS-1:0] line_blanked [2][BINS];
+    bit               line_cut [2];
+    logic [BEAMS-1:0] beat_present;
+    logic [BEAMS-1:0] beat_blanked;
+    bit               beat_cut;
+
     // Observations for the testbench
     longint      samples_accepted;
     int          presence_bins [16];
@@ -166,11 +174,15 @@ package mackay_model_pkg;
       ignored       = 0;
       cut           = 0;
       beat          = '0;
+      beat_present  = '0;
+      beat_blanked  = '0;
+      beat_cut      = 0;
       line_slot     = 0;
       foreach (line_live[s]) begin
         line_live[s]   = 0;
         line_length[s] = 0;
         line_first[s]  = 0;
+        line_cut[s]    = 0;
       end
       clear_pri();
     endfunction
@@ -214,7 +226,10 @@ package mackay_model_pkg;
       edge_count++;
 
       if (in_reset) begin
-        beat = '0;
+        beat         = '0;
+        beat_present = '0;
+        beat_blanked = '0;
+        beat_cut     = 0;
         return 0;
       end
       if (release_edges < 3)
@@ -346,6 +361,7 @@ package mackay_model_pkg;
           if (keep < line_length[s]) begin
             line_length[s] = int'(keep);
             line_bins[s][keep-1].last = 1;
+            line_cut[s] = 1;
             if (cut < COUNT_MAX)
               cut++;
           end
@@ -406,32 +422,44 @@ package mackay_model_pkg;
           end
         end
 
-        // Gap
+        // Gap: the blank marker under a present beam, else zero
         if (!chosen) begin
-          out.data = '0;
+          out.data = (mask != 0) ? BLANK_WORD : '0;
           out.gap  = 1;
         end
 
         out.last = (j == length - 1);
         line_bins[slot][j] = out;
+        for (int b = 0; b < BEAMS; b++) begin
+          line_present[slot][j][b] = pres[b];
+          line_blanked[slot][j][b] = blanked[b];
+        end
       end
 
       line_first[slot]  = edge_count + 11;
       line_length[slot] = length;
       line_live[slot]   = 1;
+      line_cut[slot]    = 0;
     endfunction
 
     // Output register loaded at this edge
     function void update_beat();
-      beat = '0;
+      beat         = '0;
+      beat_present = '0;
+      beat_blanked = '0;
+      beat_cut     = 0;
       foreach (line_live[s]) begin
         if (line_live[s]) begin
           longint j;
           j = edge_count - line_first[s];
           if (j >= line_length[s])
             line_live[s] = 0;
-          else if (j >= 0)
-            beat = line_bins[s][j];
+          else if (j >= 0) begin
+            beat         = line_bins[s][j];
+            beat_present = line_present[s][j];
+            beat_blanked = line_blanked[s][j];
+            beat_cut     = line_cut[s];
+          end
         end
       end
     endfunction

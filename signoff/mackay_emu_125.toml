@@ -1,8 +1,8 @@
 # ==============================================================================
-# mackay_emu.toml : sign-off configuration of the flat block
+# mackay_emu_125.toml : sign-off configuration of the 125 MHz grade of the flat block
 # ==============================================================================
 
-include = "signoff/mackay_emu.limits.toml"
+include = "signoff/mackay_emu_125.limits.toml"
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -42,7 +42,7 @@ sdc  = ["constraints/shift.sdc"]
 # ------------------------------------------------------------------------------
 
 [timing]
-max_slew_ns = 1.0
+max_slew_ns = 0.8
 
 # ------------------------------------------------------------------------------
 # Scan, added by the flow
@@ -86,8 +86,8 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # ------------------------------------------------------------------------------
 # Structure

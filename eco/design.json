@@ -1,57 +1,0 @@
-{
-  "top": "mackay_emu",
-  "files": [
-    "build/eco/src/rtl/mackay_pkg.sv",
-    "build/eco/src/rtl/mackay_clock_gate.sv",
-    "build/eco/src/rtl/mackay_sync.sv",
-    "build/eco/src/rtl/mackay_reset_sync.sv",
-    "build/eco/src/rtl/mackay_sram_1024x64.sv",
-    "build/eco/src/rtl/mackay_rx_gate.sv",
-    "build/eco/src/rtl/mackay_fd_filter.sv",
-    "build/eco/src/rtl/mackay_bank_writer.sv",
-    "build/eco/src/rtl/mackay_sram_strip.sv",
-    "build/eco/src/rtl/mackay_readout.sv",
-    "build/eco/src/rtl/mackay_ctrl.sv",
-    "build/eco/src/rtl/mackay_cfg_cdc.sv",
-    "build/eco/src/rtl/mackay_ahb_regs.sv",
-    "build/eco/src/rtl/mackay_emu.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "hclk", "period_ns": 20, "target_ns": 20}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": false}
-  ],
-  "bench": {
-    "top": "mackay_emu_tb",
-    "files": ["build/eco/src/tb/mackay_model.sv", "build/eco/src/tb/mackay_emu_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 30,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=partial",
-      "+test=idle",
-      "+test=gaps",
-      "+test=crossfade",
-      "+test=fullscale",
-      "+test=strobes",
-      "+test=registers",
-      "+test=apply",
-      "+test=compute_reset",
-      "+test=fabric_reset",
-      "+test=windows"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/mackay_model.sv",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
-  "platform": "ihp-sg13g2",
-  "flow": null,
-  "goal": null,
-  "lineage": {"kind": "own", "documents": []}
-}
