@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
+    {"port": "clk", "period_ns": 8, "target_ns": 8},
     {"port": "hclk", "period_ns": 20, "target_ns": 20}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -42,11 +42,11 @@ set_load 0.020 [all_outputs]
 # Maximum transition
 # -----------------------------------------------------------------------------
 
-# Every net's edge is held to a tenth of the clk period. A slow edge spends
-# short-circuit current in every gate that it drives and widens the window in
-# which coupling from a neighbouring wire can upset the net. The slow corner
-# binds.
-set_max_transition 1.0 [current_design]
+# Every net's edge is held to a tenth of the functional clk period, 0.8 ns
+# at 8 ns, in both modes. A slow edge spends short-circuit current in every
+# gate that it drives and widens the window in which coupling from a
+# neighbouring wire can upset the net. The slow corner binds.
+set_max_transition 0.8 [current_design]
 
 # -----------------------------------------------------------------------------
 # Compute clock ports (clk): chains 0 to 5 and the stream interfaces
@@ -86,7 +86,7 @@ set clears [all_registers -async_pins]
 # With scan_mode high rst_n bypasses its synchronizer and clears every compute
 # flop directly. It stays asynchronous, so only its arrival at the clear pins
 # is bounded, with no hold.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to $clears
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to $clears
 set_false_path -hold -from [get_ports rst_n]
 
 # -----------------------------------------------------------------------------

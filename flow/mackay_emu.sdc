@@ -14,5 +14,5 @@ source [file join [file dirname [info script]] .. constraints func.sdc]
 # bypass of the fabric-side reset synchronizer into the AHB read data.
 unset_case_analysis [get_ports scan_en]
 
-set_input_delay {*}$compute -max 5.0 [get_ports scan_en]
+set_input_delay {*}$compute -max 4.0 [get_ports scan_en]
 set_input_delay {*}$compute -min 0.0 [get_ports scan_en]
