@@ -95,9 +95,14 @@ synth-units: $(SYNTH_DIR)/unit_counts.txt
 SRAM_CORNERS    := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 SRAM_LIBS       := $(foreach corner,$(SRAM_CORNERS),$(FLOW_DIR)/lib/$(SRAM)_$(corner).lib)
 SRAM_VIEW_LIB   := $(FLOW_DIR)/lib/views/$(SRAM)_slow_1p08V_125C.lib
-SRAM_CLOCK_LEAD := 0.8
+SRAM_CLOCK_LEAD := 1.6
 
 STAMP_sram := flow/sram_view.py
+
+$(STAMP_DIR)/sram.sha: FORCE
+	mkdir -p $(STAMP_DIR)
+	new=$@.$$$$; { sha256sum $(STAMP_sram); echo "clock lead $(SRAM_CLOCK_LEAD)"; } > $$new; \
+	cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib $(STAMP_DIR)/sram.sha
 	mkdir -p $(dir $@)
@@ -109,6 +114,7 @@ $(SRAM_VIEW_LIB): $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(STAMP_DIR)/s
 
 # Floorplan and placement hooks; a change to any of them starts the flow again
 PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/wire_rc.tcl flow/mackay_emu.floorplan.def flow/pdn.tcl flow/spares.tcl \
+               flow/floorplan_cells.tcl flow/read_registers.tcl \
                flow/rows.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl \
                flow/scan_stitch.tcl $(FLOW_TOOL_HOOKS)
 

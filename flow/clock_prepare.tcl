@@ -39,3 +39,19 @@ foreach inst [$block getInsts] {
 puts "clock_prepare: $moved clock gates moved to the median of their registers"
 
 detailed_placement
+
+# -----------------------------------------------------------------------------
+# Read-data registers ahead of the tree
+# -----------------------------------------------------------------------------
+
+# The read data and the parity and half selects of edge 9 launch ahead of the
+# registers that capture from them. The SRAM clock leads by more, so the read
+# keeps its margin and the transport to the merge operands gains the lead.
+set read_lead 0.8
+set early_cells [get_cells -regexp {u_strip[01]\.g_beam\[\d\]\.read_data\[.*|u_readout\.g_delay\[8\]\.held_(parity|half).*}]
+set early_pins [get_pins -of_objects $early_cells -filter "direction == input && is_clock"]
+if {[llength $early_pins] != 514} {
+    error "clock_prepare: [llength $early_pins] early register clock pins, 514 expected"
+}
+set_clock_latency -[expr {$read_lead}] $early_pins
+puts "clock_prepare: [llength $early_pins] register clock pins $read_lead ns ahead"

@@ -56,7 +56,7 @@ export MACRO_PLACE_HALO    = 20 20
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_SETTINGS)/rows.tcl
 export PDN_TCL             = $(FLOW_SETTINGS)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_SETTINGS)/spares.tcl
+export POST_PDN_TCL        = $(FLOW_SETTINGS)/floorplan_cells.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -86,12 +86,15 @@ export SCAN_CHAINS_FILE              = $(PROJECT_DIR)/build/flow/scan_chains.txt
 # The Liberty fanout limit of 8 holds on the clock nets too. The register
 # clock pins aim at 0.2 ns of slew at the slow corner: the flops' clock pin
 # energy is flat up to 0.33 ns, and the tree builder's own aim of 84 ps took
-# sg13g2_buf_8 leaves at four times the internal energy of a buf_2. The
-# tree is built of buffers up to sg13g2_buf_4, which drive a leaf of eight
-# flops within that aim.
+# sg13g2_buf_8 leaves at four times the internal energy of a buf_2. Leaves
+# of eight flops take buffers up to sg13g2_buf_4. The trunk takes buf_8 and
+# a buf_16 root, which cut the insertion delay by about 1.1 ns: the 5%
+# derate on the unshared part of each clock path then costs less hold, and
+# hold repair at global routing fell from 919 cells to 134.
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
 export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.2 \
-                     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+                     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+                     -root_buf sg13g2_buf_16 $(CTS_TOOL_ARGS)
 
 # Repair drives a long load from a flop through a buffer rather than the 2x
 # scan flop, which spends about 40% more energy on each change of its output

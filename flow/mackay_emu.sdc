@@ -16,3 +16,8 @@ unset_case_analysis [get_ports scan_en]
 
 set_input_delay {*}$compute -max 4.0 [get_ports scan_en]
 set_input_delay {*}$compute -min 0.0 [get_ports scan_en]
+
+# Shift mode gives scan_en 30 ns. Here one compute period bounds its tree, in
+# place of the 4 ns that the clk to hclk edges would leave at the fabric's
+# clock gates.
+set_max_delay 8.0 -from [get_ports scan_en]
