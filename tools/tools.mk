@@ -30,9 +30,6 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) \
 SYNTH_RUN       = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
 
-# $(call SYNTH_COPY_RUN,DIR,FILES) synthesizes a patched copy of the RTL
-SYNTH_COPY_RUN  = $(SYNTH_ENV) SYNTH_DIR=$(1) SYNTH_FILES="$(2)" $(GATESYN) tools/synth.tcl
-
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
@@ -42,8 +39,13 @@ FLOW_TOOL_HOOKS := tools/layout_parts.tcl
 
 # The flow's own synthesis is skipped: its netlist and SDC are marked old, so
 # make takes them as given (see the results rule in the Makefile).
+# The clock latencies that clock_prepare.tcl sets on registers are built as
+# skew and then taken off
+CTS_TOOL_ARGS := -latency_as_skew
+
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
            OPENROAD_EXE=$(LAYPNR) \
            NUM_CORES=$(THREADS) \
