@@ -209,6 +209,36 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 	mkdir -p $(FLOW_DIR)/timing
 	$(call stage_report,$(ROUTE_DB),route,extraction)
 
+# Read-data registers and SRAM pins, and clock arrival by gated branch, on the
+# extraction of the last whole sign-off run
+SIGNOFF_SPEF := build/signoff/$(TOP)_125/parasitics
+STAGE_REPORTS := build/reports
+
+.PHONY: read-stage clock-spread
+
+read-stage: $(FINAL_DB) $(SRAM_VIEW_LIB)
+	mkdir -p $(STAGE_REPORTS)
+	for corner in slow fast; do \
+	    case $$corner in \
+	        slow) libs="$(SLOW_LIBS)"; spef=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef ;; \
+	        fast) libs="$(FAST_LIBS)"; spef=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    test -s $$spef || { echo "read-stage: no sign-off extraction $$spef"; exit 1; }; \
+	    READ_LIBS="$$libs" READ_DB=$(FINAL_DB) READ_SDC=$(FUNC_SDC) READ_SPEF=$$spef READ_CORNER=$$corner \
+	    READ_REPORT=$(STAGE_REPORTS)/read_stage_$$corner.txt \
+	        $(PNR_RUN) scripts/report_read_stage.tcl > $(STAGE_REPORTS)/read_stage_$$corner.log 2>&1; \
+	    tail -4 $(STAGE_REPORTS)/read_stage_$$corner.txt; \
+	done
+
+clock-spread: $(FINAL_DB) $(SRAM_VIEW_LIB)
+	mkdir -p $(STAGE_REPORTS)
+	test -s $(SIGNOFF_SPEF)/slow_1p08V_125C.spef
+	SPREAD_LIBS="$(SLOW_LIBS)" SPREAD_DB=$(FINAL_DB) SPREAD_SDC=$(FUNC_SDC) \
+	SPREAD_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPREAD_REPORT=$(STAGE_REPORTS)/clock_spread_slow.txt \
+	    $(PNR_RUN) scripts/report_clock_spread.tcl > $(STAGE_REPORTS)/clock_spread_slow.log 2>&1
+	tail -1 $(STAGE_REPORTS)/clock_spread_slow.txt
+
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
