@@ -238,7 +238,6 @@ clock-spread: $(FINAL_DB) $(SRAM_VIEW_LIB)
 	    $(PNR_RUN) scripts/report_clock_spread.tcl > $(STAGE_REPORTS)/clock_spread_slow.log 2>&1
 	tail -1 $(STAGE_REPORTS)/clock_spread_slow.txt
 
-
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
@@ -441,6 +440,10 @@ KIT_MODELS  := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# The testbenches run clk at 10 ns unless told otherwise, so every run takes
+# the period from design.json
+CLK_PERIOD = $(or $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])' 2>/dev/null),$(error design.json gives no period for clk))
+
 # Each netlist keeps its own power results, so that none is taken for another's
 POWER_DIR  := $(CHECK_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
 POWER_RUNS := workload partial idle
@@ -459,12 +462,13 @@ check-xprop: check-xprop-rtl check-xprop-netlist
 
 check-xprop-rtl:
 	scripts/run_check.sh check_xprop $(CHECK_DIR)/xprop_rtl.log 600 \
-	    $(call SIMULATE,mackay_xcheck_tb) $(CHECK_RTL) tests/mackay_xcheck_tb.sv $(KIT_MODELS) +design=rtl
+	    $(call SIMULATE,mackay_xcheck_tb) $(CHECK_RTL) tests/mackay_xcheck_tb.sv $(KIT_MODELS) +design=rtl \
+	    +period_ns=$(CLK_PERIOD)
 
 check-xprop-netlist:
 	scripts/run_check.sh check_xprop $(CHECK_DIR)/xprop_netlist.log 600 \
 	    $(call SIMULATE_GATES,mackay_xcheck_tb) $(CHECK_NETLIST) tests/mackay_xcheck_tb.sv $(KIT_MODELS) \
-	    +design=$(CHECK_NETLIST)
+	    +design=$(CHECK_NETLIST) +period_ns=$(CLK_PERIOD)
 
 # The chains are traced in the netlist and held to the order that the layout
 # recorded. The shift must then show each chain's length.
@@ -479,16 +483,16 @@ check-scan:
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	scripts/run_check.sh check_power $(POWER_DIR)/check_power.log 60 \
 	    python3 scripts/check_power.py $(POWER_DIR) --netlist $(CHECK_NETLIST) --spef "$(CHECK_SPEF)" \
-	    --def "$(CHECK_DEF)"
+	    --def "$(CHECK_DEF)" --design design.json
 
 # Activity of one testbench run on the netlist, then its power. The VCD of the
 # full load takes over a gigabyte, so it is removed once read.
 $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) \
-                     scripts/power.tcl $(FUNC_SDC)
+                     scripts/power.tcl $(FUNC_SDC) design.json
 	mkdir -p $(POWER_DIR)
 	test -f $(CHECK_NETLIST) || { echo "check_power: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
 	timeout 1800 $(call SIMULATE_GATES,mackay_emu_tb) rtl/mackay_pkg.sv $(CHECK_NETLIST) \
-	    $(BENCH_FILES) $(KIT_MODELS) +test=$* $(call SIM_VCD,$(POWER_DIR)/$*.vcd) \
+	    $(BENCH_FILES) $(KIT_MODELS) +test=$* +period_ns=$(CLK_PERIOD) $(call SIM_VCD,$(POWER_DIR)/$*.vcd) \
 	    > $(POWER_DIR)/$*.sim.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.sim.log \
 	    || { echo "check_power: FAIL the $* run did not pass on the netlist (see $(POWER_DIR)/$*.sim.log)"; exit 1; }
 	POWER_NETLIST=$(CHECK_NETLIST) POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SDC=$(FUNC_SDC) \
@@ -519,10 +523,12 @@ stage-power: $(STAGE_DB)
 TEST_DIR := $(CHECK_DIR)/tests
 
 .PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
-        test-checks-views test-checks-spare-scan test-checks-spare-gating test-checks-spare-placed
+        test-checks-power-period test-checks-views test-checks-view-budgets test-checks-spare-scan \
+        test-checks-spare-gating test-checks-spare-placed
 
 test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
-             test-checks-views test-checks-spare-scan test-checks-spare-gating test-checks-spare-placed
+             test-checks-power-period test-checks-views test-checks-view-budgets test-checks-spare-scan \
+             test-checks-spare-gating test-checks-spare-placed
 
 # The bad netlists are made from the synthesized netlist as it stands, so that
 # a test never starts synthesis.
@@ -610,10 +616,25 @@ test-checks-power: | $(SYNTH_NETLIST)
 	    $(MAKE) --no-print-directory power CHECK_NETLIST=$(TEST_DIR)/enable_muxes.v \
 	    CHECK_DIR=$(TEST_DIR)/power
 
-# The power reports of release 1.1, over the full-load limit of release 1.2
-test-checks-power-limit:
+# The bad power cases, made again from release 1.1's reports and compared
+# with the committed ones
+POWER_CASES := power_over_limit power_bench_10ns
+
+$(TEST_DIR)/power_cases: tests/cases/power_cases.py FORCE
+	python3 tests/cases/power_cases.py tests/cases/power_release_1_1 $@
+	for case in $(POWER_CASES); do diff -r tests/cases/$$case $@/$$case; done
+
+# Release 1.1's energy per cycle at 8 ns (28.14 mW), over the full-load limit
+test-checks-power-limit: $(TEST_DIR)/power_cases
 	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power_limit.log \
-	    python3 scripts/check_power.py tests/cases/power_release_1_1 --netlist release_1.1
+	    python3 scripts/check_power.py tests/cases/power_over_limit --netlist release_1.1 --design design.json
+	grep -q "FAIL full load 28.14 mW (at most 25.40)" $(TEST_DIR)/power_limit.log
+
+# Release 1.1's activity at 10 ns under 8 ns constraints, within the limit
+test-checks-power-period: $(TEST_DIR)/power_cases
+	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power_period.log \
+	    python3 scripts/check_power.py tests/cases/power_bench_10ns --netlist release_1.1 --design design.json
+	grep -q "FAIL workload: clk at 10.000 ns in the activity" $(TEST_DIR)/power_period.log
 
 # A grid plan whose TopMetal1 pitch differs from the routed straps
 test-checks-views: $(VIEWS)
@@ -625,3 +646,13 @@ test-checks-views: $(VIEWS)
 	    python3 scripts/view_figures.py $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_slow.lib \
 	    $(FINAL_DIR)/$(TOP)_fast.lib $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).scan_chains.txt \
 	    --pdn $(TEST_DIR)/pdn_pitch.tcl --out $(TEST_DIR)/view_figures.txt
+
+# The port budgets as the functional constraints give them, then from a copy
+# without the clk clock
+test-checks-view-budgets:
+	mkdir -p $(TEST_DIR)
+	python3 scripts/view_figures.py --sdc $(FUNC_SDC) --budgets
+	grep -v '^create_clock -name clk ' $(FUNC_SDC) > $(TEST_DIR)/func_no_clk.sdc
+	! cmp -s $(FUNC_SDC) $(TEST_DIR)/func_no_clk.sdc
+	tests/cases/expect_fail.sh view_figures $(TEST_DIR)/view_budgets.log \
+	    python3 scripts/view_figures.py --sdc $(TEST_DIR)/func_no_clk.sdc --budgets

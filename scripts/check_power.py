@@ -11,8 +11,9 @@ import sys
 RUNS = ("workload", "partial", "idle")
 LIMITS = {"partial": 40.0, "idle": 15.0}
 
-# Release 1.2 spends at least 10% less than the 22.56 mW of releases 1.0 and 1.1
-FULL_LOAD_MW = 20.30
+# The energy per cycle of release 1.2's 20.30 mW at 10 ns, held at 8 ns:
+# 20.30 x 10 / 8 = 25.375, rounded to 25.4 mW
+FULL_LOAD_MW = 25.4
 MIN_ANNOTATED = 95.0
 
 
@@ -33,6 +34,17 @@ def macro_mw(report):
         return 1000.0 * json.load(file)["Macro"]["total"]
 
 
+# Each clock's period in the constraints and in the simulated activity
+def clock_periods(report):
+    periods = {}
+    with open(f"{report}.clocks") as file:
+        for line in file:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                periods[fields[0]] = (float(fields[1]), float(fields[2]))
+    return periods
+
+
 def annotated_pct(report):
     counts = {}
     with open(f"{report}.annotation") as file:
@@ -51,26 +63,38 @@ parser.add_argument("report_dir")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", default="")
 parser.add_argument("--def", dest="layout", default="")
+parser.add_argument("--design", default="design.json")
 arguments = parser.parse_args()
 
 power = {}
 sram = {}
 try:
+    with open(arguments.design) as file:
+        design = {c["port"]: float(c["period_ns"]) for c in json.load(file)["clocks"]}
     for run in RUNS:
         report = f"{arguments.report_dir}/{run}"
+        periods = clock_periods(report)
+        for port, period in design.items():
+            if port not in periods:
+                verdict(False, f"{run}: {report}.clocks gives no period for {port}")
+            for basis, used in zip(("constraints", "activity"), periods[port]):
+                if abs(used - period) > 0.001:
+                    verdict(False, f"{run}: {port} at {used:.3f} ns in the {basis}, "
+                                   f"{arguments.design} gives {period:g} ns")
         coverage = annotated_pct(report)
         if coverage < MIN_ANNOTATED:
             verdict(False, f"{run}: activity on only {coverage:.1f}% of pins")
         power[run] = standard_cell_mw(report)
         sram[run] = macro_mw(report)
-except (OSError, ValueError, KeyError) as problem:
-    verdict(False, f"cannot read the power reports: {problem}")
+except (OSError, ValueError, KeyError, IndexError, TypeError) as problem:
+    verdict(False, f"cannot read the power reports or {arguments.design}: {problem}")
 
 if power["workload"] <= 0.0:
     verdict(False, f"full load gives {power['workload']:.3f} mW")
 
 # Results
-print(f"power: netlist {arguments.netlist}, typical corner, macros excluded")
+print(f"power: netlist {arguments.netlist}, typical corner, macros excluded, "
+      + ", ".join(f"{port} at {period:g} ns" for port, period in design.items()))
 passed = power["workload"] <= FULL_LOAD_MW
 print(f"power: {'workload':<9} {power['workload']:8.3f} mW  (at most {FULL_LOAD_MW:.2f} mW)")
 for run, limit in LIMITS.items():

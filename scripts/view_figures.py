@@ -12,13 +12,8 @@ from collections import Counter, defaultdict
 
 GROUPS = ("rx_", "tg_", "rc_", "ahb_", "scan_", "clk", "hclk", "rst_n")
 
-# Prefix, direction, clock, period and budget (ns), as the specification gives them
-BUDGETS = (("rx_", "input", "clk", 10.0, 4.5), ("tg_", "input", "clk", 10.0, 5.0),
-           ("ahb_", "input", "hclk", 20.0, 11.0), ("rc_", "output", "clk", 10.0, 4.0),
-           ("ahb_", "output", "hclk", 20.0, 11.0))
-
-# Output arcs are read at the load that the constraints put on every output
-OUTPUT_LOAD_PF = 0.020
+# Port groups of the functional constraints whose budgets are reported
+BUDGET_GROUPS = ("receiver", "timing_gen", "ahb_in", "range_comp", "ahb_out")
 
 INDEXES = {"input_net_transition": "transition {:g} ns", "related_pin_transition": "clock transition {:g} ns",
            "constrained_pin_transition": "data transition {:g} ns", "total_output_net_capacitance": "load {:g} pF"}
@@ -205,18 +200,84 @@ def worst(entries, pick, label):
     return pick(e["first"] for e in entries), pick(e["low" if pick is min else "high"] for e in entries)
 
 
+# Clock periods, the -max port delays of each named port group as
+# (patterns, direction, clock, period, budget), and the load on every output
+def read_constraints(path):
+    text = open(path).read().replace("\\\n", " ")
+    periods, groups, clocks, delays, load = {}, {}, {}, {}, None
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "create_clock":
+            name = re.search(r"-name\s+(\S+)", line)
+            period = re.search(r"-period\s+([\d.]+)", line)
+            if not name or not period:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+            periods[name.group(1)] = float(period.group(1))
+        elif words[0] == "set" and len(words) > 2 and words[2] == "[get_ports":
+            ports = re.match(r"\s*set\s+\w+\s+\[get_ports\s+(\{[^}]*\}|\S+)(.*)\]\s*$", line)
+            if not ports:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+            direction = re.search(r"direction\s*==\s*(\w+)", ports.group(2))
+            groups[words[1]] = (ports.group(1).strip("{}").split(), direction and direction.group(1))
+        elif words[0] == "set" and len(words) == 4 and words[2] == "[at_mean_arrival":
+            clocks[words[1]] = words[3].rstrip("]")
+        elif words[0] == "set_load" and words[2:] == ["[all_outputs]"]:
+            load = float(words[1])
+        elif words[0] in ("set_input_delay", "set_output_delay") and "-max" in words:
+            clock = re.search(r"\{\*\}\$(\w+)|-clock\s+(\S+)", line)
+            budget = re.search(r"-max\s+([\d.]+)", line)
+            if not clock or not budget or not words[-1].startswith("$"):
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+            clock = clocks.get(clock.group(1)) if clock.group(1) else clock.group(2)
+            delays[words[-1][1:]] = (words[0][4:-6], clock, float(budget.group(1)))
+    budgets = []
+    for group in BUDGET_GROUPS:
+        if group not in groups or group not in delays:
+            fail(f"{path}: no port group {group} with a -max delay")
+        (patterns, filtered), (direction, clock, budget) = groups[group], delays[group]
+        if clock not in periods:
+            fail(f"{path}: the {group} delay is on clock {clock}, which has no create_clock")
+        if filtered not in (None, direction):
+            fail(f"{path}: {group} holds {filtered}s but has an {direction} delay")
+        budgets.append((patterns, direction, clock, periods[clock], budget))
+    if load is None:
+        fail(f"{path}: no set_load on [all_outputs]")
+    return budgets, load
+
+
+def matches(patterns, name):
+    return any(re.fullmatch(re.escape(p).replace(r"\*", ".*"), name) for p in patterns)
+
+
 # -----------------------------------------------------------------------------
 # Figures
 # -----------------------------------------------------------------------------
 
+here = os.path.dirname(__file__)
 parser = argparse.ArgumentParser()
 for name in ("lef", "slow_lib", "fast_lib", "def_file", "scan_chains"):
-    parser.add_argument(name)
-parser.add_argument("--pdn", default=os.path.join(os.path.dirname(__file__), "..", "flow", "pdn.tcl"))
-parser.add_argument("--out", required=True)
+    parser.add_argument(name, nargs="?")
+parser.add_argument("--pdn", default=os.path.join(here, "..", "flow", "pdn.tcl"))
+parser.add_argument("--sdc", default=os.path.join(here, "..", "constraints", "func.sdc"))
+parser.add_argument("--out")
+parser.add_argument("--budgets", action="store_true", help="print the port budgets read from --sdc and stop")
 arguments = parser.parse_args()
+if not os.path.isfile(arguments.sdc):
+    fail(f"missing input {arguments.sdc}")
+
+# Output arcs are read at the load that the constraints put on every output
+BUDGETS, OUTPUT_LOAD_PF = read_constraints(arguments.sdc)
+if arguments.budgets:
+    for patterns, direction, clock, period, budget in BUDGETS:
+        print(f"{' '.join(patterns):<10} {direction:<7} {clock:<5} period {period:6.3f} ns  budget {budget:6.3f} ns")
+    print(f"output load {OUTPUT_LOAD_PF:g} pF")
+    sys.exit(0)
+if not arguments.out:
+    fail("no --out")
 for name in ("lef", "slow_lib", "fast_lib", "def_file", "scan_chains", "pdn"):
-    if not os.path.isfile(getattr(arguments, name)):
+    if not getattr(arguments, name) or not os.path.isfile(getattr(arguments, name)):
         fail(f"missing input {getattr(arguments, name)}")
 
 # Outline and pins
@@ -322,14 +383,15 @@ points = set()
 for direction in ("input", "output"):
     rows, notes = [], defaultdict(list)
     types = ("setup_rising", "hold_rising") if direction == "input" else ("rising_edge",)
-    for prefix, _, clock, period, budget in (b for b in BUDGETS if b[1] == direction):
+    for patterns, _, clock, period, budget in (b for b in BUDGETS if b[1] == direction):
+        group = " ".join(patterns)
         for corner, (templates, pins) in libraries.items():
-            names = [n for n in pins if n.startswith(prefix) and pins[n]["attrs"].get("direction") == direction]
+            names = [n for n in pins if matches(patterns, n) and pins[n]["attrs"].get("direction") == direction]
             found = {n: arcs(templates, pins[n], types, corner) for n in names}
             every = [e for entries in found.values() for e in entries]
             if any(e["clock"] != clock for e in every):
-                fail(f"the {corner} Liberty times some {prefix}* {direction}s on another clock than {clock}")
-            label = f"{' or '.join(types)} arc on {prefix}* {direction}s in the {corner} Liberty"
+                fail(f"the {corner} Liberty times some {group} {direction}s on another clock than {clock}")
+            label = f"{' or '.join(types)} arc on {group} {direction}s in the {corner} Liberty"
             if direction == "input":
                 figures = [worst([e for e in every if e["type"] == kind], max, label) for kind in types]
             else:
@@ -338,16 +400,16 @@ for direction in ("input", "output"):
             timed = [n for n in names if found[n]]
             points |= {INDEXES.get(k, k + " {:g}").format(v) for e in every for k, v in e["at"].items()
                        if k != "total_output_net_capacitance"}
-            rows.append([prefix + "*", clock, corner, f"{len(timed)} of {len(names)}"]
+            rows.append([group, clock, corner, f"{len(timed)} of {len(names)}"]
                         + [f"{first:.3f} ({whole:.3f})" for first, whole in figures]
                         + [period, budget, available, f"{available - needed[0]:.3f} ({available - needed[1]:.3f})"])
             if direction == "output":
                 if any("total_output_net_capacitance" not in e["at"] for e in every):
-                    fail(f"a rising_edge table on {prefix}* in the {corner} Liberty has no load index")
+                    fail(f"a rising_edge table on {group} in the {corner} Liberty has no load index")
                 loads = [1000 * e["at"]["total_output_net_capacitance"] for e in every]
                 rows[-1].append(f"{min(loads):.1f} to {max(loads):.1f}")
             if len(timed) < len(names):
-                notes[f"{prefix}* {direction}s without an arc: {compact(set(names) - set(timed))}"].append(corner)
+                notes[f"{group} {direction}s without an arc: {compact(set(names) - set(timed))}"].append(corner)
     table(f"{direction.capitalize()}s against their budgets",
           ["Group", "Clock", "Corner", "Timed"] + (["Setup", "Hold"] if direction == "input" else ["Min", "Max"])
           + ["Period", "Budget", "Available", "Margin"] + ["Load (fF)"][:direction == "output"], rows,

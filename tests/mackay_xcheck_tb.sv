@@ -10,15 +10,23 @@ module mackay_xcheck_tb;
   // Clocks and ports
   // ===========================================================================
 
-  localparam real CLK_NS   = 10.0;
   localparam real HCLK_NS  = 20.0;
   localparam int  PRI      = 100;
   localparam int  CYCLES   = 900;
 
-  logic clk  = 1'b0;
-  logic hclk = 1'b0;
+  real  clk_ns = 10.0;
+  logic clk    = 1'b0;
+  logic hclk   = 1'b0;
 
-  always #(CLK_NS / 2.0) clk = ~clk;
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_ns = period;
+    forever begin
+      #(clk_ns / 2.0);
+      clk = ~clk;
+    end
+  end
 
   initial begin
     #3.0;
@@ -222,11 +230,11 @@ module mackay_xcheck_tb;
 
     wait (cycle == CYCLES);
     if (unknowns == 0) begin
-      $display("check_xprop: PASS no unknown control output in %0d clk and %0d hclk cycles (%s)",
-               clk_checks, hclk_checks, design_name);
+      $display("check_xprop: PASS no unknown control output in %0d clk and %0d hclk cycles at %0.3f ns (%s)",
+               clk_checks, hclk_checks, clk_ns, design_name);
     end else begin
-      $display("check_xprop: FAIL %0d unknown control output samples in %0d clk and %0d hclk cycles (%s)",
-               unknowns, clk_checks, hclk_checks, design_name);
+      $display("check_xprop: FAIL %0d unknown control output samples in %0d clk and %0d hclk cycles at %0.3f ns (%s)",
+               unknowns, clk_checks, hclk_checks, clk_ns, design_name);
       $error("unknown control outputs");
     end
     $finish;
