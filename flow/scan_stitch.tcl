@@ -105,14 +105,22 @@ proc has_reset {inst} {
     return 1
 }
 
+# The registers that the tree clocks 0.8 ns ahead of the rest
+# (clock_prepare.tcl) meet no port: a scan port's budget counts from the mean
+# clock arrival, and sign-off holds the registers at ports within 0.5 ns of it
+proc clocked_ahead {inst} {
+    return [regexp {read_data\\?\[|g_delay\\?\[8\\?\]\.held_(parity|half)} [$inst getName]]
+}
+
 # A chain must not end on a synchronizer's first stage, whose output would
 # then reach a port, nor on a flop without a reset, which would leave the scan
-# output unknown after a functional reset. The last flop that is neither is
-# moved to the end.
-proc end_off_first_stage {order} {
+# output unknown after a functional reset. The last flop that is none of these
+# is moved to the end, and the first flop that is not clocked ahead to the
+# start.
+proc ends_at_ports {order} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
         set inst [lindex $order $index 0]
-        if {![string match *first_stage* [$inst getName]] && [has_reset $inst]} {
+        if {![string match *first_stage* [$inst getName]] && [has_reset $inst] && ![clocked_ahead $inst]} {
             break
         }
     }
@@ -121,7 +129,16 @@ proc end_off_first_stage {order} {
     }
     set last  [lindex $order $index]
     set order [lreplace $order $index $index]
-    return [linsert $order end $last]
+    set order [linsert $order end $last]
+
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        if {![clocked_ahead [lindex $order $index 0]]} {
+            break
+        }
+    }
+    set first [lindex $order $index]
+    set order [lreplace $order $index $index]
+    return [linsert $order 0 $first]
 }
 
 # -----------------------------------------------------------------------------
@@ -138,7 +155,7 @@ proc banded_chains {members count} {
     set first   0
     for {set chain 0} {$chain < $count} {incr chain} {
         set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
-        lappend chains [end_off_first_stage [serpentine [lrange $members $first [expr {$first + $length - 1}]]]]
+        lappend chains [ends_at_ports [serpentine [lrange $members $first [expr {$first + $length - 1}]]]]
         incr first $length
     }
     return $chains
