@@ -408,6 +408,21 @@ equiv: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
+# The final netlist against the RTL, with the stages of synthesis as hints
+EQUIV_FINAL_DIR := build/equiv_final
+
+.PHONY: equiv-final
+
+equiv-final: $(FINAL_DB)
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	EQUIV_DB=$(FINAL_DB) EQUIV_NETLIST=$(EQUIV_FINAL_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/write_equiv_netlist.tcl
+	$(REFERENCE_RUN) -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES)
+	cp $(SYNTH_LIBS) $(EQUIV_FINAL_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	cp tools/equiv.yaml $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
+
 # -----------------------------------------------------------------------------
 # Tests of the project's own checks
 # -----------------------------------------------------------------------------

@@ -101,6 +101,10 @@ export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.2 \
 # and took 529 of the flops in the first layout of release 1.2
 export DONT_USE_CELLS = sg13g2_sdfrbpq_2
 
+# Repair of slew aims 10% under the 0.8 ns bound: sign-off's extraction read
+# two nets at 0.81 ns that repair had left within the bound on estimated wires
+export SLEW_MARGIN = 10
+
 # The constraints are read again on the built tree before repair, and hold
 # into the SRAM inputs wants a margin
 export SKIP_CTS_REPAIR_TIMING = 1
