@@ -37,6 +37,9 @@ SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
 # Settings that the layout database keeps, made once at the floorplan
 FLOW_TOOL_HOOKS := tools/layout_parts.tcl
 
+# Repair of the routed layout on extracted wires, after detailed routing
+ROUTE_TOOL_HOOKS := tools/route_repair.tcl
+
 # The flow's own synthesis is skipped: its netlist and SDC are marked old, so
 # make takes them as given (see the results rule in the Makefile).
 # The clock latencies that clock_prepare.tcl sets on registers are built as
@@ -50,6 +53,7 @@ FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(LAYPNR) \
            NUM_CORES=$(THREADS) \
            PRE_FLOORPLAN_TCL=$(CURDIR)/$(FLOW_TOOL_HOOKS) \
+           POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(ROUTE_TOOL_HOOKS) \
            -o $(FLOW_RESULTS)/1_2_yosys.v \
            -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
