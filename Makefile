@@ -50,6 +50,7 @@ STAMP_synth := $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tc
 STAMP_flow  := $(FLOW_SDC) $(FUNC_SDC) constraints/crossings.sdc flow/config.mk tools/tools.mk
 STAMP_cts   := flow/clock_prepare.tcl flow/clock_finish.tcl
 STAMP_grt   := flow/global_route.tcl
+STAMP_route := $(ROUTE_TOOL_HOOKS)
 
 $(STAMP_DIR)/%.sha: FORCE
 	mkdir -p $(STAMP_DIR)
@@ -175,7 +176,7 @@ $(CTS_DB): $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 $(GRT_DB): $(CTS_DB) $(STAMP_DIR)/grt.sha
 	$(FLOW_RUN) do-5_1_grt
 
-$(ROUTE_DB): $(GRT_DB)
+$(ROUTE_DB): $(GRT_DB) $(STAMP_DIR)/route.sha
 	$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_DB): $(ROUTE_DB)
