@@ -86,11 +86,11 @@ export SCAN_CHAINS_FILE              = $(PROJECT_DIR)/build/flow/scan_chains.txt
 # The Liberty fanout limit of 8 holds on the clock nets too. The register
 # clock pins aim at 0.2 ns of slew at the slow corner: the flops' clock pin
 # energy is flat up to 0.33 ns, and the tree builder's own aim of 84 ps took
-# sg13g2_buf_8 leaves at four times the internal energy of a buf_2. Leaves
-# of eight flops take buffers up to sg13g2_buf_4. The trunk takes buf_8 and
-# a buf_16 root, which cut the insertion delay by about 1.1 ns: the 5%
-# derate on the unshared part of each clock path then costs less hold, and
-# hold repair at global routing fell from 919 cells to 134.
+# sg13g2_buf_8 leaves at four times the internal energy of a buf_2. Buffers
+# up to sg13g2_buf_8 and a buf_16 root cut the insertion delay by about
+# 1.1 ns against a tree of buffers up to buf_4: the 5% derate on the unshared
+# part of each clock path then costs less hold, and hold repair at global
+# routing fell from 919 cells to 134.
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
 export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.2 \
                      -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
