@@ -31,3 +31,19 @@ mackay_emu-eco,setup_slack_ns,1.50352
 mackay_emu-eco,synth_cells,24311
 mackay_emu-eco,timed_endpoints,35162
 mackay_emu-eco,wire_length_um,3.16319e+06
+mackay_emu_125,bench_bins_per_kcycle,1000
+mackay_emu_125,bench_samples_per_kcycle,1000
+mackay_emu_125,bench_strobe_to_bin_cycles,12
+mackay_emu_125,cell_area_um2,651869
+mackay_emu_125,core_area_um2,5.21264e+06
+mackay_emu_125,die_area_um2,5.33706e+06
+mackay_emu_125,excepted_endpoints,11292
+mackay_emu_125,exceptions,14
+mackay_emu_125,hold_slack_ns,0.080784
+mackay_emu_125,max_delays_ns,8
+mackay_emu_125,period_ns,8
+mackay_emu_125,power_mw,24.6211
+mackay_emu_125,setup_slack_ns,0.258452
+mackay_emu_125,synth_cells,24260
+mackay_emu_125,timed_endpoints,35162
+mackay_emu_125,wire_length_um,3.27873e+06
