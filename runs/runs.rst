@@ -56,6 +56,27 @@ eco_2       ECO of release 1.3, 30 of    +1.504     0.000    +0.176 (23),       
             (22)
 release_4   releases 1.2 and 1.3,        +1.504     0.000    +0.176 (25),       0 (24)     0 (25)     629,082 um2 of cells, 52.6%
             SIGNOFF PASS                 (25)                fast +0.075 (25)
+synth_2     synthesis at 8 ns            -0.04 (1)  n/a      n/a                n/a        n/a        454,263 um2 of cells
+place_3     detailed placement, flow of  -0.444     -174.018 -0.626 (139 ends)  not routed not routed not recorded
+            release 1.2 (26)             (26)                (26)
+cts_3       clock tree, repair (27)      +0.006     0.000    +0.267 (18),       not routed not routed not recorded
+                                         (18)                fast +0.100 (18)
+grt_1       global routing (28)          -0.411     -11.0    1,379 hold cells   not read   not routed not recorded
+                                         (29)       (29)     (29)
+grt_2       global routing (28)          +0.374     0.000    260 hold cells     not read   not routed not recorded
+                                         (29)                (29)
+grt_3       global routing (28)          +0.382     0.000    232 hold cells     not read   not routed not recorded
+                                         (29)                (29)
+route_12    GDS and views                +0.358 (3) 0.000    +0.071 (3)         not read   not read   not recorded
+route_13    GDS and views (not kept)     not read   not read not read           not read   not read   not recorded
+route_14    GDS and views, sign-off      +0.349     0.000    +0.078 (30)        not read   0 (30)     656,950 um2 of cells
+            signoff_8 (30)               (30)
+route_15    GDS and views, own checks    not read   not read not read           not read   not read   not recorded
+            (31)
+route_16    GDS and views, sign-off      met (32)   0.000    met (32)           not read   not read   not recorded
+            signoff_9 (32)
+route_17    GDS and views, SIGNOFF PASS  +0.258     0.000    +0.081 (33)        0 (33)     0 (33)     651,870 um2 of cells
+            (33)                         (33)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -142,6 +163,39 @@ ec615f4: SIGNOFF PASS for release 1.2 with the figures of signoff_6, and for
 release 1.3 with those of eco_2 (given here), DRC and LVS clean, recorded in
 `Release 1.3`_.
 
+(26) The flow of release 1.2 with the constraints at 8 ns, timed at
+placement with ideal clocks, so the SRAM read misses for want of its lead.
+With a latency of -1.0 ns on the SRAM clock pins the worst path was edge 9,
+-0.51 ns into ``mix_difference``.
+
+(27) The read-data registers at their SRAM pins, the SRAM lead of 1.6 ns and
+the read lead of 0.8 ns. Its global routing chased -3.93 ns on ``scan_en``
+and added 832 hold cells.
+
+(28) grt_1 to grt_3 ran side by side from the floorplan to global routing,
+with ``scan_en`` bounded by one period. grt_2 and grt_3 add buf_8 to the tree's
+buffers and a buf_16 root, grt_3 a hold margin of 0.05 ns.
+
+(29) The flow's figure at the end of repair at global routing. Hold cells
+count those added after the tree and at global routing.
+
+(30) The whole sign-off run of route_14, which failed the port skew of a scan
+chain's first flop, slew on two nets, the rtl check and the record. Its own
+checks ran on route_15.
+
+(31) route_14 with no scan chain starting or ending on a register clocked
+ahead, built inside the own checks of signoff_8: gating 99.4%, every chain
+shifts, full load 23.33 mW.
+
+(32) The whole sign-off run signoff_9 of route_16, stopped after its slack,
+clocks, rtl and mutants checks had passed and its electrical check had
+failed slew on four nets.
+
+(33) The whole sign-off run signoff_10 of route_17, SIGNOFF PASS with DRC
+and LVS clean, recorded in `Sign-off of release 2.0`_. Global routing left
+no gcell edge short of tracks, with 30 edges over the reduced capacity by 33
+tracks in all. Hold is the worst of both corners.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -180,6 +234,11 @@ of the routed database of release 1.2, whose every layer from Via3 up it
 keeps. Its record quotes the paths through the changed nets at both corners
 before and after, and the worst paths of its sign-off run.
 
+Runs synth_2 to route_17, signoff_8 to signoff_10 and release_5 are release
+2.0, the 125 MHz speed grade of release 1.3, laid out anew within the outline
+and pins of release 1.0. Their record is `Closure of the 125 MHz speed
+grade`_.
+
 .. _First placement: placement_1.rst
 .. _First routed layouts: route_1.rst
 .. _Clock tree power: clock_power.rst
@@ -198,4 +257,6 @@ before and after, and the worst paths of its sign-off run.
 .. _Sign-off of release 1.2: signoff_6.rst
 .. _Release 1.2: release_3.rst
 .. _ECO of release 1.3: eco_2.rst
+.. _Closure of the 125 MHz speed grade: speed_grade.rst
+.. _Sign-off of release 2.0: signoff_10.rst
 .. _Release 1.3: release_4.rst
