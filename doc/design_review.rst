@@ -18,7 +18,10 @@ which changed the design after its first freeze. A review of release 1.0, its
 constraints, routed netlist and records, found three more (H3 to H5), and a
 review of release 1.1 three more (H6 to H8). A review of the change of
 release 1.3, made in metal on the spare cells of release 1.2, found four more
-(H9 to H12), and the clock tree of release 1.2 gave one more (H13). The
+(H9 to H12), and the clock tree of release 1.2 gave one more (H13). A
+review of the plan of release 2.0, the 125 MHz speed grade of release 1.3,
+against the requirements, the specification and the project found five more
+(H14 to H18). The
 table below gives each failing case, its severity, the fix and the bench run,
 assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -118,4 +121,34 @@ H13     The clock tree of release 1.2 reaches the registers        minor     Non
         through up to ten levels, with insertion delays from                 gives where the spread between the gated branches comes       hold"
         1.23 to 2.26 ns at the slow corner, and the routed hold              from, and whether the new clock connections of the spare
         cells rose from 130 to 769.                                          flops meet hold without a new cell.
+H14     The own power runs started the testbench without a         serious   Every testbench run of the own checks takes the clk period    ``make power`` at 8 ns against the
+        period, so it ran at its default of 10 ns. Release 1.3's             from ``design.json`` (``+period_ns``). The power check        sign-off command's power figure (run
+        19.66 mW then passes the grade's 25.4 mW whatever the                holds 25.4 mW, the energy per cycle of release 1.2's          signoff_10); ``make test-checks``: a full
+        block draws at 8 ns (about 24.6 mW by scaling), and the              20.30 mW at 10 ns, and fails where the constraints or the     load of 28.14 mW fails, and so does
+        power check still held 20.30 mW.                                     activity give a clk period other than ``design.json``.        activity at 10 ns
+H15     The lock holds the testbench of release 1.3 and the        serious   An earlier release is rebuilt by ``make signoff`` in a        rebuild of ec615f4 as the README gives it
+        grade's limits, which commits ec615f4 and 0e58236                    clean clone of its own commit, in a folder of its own:        (run rebuild_1)
+        predate, so an earlier release signed off beside today's             releases 1.2 and 1.3 from ec615f4, releases 1.0 and 1.1
+        locked files fails the lock check.                                   from 0e58236.
+H16     Port budgets scaled with the period (45%, 50% and 40% of   serious   The budgets stay those of the 100 MHz block: ``rx_*`` 4.5     sign-off sdc check against the locked
+        8 ns) give input delays of 3.6 and 4.0 ns and an output              ns, ``tg_*`` 5.0 ns, ``rc_*`` 4.0 ns, ``ahb_*`` 11 ns.        budgets; func port slacks at the slow
+        delay of 3.2 ns, which hand the block 0.9, 1.0 and 0.8               Release 1.3's ``rc_*`` clock to output of 3.09 ns at the      corner (run signoff_10)
+        ns that neighbours whose delays do not shrink with the               slow corner fits the 4.0 ns that remain at 8 ns.
+        period cannot give up.
+H17     A read-data register moved to its SRAM pin gains about     serious   The SRAM clock, the read-data registers and the edge-9        ``make read-stage`` at 8 ns: setup slack
+        0.7 ns on the read (no 0.49 ns capacitance buffer, a                 transport are budgeted as one chain over two cycles. Each     of the read into and of the transport out
+        setup of about 0.15 ns in place of 0.475 ns), but the 88             read-data register is placed beside its ``A_DOUT`` pin on     of every read-data register, hold at the
+        fF wire that the buffer drove moves into the edge-9                  an unbuffered net, and the SRAM clock pins lead the other     SRAM pins at the fast corner (on the
+        transport to ``mix_difference``, already the worst path              registers by 1.6 ns at the slow corner. The read-data         extraction of run signoff_10); sign-off
+        (+1.504 ns at 10 ns, about -0.5 ns at 8 ns). No stage can            registers and the edge-9 parity and half-select registers     setup at the slow corner (run signoff_10)
+        be added: the latency is exactly 12 cycles, and the first            are clocked 0.8 ns ahead of the rest, so the read and the
+        read must follow the last write.                                     transport have 8.8 ns each. The transport nets out of the
+                                                                             read-data registers route on Metal4 and Metal5. RTL
+                                                                             changes only move logic between existing stages.
+H18     The release bar asked for SIGNOFF PASS with nothing        serious   The 8.0 ns period stays in the limits and falls under the     the whole sign-off run signoff_10 of
+        open, while a target that three different, well-founded              same rule as every target. A miss after three attempts is     commit 342135b, and the release run on a
+        attempts have missed is listed and the work goes on. No              listed in ``signoff/pending`` and the README with its best    clean clone that follows it
+        rule ended the work on the period.                                   figure and cause, the release run ends in SIGNOFF OPEN with
+                                                                             only those rows open, and the README says that the grade is
+                                                                             not signed off.
 ======  =========================================================  ========  ============================================================  ==========================================

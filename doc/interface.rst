@@ -9,6 +9,10 @@ MACKAY-EMU interface datasheet
 1 Ports
 =======
 
+This datasheet describes release 2.0, the 125 MHz speed grade of release 1.3.
+Its ports, registers, responses and cycle counts are those of release 1.3.
+Only the period of ``clk`` changes, from 10 ns to 8 ns.
+
 Every port name starts with its interface's prefix. The receiver and range
 compression streams carry I in bits 15:0 and Q in bits 31:16, and neither has
 TREADY. The table below lists every port.
@@ -16,7 +20,7 @@ TREADY. The table below lists every port.
 =================  ===  =====  =====  =====  =================================================
 Port               Dir  Width  Clock  Edge   Function
 =================  ===  =====  =====  =====  =================================================
-clk                in   1      .      north  compute clock, 100 MHz
+clk                in   1      .      north  compute clock, 125 MHz (8 ns)
 rst_n              in   1      .      north  compute reset, active low
 rx_tvalid          in   1      clk    north  receiver sample valid
 rx_tdata           in   32     clk    north  sample, I in 15:0, Q in 31:16
@@ -63,9 +67,9 @@ gate, the filter and the readout are given in the block specification
 ===================
 
 One line is sent after each accepted strobe that closes a PRI, with its first
-bin exactly 12 cycles after the strobe's cycle and one bin in every following
-cycle. ``rc_tlast`` marks the last bin of the line, also when a strobe cuts the
-line short.
+bin exactly 12 cycles after the strobe's cycle (96 ns at 8 ns) and one bin in
+every following cycle. ``rc_tlast`` marks the last bin of the line, also when
+a strobe cuts the line short.
 
 Every bin is a merged bin or one of two kinds of gap bin, chosen by the rules
 of the block specification (section 3.5). A blanked bin has beams present, all

@@ -18,8 +18,9 @@ banks of the finished PRI are read in range order, adjacent beams are
 crossfaded where their swaths overlap, and one merged bin per cycle is streamed
 to range compression, exactly 12 cycles after the strobe.
 
-The block is one flat level, ``mackay_emu``, on IHP SG13G2. It runs the compute
-clock ``clk`` at 100 MHz and the AHB-Lite fabric clock ``hclk`` at 50 MHz,
+The block is one flat level, ``mackay_emu``, on IHP SG13G2. Release 2.0 is its
+125 MHz speed grade: it runs the compute clock ``clk`` at 125 MHz (8 ns at the
+slow corner) and the AHB-Lite fabric clock ``hclk`` at 50 MHz,
 asynchronous to each other, and holds eight 1024 x 64 single-port SRAMs. Ports
 and registers are given in the interface datasheet (``doc/interface.rst``).
 
@@ -201,23 +202,25 @@ hclk cycles after ``ahb_hresetn`` rises may show a newer count.
 ==========
 
 The write path is counted in clock edges from the cycle in which a sample is at
-the receiver port.
+the receiver port. The budget of a stage is the time from the clock edge of the
+registers that launch into it to the setup of the registers at its edge, with
+the 0.3 ns setup uncertainty taken off, at the 8 ns clock of release 2.0.
 
-====  ==========================================================================
-Edge  Write path stage
-====  ==========================================================================
-1     receiver input registers at the north pins; strobe and blanking input
-      registers at the west pins
-2     gate register: window test, blank flag, bin, PRI parity, first-of-window
-      flag, beam one-hot
-3     operand registers: sample, history and coefficients of that beam
-4     product registers
-5     word registers, one per beam: sum, round, saturate, blank marker, pairing
-      with the held even half word
-6     SRAM input registers at the pins of the strip that the sample's parity
-      selects
-7     SRAM write
-====  ==========================================================================
+====  ==================================================================  ======
+Edge  Write path stage                                                    Budget
+====  ==================================================================  ======
+1     receiver input registers at the north pins; strobe and blanking     3.2 ns
+      input registers at the west pins
+2     gate register: window test, blank flag, bin, PRI parity,            7.7 ns
+      first-of-window flag, beam one-hot
+3     operand registers: sample, history and coefficients of that beam    7.7 ns
+4     product registers                                                   7.7 ns
+5     word registers, one per beam: sum, round, saturate, blank marker,   7.7 ns
+      pairing with the held even half word
+6     SRAM input registers at the pins of the strip that the sample's     7.7 ns
+      parity selects
+7     SRAM write                                                          6.1 ns
+====  ==================================================================  ======
 
 When the last sample of a PRI reaches the word registers, every beam's held
 half word is written in the same cycle, each to its own SRAM, so the last write
@@ -225,23 +228,23 @@ of a PRI takes place at edge 6 after the strobe.
 
 The readout is counted in edges from the strobe's cycle.
 
-====  ==========================================================================
-Edge  Readout stage
-====  ==========================================================================
-1     strobe input register at the west pins
-2     strobe accepted; extents, line length and steps captured; apply
-3     bin sequencer
-4     presence and crossfade weights
-5     read request transport
-6     read address registers at the read strip
-7     SRAM read
-8     read-data registers at the SRAM pins
-9     transport to the centre, half-word select, blank test and blanked flag,
-      pair choice
-10    crossfade products
-11    sum, round, saturate, gap flag
-12    output registers at the south pins, carrying bin 0
-====  ==========================================================================
+====  ==================================================================  ======
+Edge  Readout stage                                                       Budget
+====  ==================================================================  ======
+1     strobe input register at the west pins                              2.7 ns
+2     strobe accepted; extents, line length and steps captured; apply     7.7 ns
+3     bin sequencer                                                       7.7 ns
+4     presence and crossfade weights                                      7.7 ns
+5     read request transport                                              7.7 ns
+6     read address registers at the read strip                            7.7 ns
+7     SRAM read                                                           6.1 ns
+8     read-data registers at the SRAM pins                                8.5 ns
+9     transport to the centre, half-word select, blank test and blanked   8.5 ns
+      flag, pair choice
+10    crossfade products                                                  7.7 ns
+11    sum, round, saturate, gap flag                                      7.7 ns
+12    output registers at the south pins, carrying bin 0                  7.7 ns
+====  ==================================================================  ======
 
 The blanked flag marks a bin for rule 3 of section 3.5. It travels with the
 valid, gap and last flags of the bin to edge 12, where it selects the blank
@@ -250,6 +253,30 @@ marker for the output registers.
 The first read of a bank (edge 7) follows its last write (edge 6), so no SRAM
 sees a read and a write in one cycle and no word is read before it is written.
 The strobe-to-first-bin latency is exactly 12 cycles on every line.
+
+The port stages take what the neighbours leave: 8.0 ns less the 4.5 ns
+receiver and 5.0 ns timing-generator input budgets, and 8.0 ns less the
+4.0 ns range-compression output budget for the path from the output registers
+to the south pins (3.7 ns). These budgets are those of the 100 MHz block,
+because the delays outside the block do not shrink with the period.
+
+The SRAM clock, the read and the edge-9 transport are budgeted as one chain
+over two cycles. At the slow corner the read takes 7.72 ns from ``A_CLK`` to
+``A_DOUT`` with the 5% derate, more than a cycle less the uncertainty. The SRAM
+clock pins are therefore clocked 1.6 ns ahead of the other registers, which
+the SRAM input stage pays (edges 7 of both tables, 6.1 ns against paths of
+about 3 ns). The read-data registers, and the parity and half-word selects of
+edge 9, are clocked 0.8 ns ahead, so the read gets 8.8 ns less the
+uncertainty and so does the transport from the read-data registers to the
+merge operands. The select registers load from edge 7 copies of the same
+flags, which leaves 6.9 ns. Each read-data register is clocked no later than
+the registers that capture from it.
+
+Reset recovery is budgeted like a stage: the second stage of the compute reset
+synchronizer reaches every clear pin within 7.7 ns less the recovery time, and
+the fabric reset likewise within its 20 ns clock. In shift mode, where
+``rst_n`` bypasses the synchronizers, its arrival at the clear pins is bounded
+by 8.0 ns.
 
 5 Resets
 ========
@@ -315,13 +342,15 @@ hold, address         0.85 ns   0.52 ns    0.34 ns
 setup, enables        0.32 ns   0.20 ns    0.14 ns
 ====================  ========  =========  ========
 
-At the slow corner the read leaves 10 - 7.27 - 0.3 (uncertainty) - 5% derate,
-about 2 ns, for the read-data register setup and its wire, so the read-data
-registers sit at the SRAM pins. The input registers at the pins give about
-0.3 ns from clock to output against up to 1.05 ns of hold. The SRAM clock pins
-are therefore clocked about 0.8 ns ahead of their pin registers at the slow
-corner, which clears most of that hold and adds the same margin to the read
-path. Delay cells mend what remains at the fast corner.
+At the slow corner the read takes 7.27 ns at the smallest slew and 7.72 ns
+as laid out with the 5% derate, which a cycle of 8 ns less the 0.3 ns
+uncertainty cannot hold. The SRAM clock pins are clocked 1.6 ns ahead of the
+registers at the slow corner, and the read-data registers 0.8 ns ahead
+(section 4), so the read has 8.5 ns to the setup of registers that sit in the
+rows beside the ``A_DOUT`` pins on unbuffered wires. The input registers at the
+pins give about 0.3 ns from clock to output against up to 1.05 ns of hold,
+which the lead clears at the slow corner. Delay cells mend what remains at the
+fast corner, where the lead built in the tree is shorter.
 
 7 Clocks and modes
 ==================
@@ -331,18 +360,17 @@ The two clocks are asynchronous. The table below gives them in each mode.
 =====  ======  =======  ======================  ====================================
 Clock  func    shift    Uncertainty setup/hold  Registers
 =====  ======  =======  ======================  ====================================
-clk    10 ns   40 ns    0.3 / 0.05 ns           all but the fabric domain
+clk    8 ns    40 ns    0.3 / 0.05 ns           all but the fabric domain
 hclk   20 ns   40 ns    0.6 / 0.05 ns           AHB slave, staging copy, transfer
                                                 register, fabric side of the
                                                 crossings
 =====  ======  =======  ======================  ====================================
 
-From release 1.1, every net's transition is held to 1.0 ns, a tenth of the
-clk period, in both modes and at every corner. Slow edges cost short-circuit
-current in the gates that they drive and widen the window in which coupling
-can upset a net. Release 1.0 was bound only by the Liberty default of 2.5 ns.
-Release 1.1 met the bound by an ECO; from release 1.2 both modes' constraints
-set it and the flow's repair meets it.
+Every net's transition is held to 0.8 ns, a tenth of the clk period, in both
+modes and at every corner. Slow edges cost short-circuit current in the gates
+that they drive and widen the window in which coupling can upset a net. The
+100 MHz releases held 1.0 ns by the same rule, and release 1.0 only the
+Liberty default of 2.5 ns.
 
 Only these signals cross between the clocks: the request and acknowledge of a
 commit, the transfer register (held still from the commit until the
@@ -416,6 +444,7 @@ TAPS                           Cells synthesized   Flops   Clock gates  Cells pl
 7                              26,785              5,951   134          35,010
 6, release 1.2                 24,248              5,581   141          34,765
 6, release 1.3                 24,311              5,584   141          34,765
+6, release 2.0                 24,260              5,584   141          35,008
 =============================  ==================  ======  ===========  ============
 
 TAPS is set to 6, whose placed count came nearest to 32,000. Release 1.2
@@ -427,6 +456,15 @@ synthesized from its patched RTL for equivalence only; its layout is that of
 release 1.2 with three spare flops and nine spare gates made design cells,
 which the placed count leaves apart with the other spares.
 
+Release 2.0 places 35,008 cells at 8 ns, 9.4% over the estimate and 243 more
+than release 1.2, with its 320 spare cells and their 96 tie cells again
+counted apart. Its routed layout holds 103 hold cells, where that of release
+1.2 held 769. Its cell area, fill and spares left out, is 643,513 um2, 3.6%
+over release 1.2's 621,120 um2: the clock tree grew by 14,156 um2 with its
+buf_8 and buf_16 cells and the repair and port buffers by 13,323 um2 at
+8 ns, while the hold cells shrank by 4,754 um2 (counted from the routed DEFs
+of both releases by cell name).
+
 10 Floorplan
 ============
 
@@ -434,8 +472,9 @@ The block is a 4:1 rectangle between the receiver on the north long edge and
 range compression on the south long edge. Each SRAM strip holds one bank: two
 SRAMs flush with the north core edge in R0, with their pins facing south, and
 two flush with the south edge in MX, with their pins facing north. Beams 0 and
-1 are north, beams 2 and 3 south. The SRAM input and read-data registers sit
-along the pins in the channel between the two rows. The gate and filter lie in
+1 are north, beams 2 and 3 south. The SRAM input registers sit along the pins
+in the channel between the two rows, and each read-data register is fixed in
+the rows beside its own ``A_DOUT`` pin, about 20 um from it. The gate and filter lie in
 the centre below the receiver pins, and the readout near the range-compression
 pins. The AHB slave, the staging copy, the crossing and the control unit are
 placed by timing in the west half of the centre, between the filter and the
