@@ -145,9 +145,9 @@ H17     A read-data register moved to its SRAM pin gains about     serious   The
         read must follow the last write.                                     transport have 8.8 ns each. The transport nets out of the
                                                                              read-data registers route on Metal4 and Metal5. RTL
                                                                              changes only move logic between existing stages.
-H18     The release bar asked for SIGNOFF PASS with nothing        serious   The 8.0 ns period stays in the limits and falls under the     the whole sign-off run signoff_10 of
-        open, while a target that three different, well-founded              same rule as every target. A miss after three attempts is     commit 342135b, and the release run on a
-        attempts have missed is listed and the work goes on. No              listed in ``signoff/pending`` and the README with its best    clean clone that follows it
+H18     The release bar asked for SIGNOFF PASS with nothing        serious   The 8.0 ns period stays in the limits and falls under the     release run release_5 on a clean clone  
+        open, while a target that three different, well-founded              same rule as every target. A miss after three attempts is     of commit b15ff36, SIGNOFF PASS with    
+        attempts have missed is listed and the work goes on. No              listed in ``signoff/pending`` and the README with its best    nothing open                            
         rule ended the work on the period.                                   figure and cause, the release run ends in SIGNOFF OPEN with
                                                                              only those rows open, and the README says that the grade is
                                                                              not signed off.

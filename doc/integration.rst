@@ -12,10 +12,10 @@ MACKAY-EMU integration notes
 The block is delivered as one hard macro, ``mackay_emu``, of release 2.0, the
 125 MHz speed grade of release 1.3. ``make views`` builds every view of it
 from the repository into ``build/final/``, and none is committed. The figures
-in these notes are read from the views that the whole sign-off run signoff_10
-built from the layout inputs of commit 342135b, by ``scripts/view_figures.py``,
-which writes them to ``view_figures.txt`` beside the views. The release run of
-release 2.0 on a clean clone follows. The table below lists the views.
+in these notes are read from the views of the release run release_5 on a
+clean clone of commit b15ff36 by ``scripts/view_figures.py``, which writes
+them to ``view_figures.txt`` beside the views. The table below lists the
+views.
 
 =====================  ==========================================  =================================
 View                   File                                        Content

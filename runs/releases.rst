@@ -11,7 +11,8 @@ Releases 1.0 to 1.3
 Each release below is named by its commit, and each was signed off by its
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
 that commit, which gave SIGNOFF PASS and passed the project's own checks.
-Release 2.0, the 125 MHz speed grade of release 1.3, is given in the README.
+Release 2.0, the 125 MHz speed grade of release 1.3, commit b15ff36, signed
+off by its release run release_5, is given in the README.
 
 =======  =========  ===========  ==================================================  ====================
 Release  Commit     Run          Content                                             Rebuilt from

@@ -77,6 +77,8 @@ route_16    GDS and views, sign-off      met (32)   0.000    met (32)           
             signoff_9 (32)
 route_17    GDS and views, SIGNOFF PASS  +0.258     0.000    +0.081 (33)        0 (33)     0 (33)     651,870 um2 of cells
             (33)                         (33)
+release_5   release 2.0, SIGNOFF PASS    +0.258     0.000    +0.081 (34)        0 (33)     0 (34)     651,870 um2 of cells
+                                         (34)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -196,6 +198,10 @@ and LVS clean, recorded in `Sign-off of release 2.0`_. Global routing left
 no gcell edge short of tracks, with 30 edges over the reduced capacity by 33
 tracks in all. Hold is the worst of both corners.
 
+(34) ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+b15ff36: SIGNOFF PASS with the figures of signoff_10, DRC and LVS clean,
+recorded in `Release 2.0`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -259,4 +265,5 @@ grade`_.
 .. _ECO of release 1.3: eco_2.rst
 .. _Closure of the 125 MHz speed grade: speed_grade.rst
 .. _Sign-off of release 2.0: signoff_10.rst
+.. _Release 2.0: release_5.rst
 .. _Release 1.3: release_4.rst

@@ -228,7 +228,9 @@ with the registers at 1.12 to 1.14 ns.
 --------
 
 The whole sign-off run signoff_10 of route_17 gave SIGNOFF PASS at 8 ns
-(``runs/signoff_10.rst``). The table below gives the two slacks of the chain
+(``runs/signoff_10.rst``), and the release run release_5 repeated it from a
+clean clone of commit b15ff36 with the same layout and figures
+(``runs/release_5.rst``). The table below gives the two slacks of the chain
 over two cycles on sign-off's extraction (``make read-stage``).
 
 ==========================================  ==========  ==========
