@@ -119,8 +119,8 @@ grt_2      grt_1 with buf_8 and a buf_16 root in the tree    +0.374       126 + 
 grt_3      grt_2 with a hold margin of 0.05 ns               +0.382       49 + 183       not taken
 route_12   grt_2 routed                                      +0.358       260            sign-off failed
                                                              (sign-off)                  a port buffer
-route_13   ``set_opt_config -keep_port_buffers 1``           not read     not read       or2 stayed on
-                                                                                         ``ahb_hresp``
+route_13   the layout tool's setting that keeps port         not read     not read       or2 stayed on
+           buffers, at the floorplan                                                     ``ahb_hresp``
 route_14   output buffers restored after the tree            +0.376       255            signoff_8 failed
                                                                                          port skew, slew
                                                                                          and the rtl check
@@ -206,7 +206,8 @@ with the registers at 1.12 to 1.14 ns.
 
 * The first global routing of cts_3 repaired against a bound that no sign-off
   mode has (``scan_en`` into the fabric's clock gates) and added 832 hold cells.
-* ``set_opt_config -keep_port_buffers 1`` at the floorplan did not stop the
+* The layout tool's setting that keeps port buffers, given at the floorplan
+  (``tools/README.rst``), did not stop the
   repairs from driving ``ahb_hresp`` by an or2.
 * signoff_8 failed three checks on route_14. The first flop of a scan chain
   was a read-data register, 0.686 ns ahead of the mean arrival at the port
