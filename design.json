@@ -1,11 +1,11 @@
 {
   "top": "mackay_emu",
   "files": [
-    "rtl/mackay_pkg.sv",
+    "rtl/grade/mackay_pkg.sv",
     "rtl/mackay_clock_gate.sv",
     "rtl/mackay_sync.sv",
     "rtl/mackay_reset_sync.sv",
-    "rtl/mackay_sram_1024x64.sv",
+    "rtl/grade/mackay_sram_1024x64.sv",
     "rtl/mackay_rx_gate.sv",
     "rtl/mackay_fd_filter.sv",
     "rtl/mackay_bank_writer.sv",

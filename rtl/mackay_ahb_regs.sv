@@ -110,13 +110,13 @@ module mackay_ahb_regs
   // Staging copy
   // ---------------------------------------------------------------------------
 
-  logic [BEAMS-1:0] beam_enable;
-  logic [10:0]      line_last;
-  logic             control_gclk;
-  logic             line_last_gclk;
-  logic             beam_write;
-  logic [1:0]       write_beam;
-  logic [3:0]       write_field;
+  logic [BEAMS-1:0]     beam_enable;
+  logic [BIN_WIDTH-1:0] line_last;
+  logic                 control_gclk;
+  logic                 line_last_gclk;
+  logic                 beam_write;
+  logic [1:0]           write_beam;
+  logic [3:0]           write_field;
 
   assign beam_write  = data_write && data_addr[7:6] == BEAM_REGION;
   assign write_beam  = data_addr[5:4];
@@ -147,13 +147,13 @@ module mackay_ahb_regs
   // Held as its difference from the default, so that it resets to zero like
   // the other registers. A gated register sees its reset only at a clock edge
   // in a simulation that starts with the reset already low.
-  logic [10:0] line_last_change;
+  logic [BIN_WIDTH-1:0] line_last_change;
 
   always_ff @(posedge line_last_gclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       line_last_change <= '0;
     end else begin
-      line_last_change <= ahb_hwdata[10:0] ^ LINE_LAST_DEFAULT;
+      line_last_change <= ahb_hwdata[BIN_WIDTH-1:0] ^ LINE_LAST_DEFAULT;
     end
   end
 
@@ -164,13 +164,13 @@ module mackay_ahb_regs
 
   // Per-beam registers
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    logic        this_beam;
-    logic        start_gclk;
-    logic        length_gclk;
-    logic        offset_gclk;
-    logic [15:0] window_start;
-    logic [11:0] window_length;
-    logic [10:0] range_offset;
+    logic                    this_beam;
+    logic                    start_gclk;
+    logic                    length_gclk;
+    logic                    offset_gclk;
+    logic [15:0]             window_start;
+    logic [LENGTH_WIDTH-1:0] window_length;
+    logic [BIN_WIDTH-1:0]    range_offset;
 
     assign this_beam = beam_write && write_beam == 2'(b);
 
@@ -207,7 +207,7 @@ module mackay_ahb_regs
       if (!ahb_hresetn) begin
         window_length <= '0;
       end else begin
-        window_length <= ahb_hwdata[11:0];
+        window_length <= ahb_hwdata[LENGTH_WIDTH-1:0];
       end
     end
 
@@ -215,7 +215,7 @@ module mackay_ahb_regs
       if (!ahb_hresetn) begin
         range_offset <= '0;
       end else begin
-        range_offset <= ahb_hwdata[10:0];
+        range_offset <= ahb_hwdata[BIN_WIDTH-1:0];
       end
     end
 
@@ -298,9 +298,9 @@ module mackay_ahb_regs
       if (read_field == FIELD_START) begin
         read_value[15:0] = read_beam.window_start;
       end else if (read_field == FIELD_LENGTH) begin
-        read_value[11:0] = read_beam.window_length;
+        read_value[LENGTH_WIDTH-1:0] = read_beam.window_length;
       end else if (read_field == FIELD_OFFSET) begin
-        read_value[10:0] = read_beam.range_offset;
+        read_value[BIN_WIDTH-1:0] = read_beam.range_offset;
       end else if (read_field == FIELD_STEP) begin
         read_value[15:0] = read_beam.xfade_step;
       end else if (read_field >= FIELD_COEF && read_field < FIELD_COEF + 4'(COEF_SLOTS)) begin
@@ -311,7 +311,7 @@ module mackay_ahb_regs
         ADDR_ID:        read_value = IDENTITY;
         ADDR_PARAMS:    read_value = PARAMS;
         ADDR_CONTROL:   read_value[BEAMS-1:0] = beam_enable;
-        ADDR_LINE_LAST: read_value[10:0] = line_last;
+        ADDR_LINE_LAST: read_value[BIN_WIDTH-1:0] = line_last;
         ADDR_STATUS:    read_value[2:0] = {compute_reset, commit_pending, commit_ready};
         ADDR_DROPPED:   read_value[15:0] = status_dropped;
         ADDR_IGNORED:   read_value[15:0] = status_ignored;

@@ -5,26 +5,26 @@
 module mackay_bank_writer
   import mackay_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        prod_valid,
-  input  logic                        prod_marker,
-  input  logic [1:0]                  prod_beam,
-  input  logic [10:0]                 prod_bin,
-  input  logic                        prod_blank,
-  input  logic                        prod_parity,
-  input  logic [15:0]                 result_i,
-  input  logic [15:0]                 result_q,
-  input  logic                        gate_valid,
-  input  sample_t                     gate_sample,
-  input  logic                        strobe_accept,
-  output logic [BEAMS-1:0]            wr_valid,
-  output logic [BEAMS-1:0]            wr_parity,
-  output logic [BEAMS-1:0][9:0]       wr_addr,
-  output logic [BEAMS-1:0][63:0]      wr_data,
-  output logic [BEAMS-1:0][1:0]       wr_mask,
-  output extent_t [BEAMS-1:0]         extent
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic                             prod_valid,
+  input  logic                             prod_marker,
+  input  logic [1:0]                       prod_beam,
+  input  logic [BIN_WIDTH-1:0]             prod_bin,
+  input  logic                             prod_blank,
+  input  logic                             prod_parity,
+  input  logic [15:0]                      result_i,
+  input  logic [15:0]                      result_q,
+  input  logic                             gate_valid,
+  input  sample_t                          gate_sample,
+  input  logic                             strobe_accept,
+  output logic [BEAMS-1:0]                 wr_valid,
+  output logic [BEAMS-1:0]                 wr_parity,
+  output logic [BEAMS-1:0][ADDR_WIDTH-1:0] wr_addr,
+  output logic [BEAMS-1:0][63:0]           wr_data,
+  output logic [BEAMS-1:0][1:0]            wr_mask,
+  output extent_t [BEAMS-1:0]              extent
 );
 
   localparam logic [31:0] BLANK_WORD = 32'h8000_8000;
@@ -69,18 +69,18 @@ module mackay_bank_writer
     // Word registers
     // -------------------------------------------------------------------------
 
-    logic        even;
-    logic        odd;
-    logic        held;
-    logic        low_gclk;
-    logic        high_gclk;
-    logic        address_gclk;
-    logic [31:0] word_low;
-    logic [31:0] word_high;
-    logic [9:0]  word_addr;
-    logic        word_parity;
-    logic        word_valid;
-    logic [1:0]  word_mask;
+    logic                  even;
+    logic                  odd;
+    logic                  held;
+    logic                  low_gclk;
+    logic                  high_gclk;
+    logic                  address_gclk;
+    logic [31:0]           word_low;
+    logic [31:0]           word_high;
+    logic [ADDR_WIDTH-1:0] word_addr;
+    logic                  word_parity;
+    logic                  word_valid;
+    logic [1:0]            word_mask;
 
     assign even = prod_onehot[b] && !prod_bin[0];
     assign odd  = prod_onehot[b] && prod_bin[0];
@@ -127,7 +127,7 @@ module mackay_bank_writer
         word_addr   <= '0;
         word_parity <= 1'b0;
       end else begin
-        word_addr   <= prod_bin[10:1];
+        word_addr   <= prod_bin[BIN_WIDTH-1:1];
         word_parity <= prod_parity;
       end
     end
@@ -157,15 +157,15 @@ module mackay_bank_writer
     // Extents
     // -------------------------------------------------------------------------
 
-    logic        sample;
-    logic        present;
-    logic        first_gclk;
-    logic        last_gclk;
-    logic        closing_gclk;
-    logic [10:0] first_bin;
-    logic [10:0] last_bin;
-    extent_t     folded;
-    extent_t     closing;
+    logic                 sample;
+    logic                 present;
+    logic                 first_gclk;
+    logic                 last_gclk;
+    logic                 closing_gclk;
+    logic [BIN_WIDTH-1:0] first_bin;
+    logic [BIN_WIDTH-1:0] last_bin;
+    extent_t              folded;
+    extent_t              closing;
 
     assign sample = gate_beam_onehot[b];
 

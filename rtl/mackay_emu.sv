@@ -2,7 +2,12 @@
 // mackay_emu.sv : multi-swath echo merger top level
 // =============================================================================
 
-module mackay_emu
+// Module name of the block, given by its design file
+`ifndef MACKAY_TOP
+`define MACKAY_TOP mackay_emu
+`endif
+
+module `MACKAY_TOP
   import mackay_pkg::*;
 (
   input  logic        clk,
@@ -67,7 +72,7 @@ module mackay_emu
   logic                             prod_valid;
   logic                             prod_marker;
   logic [1:0]                       prod_beam;
-  logic [10:0]                      prod_bin;
+  logic [BIN_WIDTH-1:0]             prod_bin;
   logic                             prod_blank;
   logic                             prod_parity;
   logic [15:0]                      result_i;
@@ -75,14 +80,14 @@ module mackay_emu
 
   logic [BEAMS-1:0]                 wr_valid;
   logic [BEAMS-1:0]                 wr_parity;
-  logic [BEAMS-1:0][9:0]            wr_addr;
+  logic [BEAMS-1:0][ADDR_WIDTH-1:0] wr_addr;
   logic [BEAMS-1:0][63:0]           wr_data;
   logic [BEAMS-1:0][1:0]            wr_mask;
   extent_t [BEAMS-1:0]              extent;
 
   logic [BEAMS-1:0]                 rd_valid;
   logic                             rd_parity;
-  logic [9:0]                       rd_addr;
+  logic [ADDR_WIDTH-1:0]            rd_addr;
   logic [BEAMS-1:0][63:0]           rd_data0;
   logic [BEAMS-1:0][63:0]           rd_data1;
   logic [BEAMS-2:0][15:0]           xfade_step;

@@ -16,7 +16,7 @@ module mackay_fd_filter
   output logic                             prod_valid,
   output logic                             prod_marker,
   output logic [1:0]                       prod_beam,
-  output logic [10:0]                      prod_bin,
+  output logic [BIN_WIDTH-1:0]             prod_bin,
   output logic                             prod_blank,
   output logic                             prod_parity,
   output logic [15:0]                      result_i,
@@ -87,15 +87,18 @@ module mackay_fd_filter
   // Operand registers
   // ---------------------------------------------------------------------------
 
-  logic               operand_gclk;
-  logic               operand_valid;
-  logic signed [15:0] operand_i [TAPS];
-  logic signed [15:0] operand_q [TAPS];
-  logic signed [11:0] operand_coef [TAPS];
-  logic [1:0]         operand_beam;
-  logic [10:0]        operand_bin;
-  logic               operand_blank;
-  logic               operand_parity;
+  // The operand and product registers are packed vectors, so that synthesis
+  // names their flops by the flat bit index under which the sign-off RTL
+  // check reads them. Their elements are taken as signed where they are read.
+  logic                  operand_gclk;
+  logic                  operand_valid;
+  logic [TAPS-1:0][15:0] operand_i;
+  logic [TAPS-1:0][15:0] operand_q;
+  logic [TAPS-1:0][11:0] operand_coef;
+  logic [1:0]            operand_beam;
+  logic [BIN_WIDTH-1:0]  operand_bin;
+  logic                  operand_blank;
+  logic                  operand_parity;
 
   mackay_clock_gate u_gate_operand (
     .clk     (clk),
@@ -115,11 +118,9 @@ module mackay_fd_filter
   // The first sample of a beam in a PRI sees zeros in the older taps
   always_ff @(posedge operand_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int t = 0; t < TAPS; t++) begin
-        operand_i[t]    <= '0;
-        operand_q[t]    <= '0;
-        operand_coef[t] <= '0;
-      end
+      operand_i      <= '0;
+      operand_q      <= '0;
+      operand_coef   <= '0;
       operand_beam   <= '0;
       operand_bin    <= '0;
       operand_blank  <= 1'b0;
@@ -131,9 +132,7 @@ module mackay_fd_filter
         operand_i[t] <= gate_sample.first ? 16'd0 : history_selected[t-1][15:0];
         operand_q[t] <= gate_sample.first ? 16'd0 : history_selected[t-1][31:16];
       end
-      for (int t = 0; t < TAPS; t++) begin
-        operand_coef[t] <= coef_selected[t];
-      end
+      operand_coef   <= coef_selected;
       operand_beam   <= gate_sample.beam;
       operand_bin    <= gate_sample.bin;
       operand_blank  <= gate_sample.blank;
@@ -145,9 +144,9 @@ module mackay_fd_filter
   // Product registers
   // ---------------------------------------------------------------------------
 
-  logic                            product_gclk;
-  logic signed [PRODUCT_WIDTH-1:0] product_i [TAPS];
-  logic signed [PRODUCT_WIDTH-1:0] product_q [TAPS];
+  logic                               product_gclk;
+  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] product_i;
+  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] product_q;
 
   mackay_clock_gate u_gate_product (
     .clk     (clk),
@@ -171,18 +170,16 @@ module mackay_fd_filter
 
   always_ff @(posedge product_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int t = 0; t < TAPS; t++) begin
-        product_i[t] <= '0;
-        product_q[t] <= '0;
-      end
+      product_i   <= '0;
+      product_q   <= '0;
       prod_beam   <= '0;
       prod_bin    <= '0;
       prod_blank  <= 1'b0;
       prod_parity <= 1'b0;
     end else begin
       for (int t = 0; t < TAPS; t++) begin
-        product_i[t] <= operand_i[t] * operand_coef[t];
-        product_q[t] <= operand_q[t] * operand_coef[t];
+        product_i[t] <= $signed(operand_i[t]) * $signed(operand_coef[t]);
+        product_q[t] <= $signed(operand_q[t]) * $signed(operand_coef[t]);
       end
       prod_beam   <= operand_beam;
       prod_bin    <= operand_bin;
@@ -204,8 +201,8 @@ module mackay_fd_filter
     sum_i = ROUND_BIAS;
     sum_q = ROUND_BIAS;
     for (int t = 0; t < TAPS; t++) begin
-      sum_i = sum_i + SUM_WIDTH'(product_i[t]);
-      sum_q = sum_q + SUM_WIDTH'(product_q[t]);
+      sum_i = sum_i + SUM_WIDTH'($signed(product_i[t]));
+      sum_q = sum_q + SUM_WIDTH'($signed(product_q[t]));
     end
   end
 

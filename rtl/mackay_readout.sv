@@ -11,14 +11,14 @@ module mackay_readout
   input  logic                       strobe_accept,
   input  logic                       pri_open,
   input  logic                       pri_parity,
-  input  logic [10:0]                line_last,
+  input  logic [BIN_WIDTH-1:0]       line_last,
   input  logic [BEAMS-2:0][15:0]     xfade_step,
   input  extent_t [BEAMS-1:0]        extent,
   input  logic [BEAMS-1:0][63:0]     rd_data0,
   input  logic [BEAMS-1:0][63:0]     rd_data1,
   output logic [BEAMS-1:0]           rd_valid,
   output logic                       rd_parity,
-  output logic [9:0]                 rd_addr,
+  output logic [ADDR_WIDTH-1:0]      rd_addr,
   output logic                       rc_tvalid,
   output logic [31:0]                rc_tdata,
   output logic                       rc_tuser,
@@ -63,7 +63,7 @@ module mackay_readout
   // apply at that edge can overwrite the active copy.
   logic                   line_gclk;
   logic                   line_start;
-  logic [10:0]            next_line_last;
+  logic [BIN_WIDTH-1:0]   next_line_last;
   logic                   next_parity;
   logic [PAIRS-1:0][15:0] next_step;
 
@@ -137,13 +137,13 @@ module mackay_readout
   logic [11:9]      stage_blank;
   logic [BEAMS-1:0] read_request;
 
-  logic             issue;
-  logic [10:0]      issue_bin;
-  logic             issue_last;
-  logic             issue_cut;
-  logic [BEAMS-1:0] present;
-  logic [BEAMS-1:0] need_read;
-  logic [BEAMS-1:0] usable;
+  logic                 issue;
+  logic [BIN_WIDTH-1:0] issue_bin;
+  logic                 issue_last;
+  logic                 issue_cut;
+  logic [BEAMS-1:0]     present;
+  logic [BEAMS-1:0]     need_read;
+  logic [BEAMS-1:0]     usable;
 
   assign busy = line_start || sequencer_valid || (|stage_valid) || rc_tvalid;
 
@@ -224,12 +224,12 @@ module mackay_readout
   // ---------------------------------------------------------------------------
 
   // An accepted strobe cuts the line
-  logic        sequencer_gclk;
-  logic [10:0] sequencer_bin;
-  logic        sequencer_parity;
+  logic                 sequencer_gclk;
+  logic [BIN_WIDTH-1:0] sequencer_bin;
+  logic                 sequencer_parity;
 
   assign issue      = line_start || (sequencer_valid && !sequencer_last);
-  assign issue_bin  = line_start ? 11'd0 : sequencer_bin + 11'd1;
+  assign issue_bin  = line_start ? '0 : sequencer_bin + BIN_WIDTH'(1);
   assign issue_last = issue && (issue_bin == next_line_last || strobe_accept);
   assign issue_cut  = issue && strobe_accept && issue_bin != next_line_last;
 
@@ -257,7 +257,7 @@ module mackay_readout
   // Presence and crossfade weights (edge 4)
   // ---------------------------------------------------------------------------
 
-  logic [11:0]            sequencer_bin_next;
+  logic [BIN_WIDTH:0]     sequencer_bin_next;
   logic [BEAMS-1:0]       present_next;
   logic [PAIRS-1:0]       overlap;
   logic [PAIRS-1:0]       overlap_start;
@@ -265,7 +265,7 @@ module mackay_readout
   logic [PAIRS-1:0][15:0] weight_next;
   logic [PAIRS-1:0][16:0] weight_sum;
 
-  assign sequencer_bin_next = {1'b0, sequencer_bin} + 12'd1;
+  assign sequencer_bin_next = {1'b0, sequencer_bin} + (BIN_WIDTH + 1)'(1);
 
   // Presence in this bin and the next
   for (genvar b = 0; b < BEAMS; b++) begin : g_presence
@@ -341,9 +341,9 @@ module mackay_readout
   end
 
   // Read request
-  logic       request_gclk;
-  logic [9:0] request_addr;
-  logic       request_parity;
+  logic                  request_gclk;
+  logic [ADDR_WIDTH-1:0] request_addr;
+  logic                  request_parity;
 
   mackay_clock_gate u_gate_request (
     .clk     (clk),
@@ -357,7 +357,7 @@ module mackay_readout
       request_addr   <= '0;
       request_parity <= 1'b0;
     end else begin
-      request_addr   <= sequencer_bin[10:1];
+      request_addr   <= sequencer_bin[BIN_WIDTH-1:1];
       request_parity <= sequencer_parity;
     end
   end

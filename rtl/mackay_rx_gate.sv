@@ -72,7 +72,7 @@ module mackay_rx_gate
   logic [15:0]             sample_number;
   logic [16:0]             window_offset;
   logic                    in_window;
-  logic [12:0]             bin;
+  logic [BIN_WIDTH+1:0]    bin;
   logic                    beyond;
   logic                    counted;
   logic                    accept;
@@ -91,12 +91,12 @@ module mackay_rx_gate
 
   assign in_window = window.enable
                && !window_offset[16]
-               && window_offset[15:12] == 4'd0
-               && window_offset[11:0] < window.window_length
+               && window_offset[15:LENGTH_WIDTH] == '0
+               && window_offset[LENGTH_WIDTH-1:0] < window.window_length
                && sample_number != COUNT_LIMIT;
 
-  assign bin     = {2'b00, window.range_offset} + {1'b0, window_offset[11:0]};
-  assign beyond  = bin[12:11] != 2'b00;
+  assign bin     = {2'b00, window.range_offset} + {1'b0, window_offset[LENGTH_WIDTH-1:0]};
+  assign beyond  = bin[BIN_WIDTH+1:BIN_WIDTH] != 2'b00;
   assign counted = rx_valid && sample_open && in_window;
   assign accept  = counted && !beyond;
   assign first   = strobe_accept || !seen[rx_beam];
@@ -177,7 +177,7 @@ module mackay_rx_gate
       gate_sample.first  <= first;
       gate_sample.parity <= sample_parity;
       gate_sample.beam   <= rx_beam;
-      gate_sample.bin    <= bin[10:0];
+      gate_sample.bin    <= bin[BIN_WIDTH-1:0];
       gate_sample.q      <= rx_data[31:16];
       gate_sample.i      <= rx_data[15:0];
     end

@@ -7,18 +7,18 @@ module mackay_sram_strip
 #(
   parameter logic BANK = 1'b0
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
-  input  logic [BEAMS-1:0]       wr_valid,
-  input  logic [BEAMS-1:0]       wr_parity,
-  input  logic [BEAMS-1:0][9:0]  wr_addr,
-  input  logic [BEAMS-1:0][63:0] wr_data,
-  input  logic [BEAMS-1:0][1:0]  wr_mask,
-  input  logic [BEAMS-1:0]       rd_valid,
-  input  logic                   rd_parity,
-  input  logic [9:0]             rd_addr,
-  output logic [BEAMS-1:0][63:0] rd_data
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic [BEAMS-1:0]                 wr_valid,
+  input  logic [BEAMS-1:0]                 wr_parity,
+  input  logic [BEAMS-1:0][ADDR_WIDTH-1:0] wr_addr,
+  input  logic [BEAMS-1:0][63:0]           wr_data,
+  input  logic [BEAMS-1:0][1:0]            wr_mask,
+  input  logic [BEAMS-1:0]                 rd_valid,
+  input  logic                             rd_parity,
+  input  logic [ADDR_WIDTH-1:0]            rd_addr,
+  output logic [BEAMS-1:0][63:0]           rd_data
 );
 
   logic [BEAMS-1:0] write;
@@ -44,18 +44,18 @@ module mackay_sram_strip
     // Input registers at the SRAM pins
     // -------------------------------------------------------------------------
 
-    logic        address_gclk;
-    logic        data_gclk;
-    logic        read_gclk;
-    logic        memory_enable;
-    logic        write_enable;
-    logic        read_enable;
-    logic        read_done;
-    logic [9:0]  address;
-    logic [63:0] write_data;
-    logic [1:0]  half_mask;
-    logic [63:0] macro_data;
-    logic [63:0] read_data;
+    logic                  address_gclk;
+    logic                  data_gclk;
+    logic                  read_gclk;
+    logic                  memory_enable;
+    logic                  write_enable;
+    logic                  read_enable;
+    logic                  read_done;
+    logic [ADDR_WIDTH-1:0] address;
+    logic [63:0]           write_data;
+    logic [1:0]            half_mask;
+    logic [63:0]           macro_data;
+    logic [63:0]           read_data;
 
     mackay_clock_gate u_gate_address (
       .clk     (clk),
@@ -121,7 +121,7 @@ module mackay_sram_strip
     // SRAM
     // -------------------------------------------------------------------------
 
-    mackay_sram_1024x64 u_sram (
+    mackay_sram u_sram (
       .clk       (clk),
       .men       (memory_enable),
       .wen       (write_enable),
