@@ -4,7 +4,7 @@
 
 # Repair at global routing sizes and buffers for setup after its own slew
 # repair, and sign-off's extraction of the routed block read a few nets over
-# the 0.8 ns bound (up to 0.956 ns in signoff_9). The routed layout is saved
+# the transition bound (up to 0.956 ns against 0.8 in signoff_9). The routed layout is saved
 # first, then repaired on extracted wires and routed again where it changed.
 # Extraction gives the typical corner's wire capacitance, which sign-off
 # scales by 1.12 at the slow corner, so slew repair aims 20% under the bound.

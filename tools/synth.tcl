@@ -38,11 +38,17 @@ if {[llength $units]} {
     set_keep_hierarchy $units
 }
 
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 
 # With the units kept, names gain a / at each kept level, so the crossing
 # queries find nothing (SDC-002). The counts hardly depend on them.
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The block's constraints source the shared ones in the folder above them
+set sdc_shared [file dirname [file dirname [file normalize $::env(SYNTH_SDC)]]]
+read_sdc -read_dir /opt/signoff -read_dir $sdc_shared $::env(SYNTH_SDC)
 
 # -----------------------------------------------------------------------------
 # Build

@@ -22,6 +22,7 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 SYNTH_ENV = SYNTH_TOP=$(TOP) \
             SYNTH_DIR=$(SYNTH_DIR) \
             SYNTH_FILES="$(RTL_FILES)" \
+            SYNTH_DEFINES="$(RTL_DEFINES)" \
             SYNTH_LIBS="$(SYNTH_LIBS)" \
             SYNTH_LEFS="$(SYNTH_LEFS)" \
             SYNTH_SDC=$(FUNC_SDC) \
@@ -29,6 +30,14 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) \
 
 SYNTH_RUN       = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
+
+# $(call SYNTH_SDC_RUN,DIR,SDC) synthesizes into DIR from other constraints
+SYNTH_SDC_RUN   = $(SYNTH_ENV) SYNTH_DIR=$(1) SYNTH_SDC=$(2) $(GATESYN) tools/synth.tcl
+
+# A constraint that synthesis cannot run is only a warning, and the netlist
+# is then built without it. On the flat netlist that fails the run; the run
+# with the units kept drops the crossing bounds by design.
+SYNTH_LOG_CHECK = tools/check_synth_log.sh $(1)
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -48,6 +57,7 @@ CTS_TOOL_ARGS := -latency_as_skew
 
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           BLOCK=$(BLOCK) \
            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
            OPENROAD_EXE=$(LAYPNR) \
@@ -65,6 +75,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit
 # -----------------------------------------------------------------------------
 
 REFERENCE_RUN = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+                $(addprefix -D ,$(RTL_DEFINES)) \
                 --remove-port scan_out --threads $(THREADS)
 EQUIV_RUN   = $(EQCHECK)
 
@@ -77,8 +88,8 @@ CHECK_THREADS := 4
 
 # $(call SIMULATE,TOP) runs a testbench in four states, sources and plusargs
 # following. SIMULATE_GATES runs a netlist on the kit's cell models, untimed.
-SIMULATE       = $(POPPY) sim -DFUNCTIONAL --threads $(CHECK_THREADS) --top $(1)
-SIMULATE_GATES = $(POPPY) sim -DFUNCTIONAL -nospecify --threads $(CHECK_THREADS) --top $(1)
+SIMULATE       = $(POPPY) sim -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES)) --threads $(CHECK_THREADS) --top $(1)
+SIMULATE_GATES = $(POPPY) sim -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES)) -nospecify --threads $(CHECK_THREADS) --top $(1)
 SIM_VCD        = -vcd $(1)
 
 # -----------------------------------------------------------------------------
