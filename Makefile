@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : build and check targets of mackay_emu
+# Makefile : build and check targets of both blocks
 # =============================================================================
 
 SHELL       := /bin/bash
@@ -9,28 +9,43 @@ FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-TOP          := mackay_emu
-RTL_FILES    := rtl/mackay_pkg.sv $(filter-out rtl/mackay_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC     := constraints/func.sdc
+# The block to build: the 125 MHz grade or the wide-swath derivative. Each
+# builds into a folder of its own under build/.
+BLOCKS := mackay_emu_125 mackay_emu_wide
+BLOCK  ?= mackay_emu_125
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK must be one of $(BLOCKS))
+endif
+export BLOCK SRAM
+
+# Top, design file, SRAM, outline and clock leads
+include flow/$(BLOCK).mk
+
+DESIGN_INFO  := python3 scripts/design_info.py $(DESIGN_FILE)
+RTL_FILES    := $(shell $(DESIGN_INFO) files)
+RTL_DEFINES  := $(shell $(DESIGN_INFO) defines)
+BENCH_DEFINES := $(shell $(DESIGN_INFO) bench-defines)
+FUNC_SDC     := constraints/$(BLOCK)/func.sdc
+SHIFT_SDC    := constraints/$(BLOCK)/shift.sdc
+SDC_SOURCES  := $(FUNC_SDC) $(SHIFT_SDC) constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc
 FLOW_SDC     := flow/mackay_emu.sdc
 
-# Sign-off configuration of the 125 MHz grade
-SIGNOFF_TOML := signoff/$(TOP)_125.toml
+SIGNOFF_TOML := signoff/$(BLOCK).toml
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM         := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
-SYNTH_DIR    := build/synth
-FLOW_DIR     := build/flow
+BUILD        := build/$(BLOCK)
+SYNTH_DIR    := $(BUILD)/synth
+FLOW_DIR     := $(BUILD)/flow
 FLOW_RESULTS := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
-EQUIV_DIR    := build/equiv
+EQUIV_DIR    := $(BUILD)/equiv
 
 UNITS := mackay_rx_gate mackay_fd_filter mackay_bank_writer mackay_sram_strip \
          mackay_readout mackay_ctrl mackay_ahb_regs mackay_cfg_cdc
 
 include tools/tools.mk
 
-.PHONY: FORCE signoff signoff-function all synth synth-units floorplan place place-report place-picture \
+.PHONY: FORCE signoff signoff-function ci-block all synth synth-units floorplan place place-report place-picture \
         cts tree-report grt route-report route finish layout views picture picture-tree \
         signoff-slack ci ci-place ci-layout check-placed check-floorplan early equiv floorplan-def \
         test-checks clean-flow clean
@@ -44,10 +59,10 @@ all: layout views picture picture-tree
 # A stage depends on a stamp of its committed inputs, which is rewritten only
 # when their content changes, so a stage is redone for a change of content and
 # not of date.
-STAMP_DIR := build/stamps
+STAMP_DIR := $(BUILD)/stamps
 
-STAMP_synth := $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl
-STAMP_flow  := $(FLOW_SDC) $(FUNC_SDC) constraints/crossings.sdc flow/config.mk tools/tools.mk
+STAMP_synth := $(DESIGN_FILE) $(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl
+STAMP_flow  := $(FLOW_SDC) $(SDC_SOURCES) flow/config.mk flow/$(BLOCK).mk tools/tools.mk
 STAMP_cts   := flow/clock_prepare.tcl flow/clock_finish.tcl
 STAMP_grt   := flow/global_route.tcl
 STAMP_route := $(ROUTE_TOOL_HOOKS)
@@ -69,6 +84,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/unit_counts.txt
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call SYNTH_LOG_CHECK,$(SYNTH_DIR)/synth.log) || { rm -f $@; exit 1; }
 
 $(SYNTH_DIR)/unit_counts.txt: $(STAMP_DIR)/synth.sha
 	mkdir -p $(SYNTH_DIR)
@@ -96,7 +112,6 @@ synth-units: $(SYNTH_DIR)/unit_counts.txt
 SRAM_CORNERS    := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 SRAM_LIBS       := $(foreach corner,$(SRAM_CORNERS),$(FLOW_DIR)/lib/$(SRAM)_$(corner).lib)
 SRAM_VIEW_LIB   := $(FLOW_DIR)/lib/views/$(SRAM)_slow_1p08V_125C.lib
-SRAM_CLOCK_LEAD := 1.6
 
 STAMP_sram := flow/sram_view.py
 
@@ -114,7 +129,7 @@ $(SRAM_VIEW_LIB): $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(STAMP_DIR)/s
 	python3 flow/sram_view.py $< $@
 
 # Floorplan and placement hooks; a change to any of them starts the flow again
-PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/wire_rc.tcl flow/mackay_emu.floorplan.def flow/pdn.tcl flow/spares.tcl \
+PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/wire_rc.tcl $(FLOORPLAN_DEF) flow/pdn.tcl flow/spares.tcl \
                flow/floorplan_cells.tcl flow/read_registers.tcl \
                flow/rows.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl \
                flow/scan_stitch.tcl $(FLOW_TOOL_HOOKS)
@@ -145,7 +160,7 @@ $(FLOW_DIR)/%.def: $(FLOW_RESULTS)/%.odb
 place-report: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(FLOW_DIR)/timing
 	for mode in func shift; do \
-	    PLACED_DB=$< PLACED_SDC=constraints/$$mode.sdc REPORT_DIR=$(FLOW_DIR)/timing/$$mode \
+	    PLACED_DB=$< PLACED_SDC=constraints/$(BLOCK)/$$mode.sdc REPORT_DIR=$(FLOW_DIR)/timing/$$mode \
 	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LIB=$(word 1,$(SRAM_LIBS)) \
 	        $(PNR_RUN) scripts/report_placed.tcl 2>&1 | tee $(FLOW_DIR)/timing/$$mode.log; \
 	done
@@ -196,7 +211,7 @@ define stage_report
 	for corner in slow fast; do for mode in func shift; do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) REPORT_CORNER=$$corner REPORT_DB=$(1) REPORT_PARASITICS=$(3) \
 	    REPORT_LIBS="$$([ $$corner = slow ] && echo $(SLOW_LIBS) || echo $(FAST_LIBS))" \
-	    REPORT_SDC=constraints/$$mode.sdc REPORT_DIR=$(FLOW_DIR)/timing/$(2)/$$mode/$$corner \
+	    REPORT_SDC=constraints/$(BLOCK)/$$mode.sdc REPORT_DIR=$(FLOW_DIR)/timing/$(2)/$$mode/$$corner \
 	        $(PNR_RUN) scripts/report_tree.tcl > $(FLOW_DIR)/timing/$(2)_$${mode}_$$corner.log 2>&1; \
 	    cat $(FLOW_DIR)/timing/$(2)/$$mode/$$corner/summary.txt; \
 	done; done
@@ -212,8 +227,8 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 
 # Read-data registers and SRAM pins, and clock arrival by gated branch, on the
 # extraction of the last whole sign-off run
-SIGNOFF_SPEF := build/signoff/$(TOP)_125/parasitics
-STAGE_REPORTS := build/reports
+SIGNOFF_SPEF := build/signoff/$(BLOCK)/parasitics
+STAGE_REPORTS := $(BUILD)/reports
 
 .PHONY: read-stage clock-spread
 
@@ -243,11 +258,13 @@ clock-spread: $(FINAL_DB) $(SRAM_VIEW_LIB)
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-FINAL_DIR    := build/final
+FINAL_DIR    := $(BUILD)/final
 VIEW_DB      := $(FINAL_DB)
 VIEW_GDS     := $(GDS)
 VIEW_CHAINS  := $(FLOW_DIR)/scan_chains.txt
 BENCH_FILES  := tb/mackay_model.sv tb/mackay_emu_tb.sv
+PKG_FILE     := $(filter %/mackay_pkg.sv,$(RTL_FILES))
+SIM_DEFINES  := $(RTL_DEFINES) $(BENCH_DEFINES)
 CHECK_RTL    := $(RTL_FILES)
 VIEW_RESULTS := $(dir $(VIEW_DB))
 
@@ -283,33 +300,29 @@ $(FINAL_DIR)/$(TOP).scan_chains.txt: $(VIEW_DB)
 
 # The timing views are written from constraints without set_driving_cell,
 # which the models would count into every arc
-$(FINAL_DIR)/sdc/func.sdc: constraints/func.sdc
+VIEW_SDCS := $(patsubst constraints/%,$(FINAL_DIR)/sdc/%,$(SDC_SOURCES))
+
+$(FINAL_DIR)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
-
-$(FINAL_DIR)/sdc/crossings.sdc: constraints/crossings.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
-
-VIEW_SDCS := $(FINAL_DIR)/sdc/func.sdc $(FINAL_DIR)/sdc/crossings.sdc
 
 # The slow session also writes the SPEF and LEF
 $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_slow.lib ;
 
 # Each mode's constraints as signed off, with the clocks propagated
-$(FINAL_DIR)/$(TOP)_%.sdc: $(VIEW_DB) constraints/%.sdc constraints/crossings.sdc scripts/write_sdc.tcl
+$(FINAL_DIR)/$(TOP)_%.sdc: $(VIEW_DB) $(SDC_SOURCES) scripts/write_sdc.tcl
 	mkdir -p $(FINAL_DIR)
-	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEW_DB) VIEWS_SDC=constraints/$*.sdc VIEWS_FILE=$@ \
+	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEW_DB) VIEWS_SDC=constraints/$(BLOCK)/$*.sdc VIEWS_FILE=$@ \
 	    $(PNR_RUN) scripts/write_sdc.tcl 2>&1 | tee $(FINAL_DIR)/sdc_$*.log
 
 $(FINAL_DIR)/$(TOP)_slow.lib: $(VIEW_DB) $(VIEW_SDCS) scripts/write_views.tcl $(SRAM_VIEW_LIB)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEW_DB) \
-	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
+	VIEWS_SDC=$(FINAL_DIR)/sdc/$(BLOCK)/func.sdc VIEWS_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_slow.log
 
 $(FINAL_DIR)/$(TOP)_fast.lib: $(VIEW_DB) $(VIEW_SDCS) scripts/write_views.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_DB=$(VIEW_DB) \
-	VIEWS_SDC=$(FINAL_DIR)/sdc/func.sdc VIEWS_DIR=$(FINAL_DIR) \
+	VIEWS_SDC=$(FINAL_DIR)/sdc/$(BLOCK)/func.sdc VIEWS_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(FINAL_DIR)/views_fast.log
 
 # -----------------------------------------------------------------------------
@@ -339,43 +352,67 @@ $(PICTURE_TREE): $(FINAL_DIR)/$(TOP).def scripts/picture_tree.tcl
 # Floorplan of the block
 # -----------------------------------------------------------------------------
 
-# The outline, rows, pins and SRAMs of release 1.0, which the chip's floorplan
-# holds. It is written from the routed DEF of release 1.0, built by make at
-# commit 0e58236, given as FLOORPLAN_FROM.
+# The outline, rows, pins and SRAMs that the chip's floorplan holds, written
+# from a routed DEF given as FLOORPLAN_FROM. The grade's was written from the
+# routed layout of release 1.0 (make at commit 0e58236). The derivative's pins
+# were first placed by make wide-pins, which moves the grade's pins onto the
+# derivative's outline, and its floorplan was then written from the layout
+# that they gave (wide_1 in runs/runs.rst).
+FLOORPLAN_ORIGIN ?= the routed layout of release 1.0 (make at commit 0e58236)
+
+.PHONY: floorplan-def wide-pins
+
 floorplan-def:
 	test -f "$(FLOORPLAN_FROM)"
-	python3 scripts/write_floorplan.py $(FLOORPLAN_FROM) flow/$(TOP).floorplan.def \
-	    --origin "the routed layout of release 1.0 (make at commit 0e58236)"
+	python3 scripts/write_floorplan.py $(FLOORPLAN_FROM) $(FLOORPLAN_DEF) --origin "$(FLOORPLAN_ORIGIN)"
+
+wide-pins:
+	mkdir -p build/mackay_emu_wide
+	python3 scripts/move_pins.py flow/mackay_emu_125.floorplan.def build/mackay_emu_wide/pins.def \
+	    --design mackay_emu_wide --die 4048.80 2208.78
 
 # -----------------------------------------------------------------------------
 # Sign-off of timing and electrical rules on the layout
 # -----------------------------------------------------------------------------
 
 signoff-slack: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
-	signoff run $(SIGNOFF_TOML) --only slack,electrical --out build/signoff_slack
+	signoff run $(SIGNOFF_TOML) --only slack,electrical --out $(BUILD)/signoff_slack
 
-# Whole sign-off from the committed files: layout, views, every check of the
-# sign-off command in both modes, then the project's own checks. A release is
-# run as make signoff SIGNOFF_FLAGS=--release.
+# Whole sign-off from the committed files, of both blocks: layout, views,
+# every check of the sign-off command in both modes, then the project's own
+# checks. A release is run as make signoff SIGNOFF_FLAGS=--release, and
+# make -j2 signoff runs the two blocks side by side.
 SIGNOFF_FLAGS :=
 
-signoff: layout views picture picture-tree
+.PHONY: signoff-block $(addprefix signoff-,$(BLOCKS)) $(addprefix ci-,$(BLOCKS))
+
+signoff: $(addprefix signoff-,$(BLOCKS))
+
+$(addprefix signoff-,$(BLOCKS)):
+	$(MAKE) --no-print-directory signoff-block BLOCK=$(patsubst signoff-%,%,$@)
+
+signoff-block: layout views picture picture-tree
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 clean-flow:
-	rm -rf $(FLOW_DIR) build/final
+	rm -rf $(FLOW_DIR) $(FINAL_DIR)
 
 # -----------------------------------------------------------------------------
 # Continuous integration: global placement, its checks and equivalence
 # -----------------------------------------------------------------------------
 
-ci: signoff-function ci-place check-placed check-floorplan early equiv ci-layout
+ci: $(addprefix ci-,$(BLOCKS))
+
+$(addprefix ci-,$(BLOCKS)):
+	$(MAKE) --no-print-directory ci-block BLOCK=$(patsubst ci-%,%,$@)
+
+ci-block: signoff-function ci-place check-placed check-floorplan early equiv ci-layout
 
 signoff-function:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out build/signoff_function
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
 
 ci-place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_RUN) $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -394,8 +431,8 @@ early: $(FLOW_DIR)/3_3_place_gp.def
 
 # The routed layout, held to the floorplan of release 1.0 by the frozen check
 ci-layout: layout
-	$(MAKE) --no-print-directory build/final/$(TOP).def
-	signoff run $(SIGNOFF_TOML) --only frozen --out build/signoff_frozen
+	$(MAKE) --no-print-directory $(FINAL_DIR)/$(TOP).def
+	signoff run $(SIGNOFF_TOML) --only frozen --out $(BUILD)/signoff_frozen
 
 # The checker refuses links and inputs in its working folder: it runs in the
 # real build folder, with its inputs one level down.
@@ -406,11 +443,11 @@ equiv: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(REFERENCE_RUN) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	cp $(SYNTH_LIBS) $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	sed -e 's/@TOP@/$(TOP)/g' -e 's/@SRAM@/$(SRAM)/g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
 # The final netlist against the RTL, with the stages of synthesis as hints
-EQUIV_FINAL_DIR := build/equiv_final
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
 
 .PHONY: equiv-final
 
@@ -421,7 +458,7 @@ equiv-final: $(FINAL_DB)
 	$(REFERENCE_RUN) -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES)
 	cp $(SYNTH_LIBS) $(EQUIV_FINAL_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
-	cp tools/equiv.yaml $(EQUIV_FINAL_DIR)/job.yaml
+	sed -e 's/@TOP@/$(TOP)/g' -e 's/@SRAM@/$(SRAM)/g' tools/equiv.yaml > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
 # -----------------------------------------------------------------------------
@@ -442,8 +479,9 @@ clean:
 
 # The checks judge the final netlist of the hand-off views, with its
 # parasitics and chain order. Pointed at another netlist, for example
-# CHECK_NETLIST=build/synth/mackay_emu.v, they take neither unless given.
-CHECK_DIR     := build/checks
+# CHECK_NETLIST=build/mackay_emu_125/synth/mackay_emu.v, they take neither
+# unless given.
+CHECK_DIR     := $(BUILD)/checks
 CHECK_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_CHECK   := $(filter $(FINAL_DIR)/$(TOP).v,$(CHECK_NETLIST))
 CHECK_SPEF    := $(if $(FINAL_CHECK),$(wildcard $(FINAL_DIR)/$(TOP).spef))
@@ -457,8 +495,8 @@ KIT_MODELS  := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # The testbenches run clk at 10 ns unless told otherwise, so every run takes
-# the period from design.json
-CLK_PERIOD = $(or $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])' 2>/dev/null),$(error design.json gives no period for clk))
+# the period from the block's design file
+CLK_PERIOD = $(or $(shell $(DESIGN_INFO) period clk),$(error $(DESIGN_FILE) gives no period for clk))
 
 # Each netlist keeps its own power results, so that none is taken for another's
 POWER_DIR  := $(CHECK_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
@@ -499,15 +537,15 @@ check-scan:
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	scripts/run_check.sh check_power $(POWER_DIR)/check_power.log 60 \
 	    python3 scripts/check_power.py $(POWER_DIR) --netlist $(CHECK_NETLIST) --spef "$(CHECK_SPEF)" \
-	    --def "$(CHECK_DEF)" --design design.json
+	    --def "$(CHECK_DEF)" --design $(DESIGN_FILE)
 
 # Activity of one testbench run on the netlist, then its power. The VCD of the
 # full load takes over a gigabyte, so it is removed once read.
 $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) \
-                     scripts/power.tcl $(FUNC_SDC) design.json
+                     scripts/power.tcl $(SDC_SOURCES) $(DESIGN_FILE)
 	mkdir -p $(POWER_DIR)
 	test -f $(CHECK_NETLIST) || { echo "check_power: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
-	timeout 1800 $(call SIMULATE_GATES,mackay_emu_tb) rtl/mackay_pkg.sv $(CHECK_NETLIST) \
+	timeout 1800 $(call SIMULATE_GATES,mackay_emu_tb) $(PKG_FILE) $(CHECK_NETLIST) \
 	    $(BENCH_FILES) $(KIT_MODELS) +test=$* +period_ns=$(CLK_PERIOD) $(call SIM_VCD,$(POWER_DIR)/$*.vcd) \
 	    > $(POWER_DIR)/$*.sim.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.sim.log \
 	    || { echo "check_power: FAIL the $* run did not pass on the netlist (see $(POWER_DIR)/$*.sim.log)"; exit 1; }
@@ -520,7 +558,7 @@ $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) \
 # Power of a saved layout stage before routing, such as STAGE=4_cts, on wires
 # estimated from its placement
 STAGE     ?= 4_cts
-STAGE_DIR := build/stage/$(STAGE)
+STAGE_DIR := $(BUILD)/stage/$(STAGE)
 
 .PHONY: stage-power
 
@@ -672,3 +710,35 @@ test-checks-view-budgets:
 	! cmp -s $(FUNC_SDC) $(TEST_DIR)/func_no_clk.sdc
 	tests/cases/expect_fail.sh view_figures $(TEST_DIR)/view_budgets.log \
 	    python3 scripts/view_figures.py --sdc $(TEST_DIR)/func_no_clk.sdc --budgets
+
+# -----------------------------------------------------------------------------
+# Synthesis against comment changes
+# -----------------------------------------------------------------------------
+
+# Copies of the constraints that differ in comments and blank lines only must
+# give the netlist of the committed ones. The second copy ends a comment in a
+# backslash, which takes the next command into the comment, and the comparison
+# must fail on it. The block's own constraints, alone in a folder, cannot
+# source the shared ones, and the log check of synthesis must fail on that.
+# Unlike test-checks, this target runs synthesis three times.
+COMMENTS_DIR := $(TEST_DIR)/sdc_comments
+
+.PHONY: test-synth-comments
+
+test-synth-comments: $(SYNTH_NETLIST)
+	rm -rf $(COMMENTS_DIR)
+	python3 tests/cases/sdc_comments.py constraints $(COMMENTS_DIR)/comments
+	python3 tests/cases/sdc_comments.py constraints $(COMMENTS_DIR)/swallowed --swallow
+	$(call SYNTH_SDC_RUN,$(COMMENTS_DIR)/comments,$(COMMENTS_DIR)/comments/$(BLOCK)/func.sdc) \
+	    > $(COMMENTS_DIR)/comments/synth.log 2>&1
+	python3 tests/cases/compare_netlists.py $(SYNTH_NETLIST) $(COMMENTS_DIR)/comments/$(TOP).v
+	$(call SYNTH_SDC_RUN,$(COMMENTS_DIR)/swallowed,$(COMMENTS_DIR)/swallowed/$(BLOCK)/func.sdc) \
+	    > $(COMMENTS_DIR)/swallowed/synth.log 2>&1
+	tests/cases/expect_fail.sh synth_comments $(COMMENTS_DIR)/swallowed/compare.log \
+	    python3 tests/cases/compare_netlists.py $(SYNTH_NETLIST) $(COMMENTS_DIR)/swallowed/$(TOP).v
+	mkdir -p $(COMMENTS_DIR)/alone/$(BLOCK)
+	cp $(FUNC_SDC) $(COMMENTS_DIR)/alone/$(BLOCK)/func.sdc
+	$(call SYNTH_SDC_RUN,$(COMMENTS_DIR)/alone,$(COMMENTS_DIR)/alone/$(BLOCK)/func.sdc) \
+	    > $(COMMENTS_DIR)/alone/synth.log 2>&1
+	tests/cases/expect_fail.sh synth_log $(COMMENTS_DIR)/alone/check.log \
+	    $(call SYNTH_LOG_CHECK,$(COMMENTS_DIR)/alone/synth.log)

@@ -11,7 +11,7 @@ set sync_first [get_pins {u_cfg_cdc.u_sync_*.first_stage*/D}]
 # Each first stage samples a level of the other clock (request, acknowledge
 # and the two status handshake levels), so it has no hold relation. One
 # compute period bounds the wire into it.
-set_max_delay 8.0 -ignore_clock_latency -to $sync_first
+set_max_delay $clk_period -ignore_clock_latency -to $sync_first
 set_false_path -hold -to $sync_first
 
 # -----------------------------------------------------------------------------
@@ -24,7 +24,7 @@ set transfer [get_cells u_cfg_cdc.transfer*]
 # has acknowledged, and the compute side loads it no earlier than two clk
 # edges after the synchronized request. One clk period bounds the skew
 # between its bits at the active copy.
-set_max_delay 8.0 -ignore_clock_latency -from $transfer -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $transfer -to [get_clocks clk]
 set_false_path -hold -from $transfer -to [get_clocks clk]
 
 # -----------------------------------------------------------------------------
@@ -37,5 +37,5 @@ set snapshot [get_cells u_cfg_cdc.snapshot*]
 # here) toggles, and the fabric side copies it only after that acknowledge has
 # passed its two-flop synchronizer. One compute period, less than half an
 # hclk period, bounds the skew between its bits.
-set_max_delay 8.0 -ignore_clock_latency -from $snapshot -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from $snapshot -to [get_clocks hclk]
 set_false_path -hold -from $snapshot -to [get_clocks hclk]

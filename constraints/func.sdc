@@ -1,12 +1,14 @@
 # =============================================================================
-# func.sdc : functional mode constraints
+# func.sdc : functional mode constraints of both blocks
 # =============================================================================
+
+# The block's own file sets clk_period and sources this one
 
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk  -period 8.0 [get_ports clk]
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 0.30 [get_clocks clk]
@@ -42,11 +44,11 @@ set_load 0.020 [all_outputs]
 # Maximum transition
 # -----------------------------------------------------------------------------
 
-# Every net's edge is held to a tenth of the functional clk period, 0.8 ns
-# at 8 ns, in both modes. A slow edge spends short-circuit current in every
+# Every net's edge is held to a tenth of the functional clk period, in both
+# modes. A slow edge spends short-circuit current in every
 # gate that it drives and widens the window in which coupling from a
 # neighbouring wire can upset the net. The slow corner binds.
-set_max_transition 0.8 [current_design]
+set_max_transition [expr {$clk_period / 10.0}] [current_design]
 
 # -----------------------------------------------------------------------------
 # Compute clock interfaces (clk)
@@ -71,9 +73,9 @@ set_output_delay {*}$compute -min 0.0 $range_comp
 # Scan ports carry no function in this mode. Half a period each way keeps
 # them timed. The stream budgets above are those of the 100 MHz block: the
 # neighbours' delays outside the block do not shrink with the period.
-set_input_delay  {*}$compute -max 4.0 $compute_in
+set_input_delay  {*}$compute -max [expr {$clk_period / 2.0}] $compute_in
 set_input_delay  {*}$compute -min 0.0 $compute_in
-set_output_delay {*}$compute -max 4.0 $compute_out
+set_output_delay {*}$compute -max [expr {$clk_period / 2.0}] $compute_out
 set_output_delay {*}$compute -min 0.0 $compute_out
 
 # -----------------------------------------------------------------------------
@@ -108,7 +110,7 @@ set clears [all_registers -async_pins]
 
 # rst_n is asserted at any time and released through the two-stage reset
 # synchronizer, so only its arrival at the clear pins is bounded, with no hold.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to $clears
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $clears
 set_false_path -hold -from [get_ports rst_n]
 
 # -----------------------------------------------------------------------------

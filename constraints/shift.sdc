@@ -1,6 +1,9 @@
 # =============================================================================
-# shift.sdc : scan shift mode constraints
+# shift.sdc : scan shift mode constraints of both blocks
 # =============================================================================
+
+# The block's own file sets clk_period, the functional clk period, and
+# sources this one
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -42,11 +45,11 @@ set_load 0.020 [all_outputs]
 # Maximum transition
 # -----------------------------------------------------------------------------
 
-# Every net's edge is held to a tenth of the functional clk period, 0.8 ns
-# at 8 ns, in both modes. A slow edge spends short-circuit current in every
+# Every net's edge is held to a tenth of the functional clk period, in both
+# modes. A slow edge spends short-circuit current in every
 # gate that it drives and widens the window in which coupling from a
 # neighbouring wire can upset the net. The slow corner binds.
-set_max_transition 0.8 [current_design]
+set_max_transition [expr {$clk_period / 10.0}] [current_design]
 
 # -----------------------------------------------------------------------------
 # Compute clock ports (clk): chains 0 to 5 and the stream interfaces
@@ -86,7 +89,7 @@ set clears [all_registers -async_pins]
 # With scan_mode high rst_n bypasses its synchronizer and clears every compute
 # flop directly. It stays asynchronous, so only its arrival at the clear pins
 # is bounded, with no hold.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to $clears
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $clears
 set_false_path -hold -from [get_ports rst_n]
 
 # -----------------------------------------------------------------------------

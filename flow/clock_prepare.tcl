@@ -45,9 +45,10 @@ detailed_placement
 # -----------------------------------------------------------------------------
 
 # The read data and the parity and half selects of edge 9 launch ahead of the
-# registers that capture from them. The SRAM clock leads by more, so the read
-# keeps its margin and the transport to the merge operands gains the lead.
-set read_lead 0.8
+# registers that capture from them, by the block's READ_CLOCK_LEAD. The SRAM
+# clock leads by more, so the read keeps its margin and the transport to the
+# merge operands gains the lead.
+set read_lead $::env(READ_CLOCK_LEAD)
 set early_cells [get_cells -regexp {u_strip[01]\.g_beam\[\d\]\.read_data\[.*|u_readout\.g_delay\[8\]\.held_(parity|half).*}]
 set early_pins [get_pins -of_objects $early_cells -filter "direction == input && is_clock"]
 if {[llength $early_pins] != 514} {

@@ -1,34 +1,39 @@
 # =============================================================================
-# config.mk : layout settings of mackay_emu
+# config.mk : layout settings of both blocks
 # =============================================================================
 
 FLOW_SETTINGS := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 PROJECT_DIR   := $(patsubst %/,%,$(dir $(FLOW_SETTINGS)))
 
-export DESIGN_NAME     = mackay_emu
-export DESIGN_NICKNAME = mackay_emu
+# Names, SRAM, outline and clock leads of the block
+BLOCK ?= mackay_emu_125
+include $(FLOW_SETTINGS)/$(BLOCK).mk
+
+BLOCK_BUILD := $(PROJECT_DIR)/build/$(BLOCK)
+
+export BLOCK SRAM
+export DESIGN_NAME     = $(TOP)
+export DESIGN_NICKNAME = $(TOP)
 export PLATFORM        = ihp-sg13g2
 
 # -----------------------------------------------------------------------------
 # Netlist and constraints
 # -----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/mackay_emu.v
+export SYNTH_NETLIST_FILES = $(BLOCK_BUILD)/synth/$(TOP).v
 export SDC_FILE            = $(FLOW_SETTINGS)/mackay_emu.sdc
 
 # -----------------------------------------------------------------------------
 # Libraries and corners
 # -----------------------------------------------------------------------------
 
-SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
-
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
 # SRAM views with their read data capacitance limit mended and, in the slow
 # view, the clock lead as an insertion delay (see the Makefile)
-export ADDITIONAL_SLOW_LIBS = $(PROJECT_DIR)/build/flow/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PROJECT_DIR)/build/flow/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS  = $(PROJECT_DIR)/build/flow/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(BLOCK_BUILD)/flow/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(BLOCK_BUILD)/flow/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(BLOCK_BUILD)/flow/lib/$(SRAM)_typ_1p20V_25C.lib
 
 export CORNERS = slow fast
 
@@ -36,13 +41,11 @@ export CORNERS = slow fast
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The outline of release 1.0, which the chip's floorplan holds. It was sized
-# for 52% utilization of the routed cells at 4:1.
-export DIE_AREA  = 0 0 4586.640 1163.610
-export CORE_AREA = 10.080 10.080 4576.560 1153.530
+export DIE_AREA
+export CORE_AREA
 
-# Pins stand where the floorplan of release 1.0 put them
-export FLOORPLAN_PINS = $(FLOW_SETTINGS)/mackay_emu.floorplan.def
+# Pins stand where the block's committed floorplan puts them
+export FLOORPLAN_PINS ?= $(PROJECT_DIR)/$(FLOORPLAN_DEF)
 
 export PLACE_SITE         = CoreSite
 export MIN_ROUTING_LAYER  = Metal2
@@ -77,7 +80,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains are stitched by location after the first global placement, and
 # their order is written for the shift simulation
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
-export SCAN_CHAINS_FILE              = $(PROJECT_DIR)/build/flow/scan_chains.txt
+export SCAN_CHAINS_FILE              = $(BLOCK_BUILD)/flow/scan_chains.txt
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
@@ -92,6 +95,7 @@ export SCAN_CHAINS_FILE              = $(PROJECT_DIR)/build/flow/scan_chains.txt
 # part of each clock path then costs less hold, and hold repair at global
 # routing fell from 919 cells to 134.
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
+export READ_CLOCK_LEAD
 export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.2 \
                      -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
                      -root_buf sg13g2_buf_16 $(CTS_TOOL_ARGS)

@@ -2,7 +2,7 @@
 # mackay_emu.sdc : layout constraints, functional with scan left free
 # =============================================================================
 
-source [file join [file dirname [info script]] .. constraints func.sdc]
+source [file join [file dirname [info script]] .. constraints $::env(BLOCK) func.sdc]
 
 # -----------------------------------------------------------------------------
 # Scan controls
@@ -14,10 +14,10 @@ source [file join [file dirname [info script]] .. constraints func.sdc]
 # bypass of the fabric-side reset synchronizer into the AHB read data.
 unset_case_analysis [get_ports scan_en]
 
-set_input_delay {*}$compute -max 4.0 [get_ports scan_en]
+set_input_delay {*}$compute -max [expr {$clk_period / 2.0}] [get_ports scan_en]
 set_input_delay {*}$compute -min 0.0 [get_ports scan_en]
 
 # Shift mode gives scan_en 30 ns. Here one compute period bounds its tree, in
-# place of the 4 ns that the clk to hclk edges would leave at the fabric's
+# place of the few ns that the clk to hclk edges would leave at the fabric's
 # clock gates.
-set_max_delay 8.0 -from [get_ports scan_en]
+set_max_delay $clk_period -from [get_ports scan_en]

@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # in both orientations.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist \
+define_pdn_grid -name sram -macro -cells $::env(SRAM) \
     -voltage_domains CORE -halo [list $halo_x $halo_y] -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 5.0 -starts_with POWER

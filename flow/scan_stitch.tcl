@@ -105,7 +105,7 @@ proc has_reset {inst} {
     return 1
 }
 
-# The registers that the tree clocks 0.8 ns ahead of the rest
+# The registers that the tree clocks ahead of the rest
 # (clock_prepare.tcl) meet no port: a scan port's budget counts from the mean
 # clock arrival, and sign-off holds the registers at ports within 0.5 ns of it
 proc clocked_ahead {inst} {

@@ -3,7 +3,7 @@
 # =============================================================================
 
 set platform $::env(PLATFORM_DIR)
-set sram     RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram     $::env(SRAM)
 set failures {}
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_lef $platform/lef/$::env(SRAM).lef
 read_def $::env(PICTURE_DEF)
 
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]

@@ -3,7 +3,7 @@
 # =============================================================================
 
 set platform $::env(PLATFORM_DIR)
-set sram     RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram     $::env(SRAM)
 set netlist  $::env(POWER_NETLIST)
 set activity $::env(POWER_VCD)
 set report   $::env(POWER_REPORT)

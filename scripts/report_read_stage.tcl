@@ -59,7 +59,7 @@ set hold_worst   [worst $rows 3]
 # SRAM input pins
 # -----------------------------------------------------------------------------
 
-set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+set srams [get_cells -hierarchical -filter "ref_name == $::env(SRAM)"]
 if {[llength $srams] != 8} {
     error "report_read_stage: [llength $srams] SRAMs, 8 expected"
 }

@@ -94,7 +94,7 @@ proc input_register_clocks {sram} {
 set sram_inputs {}
 puts $summary ""
 puts $summary [format "%-40s %10s %10s %8s %10s" sram registers_ns clock_ns lead_ns hold_ns]
-foreach sram [get_cells -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"] {
+foreach sram [get_cells -filter "ref_name == $::env(SRAM)"] {
     set registers [input_register_clocks $sram]
     set total 0.0
     foreach pin $registers {

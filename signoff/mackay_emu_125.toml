@@ -10,9 +10,9 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/mackay_emu.v"
-def   = "build/final/mackay_emu.def"
-gds   = "build/final/mackay_emu.gds"
+synth = "build/mackay_emu_125/synth/mackay_emu.v"
+def   = "build/mackay_emu_125/final/mackay_emu.def"
+gds   = "build/mackay_emu_125/final/mackay_emu.gds"
 
 # ------------------------------------------------------------------------------
 # Floorplan held by the chip
@@ -21,7 +21,7 @@ gds   = "build/final/mackay_emu.gds"
 # The chip's floorplan holds the outline, rows and pins of release 1.0, which
 # the floorplan DEF of the block keeps with its SRAMs
 [frozen]
-start  = "flow/mackay_emu.floorplan.def"
+start  = "flow/mackay_emu_125.floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the outline, pin places and pin order of release 1.0 stay, so the block fits the chip's floorplan"
 
@@ -31,11 +31,11 @@ reason = "the outline, pin places and pin order of release 1.0 stay, so the bloc
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/mackay_emu_125/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/mackay_emu_125/shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Maximum transition, set in both modes' constraints
@@ -88,19 +88,6 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-# ------------------------------------------------------------------------------
-# Registers that the rtl check does not pair
-# ------------------------------------------------------------------------------
-
-# On the netlists of the grade the rtl check paired none of the filter's 600
-# operand and product registers, which the RTL holds in unpacked arrays and the
-# netlist names by tap and bit, though it paired them on the netlist of release
-# 1.2. The equivalence tool proves the final netlist equal to the RTL with the
-# registers free (make equiv-final).
-[[retimed]]
-registers = ["u_fd_filter.operand_*", "u_fd_filter.product_*"]
-reason    = "the check pairs none of these registers of the final netlist with the RTL's; make equiv-final proves the final netlist equal to the RTL"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Block under test, named by the design file's bench defines
+`ifndef MACKAY_DUT
+  `define MACKAY_DUT mackay_emu
+`endif
+
 module mackay_scan_tb;
 
   localparam int  CHAINS      = 8;
@@ -43,7 +48,7 @@ module mackay_scan_tb;
   logic [7:0]  scan_in       = '0;
   wire  [7:0]  scan_out;
 
-  mackay_emu dut (.*);
+  `MACKAY_DUT dut (.*);
 
   // ===========================================================================
   // Shift

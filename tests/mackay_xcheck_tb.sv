@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Block under test, named by the design file's bench defines
+`ifndef MACKAY_DUT
+  `define MACKAY_DUT mackay_emu
+`endif
+
 module mackay_xcheck_tb;
 
   // ===========================================================================
@@ -67,7 +72,7 @@ module mackay_xcheck_tb;
   // Single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  mackay_emu dut (.*);
+  `MACKAY_DUT dut (.*);
 
   // ===========================================================================
   // Unknown values on the control outputs

@@ -1,0 +1,7 @@
+# =============================================================================
+# shift.sdc : scan shift mode constraints of mackay_emu_125
+# =============================================================================
+
+set clk_period 8.0
+
+source [file join [file dirname [info script]] .. shift.sdc]

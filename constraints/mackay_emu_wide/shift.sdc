@@ -1,0 +1,7 @@
+# =============================================================================
+# shift.sdc : scan shift mode constraints of mackay_emu_wide
+# =============================================================================
+
+set clk_period 10.0
+
+source [file join [file dirname [info script]] .. shift.sdc]

@@ -1,0 +1,27 @@
+# =============================================================================
+# mackay_emu_125.mk : block settings of the 125 MHz grade
+# =============================================================================
+
+TOP         := mackay_emu
+DESIGN_FILE := design.json
+SRAM        := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The outline of release 1.0, which the chip's floorplan holds. It was sized
+# for 52% utilization of the routed cells at 4:1.
+DIE_AREA      := 0 0 4586.640 1163.610
+CORE_AREA     := 10.080 10.080 4576.560 1153.530
+FLOORPLAN_DEF := flow/mackay_emu_125.floorplan.def
+
+# -----------------------------------------------------------------------------
+# Clock leads at the slow corner
+# -----------------------------------------------------------------------------
+
+# The SRAM read (8.36 ns derated) and the edge-9 transport share two cycles:
+# the SRAM clock pins run 1.6 ns ahead of the registers and the read-data
+# registers 0.8 ns ahead, so each stage gets 8.8 ns
+SRAM_CLOCK_LEAD := 1.6
+READ_CLOCK_LEAD := 0.8
