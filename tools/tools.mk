@@ -57,7 +57,7 @@ CTS_TOOL_ARGS := -latency_as_skew
 
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           BLOCK=$(BLOCK) \
+           BLOCK=$(BLOCK) BLOCK_BUILD=$(CURDIR)/$(BUILD) \
            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
            OPENROAD_EXE=$(LAYPNR) \
