@@ -34,7 +34,8 @@ SIGNOFF_TOML := signoff/$(BLOCK).toml
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-BUILD        := build/$(BLOCK)
+# A trial can build elsewhere, as make BUILD=build/trial/NAME
+BUILD        ?= build/$(BLOCK)
 SYNTH_DIR    := $(BUILD)/synth
 FLOW_DIR     := $(BUILD)/flow
 FLOW_RESULTS := $(CURDIR)/$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base

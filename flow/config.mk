@@ -9,7 +9,7 @@ PROJECT_DIR   := $(patsubst %/,%,$(dir $(FLOW_SETTINGS)))
 BLOCK ?= mackay_emu_125
 include $(FLOW_SETTINGS)/$(BLOCK).mk
 
-BLOCK_BUILD := $(PROJECT_DIR)/build/$(BLOCK)
+BLOCK_BUILD ?= $(PROJECT_DIR)/build/$(BLOCK)
 
 export BLOCK SRAM
 export DESIGN_NAME     = $(TOP)
