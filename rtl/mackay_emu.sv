@@ -2,12 +2,13 @@
 // mackay_emu.sv : multi-swath echo merger top level
 // =============================================================================
 
-// Module name of the block, given by its design file
-`ifndef MACKAY_TOP
-`define MACKAY_TOP mackay_emu
+// The derivative's design file defines MACKAY_WIDE. Each name is written out,
+// as the sign-off command's mutant runs rename the top module by its text.
+`ifdef MACKAY_WIDE
+module mackay_emu_wide
+`else
+module mackay_emu
 `endif
-
-module `MACKAY_TOP
   import mackay_pkg::*;
 (
   input  logic        clk,
