@@ -1,8 +1,13 @@
 // =============================================================================
-// mackay_emu_tb.sv : self-checking testbench of the mackay_emu top level
+// mackay_emu_tb.sv : self-checking testbench of the block's top level
 // =============================================================================
 
 `timescale 1ns/1ps
+
+// The top under test, named by the design file's bench defines
+`ifndef MACKAY_DUT
+`define MACKAY_DUT mackay_emu
+`endif
 
 module mackay_emu_tb;
 
@@ -71,7 +76,7 @@ module mackay_emu_tb;
   logic other_ready  = 1'b1;
   assign ahb_hready = other_active ? other_ready : ahb_hreadyout;
 
-  mackay_emu dut (.*);
+  `MACKAY_DUT dut (.*);
 
   // ===========================================================================
   // Verdict
@@ -414,6 +419,12 @@ module mackay_emu_tb;
   longint beats_checked     = 0;
   real    reset_fall_time   = -1.0;
 
+  // Lines of every bin, whole or cut, and whether the next strobe came first
+  int     whole_full_lines  = 0;
+  int     full_lines_across = 0;
+  int     late_cut_lines    = 0;
+  bit     only_whole_lines  = 0;
+
   // ===========================================================================
   // Cases of gap bins, counted on the beats that the model expects
   // ===========================================================================
@@ -621,6 +632,13 @@ module mackay_emu_tb;
         rate = int'((1000 * longint'(line_beats)) / (edge_index - line_start_edge + 1));
         if (line_beats >= 32 && rate < bins_rate_min)
           bins_rate_min = rate;
+        if (line_beats == BINS && !model().comp.beat_cut) begin
+          whole_full_lines++;
+          if (closing_strobes.size() > 0)
+            full_lines_across++;
+        end
+        if (model().comp.beat_cut && line_beats > BINS / 2)
+          late_cut_lines++;
       end
     end
     previous_open = got.valid && !got.last;
@@ -972,8 +990,8 @@ module mackay_emu_tb;
   function automatic void set_beam(ref cfg_t c, input int beam, input int start, input int length,
                                    input int offset, input int step);
     c.beam[beam].window_start  = 16'(start);
-    c.beam[beam].window_length = 12'(length);
-    c.beam[beam].range_offset  = 11'(offset);
+    c.beam[beam].window_length = LENGTH_WIDTH'(length);
+    c.beam[beam].range_offset  = BIN_WIDTH'(offset);
     c.beam[beam].xfade_step    = (beam < BEAMS - 1) ? 16'(step) : 16'h0;
   endfunction
 
@@ -1072,8 +1090,8 @@ module mackay_emu_tb;
     wait_cycles(4);
   endtask
 
-  // Common end of a run: drain, settle, read the counters, report
-  task automatic end_run(bit read_back = 1);
+  // Drain, settle and read the counters
+  task automatic settle(bit read_back);
     stop_strobes();
     wait_lines_done();
     traffic = TRAFFIC_NONE;
@@ -1083,6 +1101,33 @@ module mackay_emu_tb;
     end
     if (candidates.size() > 1)
       fail($sformatf("%0d outcomes still open at the end", candidates.size()));
+  endtask
+
+  // Counts at the end of the steps of release 2.0, in a run that goes on
+  // with steps of its own
+  bit     reference_marked = 0;
+  int     reference_lines;
+  longint reference_beats;
+  int     reference_strobes;
+  int     reference_held;
+
+  task automatic end_reference_steps(bit read_back = 1);
+    settle(read_back);
+    reference_marked  = 1;
+    reference_lines   = lines_seen;
+    reference_beats   = beats_checked;
+    reference_strobes = strobes_sent;
+    reference_held    = strobes_held;
+  endtask
+
+  // Common end of a run: drain, settle, read the counters, report
+  task automatic end_run(bit read_back = 1);
+    settle(read_back);
+    if (only_whole_lines && whole_full_lines != lines_seen)
+      fail($sformatf("%0d of %0d lines had all %0d bins", whole_full_lines, lines_seen, BINS));
+    if (reference_marked)
+      $display("steps of release 2.0: lines %0d, beats checked %0d, strobes %0d (held back %0d)",
+               reference_lines, reference_beats, reference_strobes, reference_held);
     if (lines_seen > 0) begin
       $display("lines %0d, strobe to first bin min %0d max %0d cycles", lines_seen, latency_min, latency_max);
       $display("FIGURE strobe_to_bin_cycles %0d", latency_max);
@@ -1091,10 +1136,27 @@ module mackay_emu_tb;
     finish_run();
   endtask
 
+  // Sizes of the package that the model and the steps build on. Bins and
+  // lengths are held in whole fields, and a window may cover every bin.
+  function automatic void check_sizes();
+    cfg_t c;
+    c = empty_cfg();
+    if (BINS != 2 * WORDS || BINS != 1 << BIN_WIDTH)
+      fail($sformatf("package sizes disagree: %0d bins, %0d words, %0d-bit bins", BINS, WORDS, BIN_WIDTH));
+    if (LENGTH_WIDTH > 16 || (1 << LENGTH_WIDTH) <= BINS)
+      fail($sformatf("a %0d-bit window length cannot cover %0d bins", LENGTH_WIDTH, BINS));
+    if ($bits(c.line_last) != BIN_WIDTH || $bits(c.beam[0].range_offset) != BIN_WIDTH
+        || $bits(c.beam[0].window_length) != LENGTH_WIDTH)
+      fail("configuration fields of the package differ from its widths");
+    if (int'(LINE_LAST_DEFAULT) != BINS - 1)
+      fail($sformatf("LINE_LAST resets to %0d, not to a line of %0d bins", LINE_LAST_DEFAULT, BINS));
+  endfunction
+
   // Reset of both domains at the start
   task automatic start_bench();
     longint first_edge;
     mackay_model first;
+    check_sizes();
     rst_n       = 1'b0;
     ahb_hresetn = 1'b0;
     first = new(clk_ns, HCLK_NS, HCLK_FIRST);
@@ -1128,27 +1190,32 @@ module mackay_emu_tb;
   // Full load: four overlapping windows, one sample per cycle, lines streaming
   // ---------------------------------------------------------------------------
 
+  // The PRI is 52 cycles longer than a line, and neighbouring windows
+  // overlap by 25 bins
   task automatic test_workload();
     cfg_t   c;
+    int     pri;
     longint edge_mark;
     longint samples_mark;
     longint edges;
     longint samples;
-    set_watchdog(40000);
+    pri = BINS + 52;
+    set_watchdog(19 * pri);
+    only_whole_lines = 1;
 
     c = empty_cfg();
     c.beam_enable = 4'hF;
-    c.line_last   = 11'd2047;
+    c.line_last   = BIN_WIDTH'(BINS - 1);
     for (int b = 0; b < BEAMS; b++) begin
-      set_beam(c, b, 0, 525, 500 * b, 1311);
+      set_beam(c, b, 0, pri / BEAMS, b * (BINS - 48) / BEAMS, 1311);
       set_fd_taps(c, b);
     end
     apply_cfg(c);
 
-    // 525 samples per beam in a PRI of 2,100 cycles: every window is open up to the strobe
+    // A quarter of the PRI's samples for each beam: every window is open up to the strobe
     quiet_bus = 1;
     traffic   = TRAFFIC_FULL;
-    start_strobes(2100);
+    start_strobes(pri);
     wait_strobes(2);
     edge_mark    = edge_index;
     samples_mark = model().comp.samples_accepted;
@@ -1169,13 +1236,17 @@ module mackay_emu_tb;
   // Partial load: one beam, one sample every fourth cycle
   // ---------------------------------------------------------------------------
 
+  // Lines of the reset length, whole in a PRI 352 cycles longer
   task automatic test_partial();
     cfg_t c;
-    set_watchdog(30000);
+    int   pri;
+    pri = BINS + 352;
+    set_watchdog(13 * pri);
+    only_whole_lines = 1;
 
     c = empty_cfg();
     c.beam_enable = 4'b0010;
-    set_beam(c, 1, 0, 600, 100, 0);
+    set_beam(c, 1, 0, pri / 4, 100, 0);
     set_fd_taps(c, 1);
     apply_cfg(c);
 
@@ -1183,7 +1254,7 @@ module mackay_emu_tb;
     traffic       = TRAFFIC_SPARSE;
     traffic_beam  = 1;
     traffic_every = 4;
-    start_strobes(2400);
+    start_strobes(pri);
     wait_strobes(7);
     traffic = TRAFFIC_NONE;
     end_run();
@@ -1195,11 +1266,16 @@ module mackay_emu_tb;
 
   // The receiver keeps delivering samples at the full rate, which the closed
   // windows drop, so that the idle figure includes the input registers.
+  // No configuration is ever committed, so every line has the length that
+  // LINE_LAST resets to, whole in a PRI 452 cycles longer.
   task automatic test_idle();
-    set_watchdog(30000);
+    int pri;
+    pri = BINS + 452;
+    set_watchdog(12 * pri);
+    only_whole_lines = 1;
     quiet_bus = 1;
     traffic   = TRAFFIC_FULL;
-    start_strobes(2500);
+    start_strobes(pri);
     wait_strobes(7);
     traffic = TRAFFIC_NONE;
     end_run(0);
@@ -1218,7 +1294,7 @@ module mackay_emu_tb;
     // Beam 1 filters with a pure two-sample delay, so a blank shows in later outputs
     c = empty_cfg();
     c.beam_enable = 4'hF;
-    c.line_last   = 11'd599;
+    c.line_last   = BIN_WIDTH'(599);
     set_beam(c, 0, 0, 150, 0, 900);
     set_beam(c, 1, 0, 150, 100, 1500);
     set_beam(c, 2, 10, 100, 300, 700);
@@ -1236,7 +1312,7 @@ module mackay_emu_tb;
     plan.push_back(c);
 
     // Overlapping extents with both beams blanked in turn
-    c.line_last = 11'd649;
+    c.line_last = BIN_WIDTH'(649);
     set_beam(c, 0, 0, 160, 0, 2000);
     set_beam(c, 1, 0, 160, 60, 300);
     set_beam(c, 2, 0, 160, 120, 65535);
@@ -1298,7 +1374,7 @@ module mackay_emu_tb;
     int   base;
     c = empty_cfg();
     c.beam_enable = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'hF;
-    c.line_last   = 11'($urandom_range(380, 560));
+    c.line_last   = BIN_WIDTH'($urandom_range(380, 560));
     base = $urandom_range(0, 200);
     for (int b = 0; b < BEAMS; b++) begin
       int offset;
@@ -1317,7 +1393,7 @@ module mackay_emu_tb;
     cfg_t c;
     c = empty_cfg();
     c.beam_enable = 4'hF;
-    c.line_last   = 11'd349;
+    c.line_last   = BIN_WIDTH'(349);
     for (int b = 0; b < BEAMS; b++) begin
       int start;
       start = $urandom_range(0, 20);
@@ -1394,7 +1470,7 @@ module mackay_emu_tb;
 
     c = empty_cfg();
     c.beam_enable = 4'hF;
-    c.line_last   = 11'd399;
+    c.line_last   = BIN_WIDTH'(399);
     for (int b = 0; b < BEAMS; b++)
       set_beam(c, b, 0, 110, 90 * b, 16384);
 
@@ -1455,7 +1531,7 @@ module mackay_emu_tb;
 
     c = empty_cfg();
     c.beam_enable = 4'hF;
-    c.line_last   = 11'd99;
+    c.line_last   = BIN_WIDTH'(99);
     for (int b = 0; b < BEAMS; b++) begin
       set_beam(c, b, 1, 200, 30 * b, 2000);
       set_fd_taps(c, b);
@@ -1479,22 +1555,22 @@ module mackay_emu_tb;
     read_status_counters();
 
     // Lines of one and two bins
-    c.line_last = 11'd0;
+    c.line_last = BIN_WIDTH'(0);
     apply_cfg(c);
     wait_strobes(2);
-    c.line_last = 11'd1;
+    c.line_last = BIN_WIDTH'(1);
     apply_cfg(c);
     wait_strobes(2);
 
     // Full-length lines cut by the next strobe
-    c.line_last = 11'd2047;
+    c.line_last = BIN_WIDTH'(BINS - 1);
     apply_cfg(c);
-    pri_plan = '{700, 2100, 2047, 2048, 2049, 900};
+    pri_plan = '{700, BINS + 52, BINS - 1, BINS, BINS + 1, 900};
     wait_strobes(7);
     read_status_counters();
 
     // IGNORED_STROBES saturates at 65535
-    c.line_last = 11'd63;
+    c.line_last = BIN_WIDTH'(63);
     apply_cfg(c);
     traffic   = TRAFFIC_RANDOM;
     sample_percent = 30;
@@ -1511,7 +1587,7 @@ module mackay_emu_tb;
 
       // A commit is taken at an accepted strobe, never at an ignored one
       if (k == 2) begin
-        c.line_last = 11'd40;
+        c.line_last = BIN_WIDTH'(40);
         for (int b = 0; b < BEAMS; b++) begin
           set_beam(c, b, 0, 200, 3 * b, 5000);
           set_random_taps(c, b);
@@ -1521,7 +1597,84 @@ module mackay_emu_tb;
     end
     start_strobes(300);
     wait_strobes(2);
+    end_reference_steps();
+
+    full_line_steps();
     end_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lines of every bin, with PRIs around the line length
+  // ---------------------------------------------------------------------------
+
+  // Cases of the full line steps
+  function automatic void full_line_counts(ref int counts [7]);
+    mackay_compute comp;
+    comp = model().comp;
+    counts = '{whole_full_lines, full_lines_across, late_cut_lines, comp.last_bin_kept,
+               comp.first_past_dropped, comp.upper_words_written, comp.upper_words_read};
+  endfunction
+
+  // Beams 0 to 2 end inside the line and beam 3 runs past its end, so every
+  // PRI keeps the last bin and drops samples from the bin after it on. Beam 2
+  // spans the middle of the line, so its SRAMs hold words of both halves. A
+  // PRI of BINS to BINS+10 cycles leaves the line whole while the next PRI
+  // writes into the bank that its last bins are read from. PRIs of BINS-1
+  // cycles and of three quarters of a line cut it.
+  task automatic full_line_steps();
+    cfg_t  c;
+    int    quarter;
+    int    holes;
+    int    counts [7];
+    int    marks [7];
+    string names [7] = '{
+      "whole line of all bins",
+      "whole line past the next strobe",
+      "line of all bins cut by a short PRI",
+      "sample kept in the last bin",
+      "sample dropped in the bin after the last",
+      "sample written to the upper half of the words",
+      "bin read from the upper half of the words"
+    };
+
+    quarter = BINS / BEAMS;
+    set_watchdog(17 * (BINS + 10) + 8000);
+    full_line_counts(marks);
+
+    c = empty_cfg();
+    c.beam_enable = 4'hF;
+    c.line_last   = BIN_WIDTH'(BINS - 1);
+    set_beam(c, 0, 0, quarter + 8, 0, 900);
+    set_beam(c, 1, 0, quarter + 8, quarter - 4, 1700);
+    set_beam(c, 2, 0, quarter + 8, 2 * quarter - 8, 4100);
+    set_beam(c, 3, 0, quarter + 8, BINS - quarter + 2, 0);
+    for (int b = 0; b < BEAMS; b++)
+      set_fd_taps(c, b);
+    apply_cfg(c);
+
+    quiet_bus = 0;
+    traffic   = TRAFFIC_FULL;
+    pri_plan.push_back(BINS + 10);
+    for (int k = 0; k <= 10; k++)
+      pri_plan.push_back(BINS + k);
+    pri_plan.push_back(BINS - 1);
+    pri_plan.push_back(3 * quarter + 1);
+    start_strobes(BINS + 10, 20);
+    wait_strobes(8);
+    read_status_counters();
+    wait_strobes(8);
+    traffic = TRAFFIC_NONE;
+    settle(1);
+
+    full_line_counts(counts);
+    holes = 0;
+    for (int n = 0; n < 7; n++) begin
+      $display("%s: %0d", names[n], counts[n] - marks[n]);
+      if (counts[n] == marks[n])
+        holes++;
+    end
+    if (holes > 0)
+      fail($sformatf("full line steps left %0d cases uncovered", holes));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1574,7 +1727,7 @@ module mackay_emu_tb;
     // A commit takes the write in the transfer directly ahead of it
     c = empty_cfg();
     c.beam_enable = 4'hF;
-    c.line_last   = 11'd199;
+    c.line_last   = BIN_WIDTH'(199);
     for (int b = 0; b < BEAMS; b++) begin
       set_beam(c, b, 0, 60, 50 * b, 3000);
       set_fd_taps(c, b);
@@ -1630,9 +1783,9 @@ module mackay_emu_tb;
       int last;
       int next;
       wait_strobes(1);
-      c.line_last = 11'(110 + 7 * k);
+      c.line_last = BIN_WIDTH'(110 + 7 * k);
       apply_cfg(c);
-      c.line_last = 11'(160 + 7 * k);
+      c.line_last = BIN_WIDTH'(160 + 7 * k);
       write_cfg(c);
       if (k % 2 == 1)
         void'(post(make_op(OP_READ, ADDR_STATUS)));
@@ -1654,7 +1807,7 @@ module mackay_emu_tb;
     // A refused commit keeps the staging copy and the transfer register
     wait_commit_ready();
     stop_strobes();
-    c.line_last = 11'd179;
+    c.line_last = BIN_WIDTH'(179);
     write_cfg(c);
     void'(post(make_op(OP_WRITE, ADDR_COMMIT, $urandom)));
     void'(post(make_op(OP_WRITE, ADDR_LINE_LAST, 32'd99)));
@@ -1664,7 +1817,69 @@ module mackay_emu_tb;
     start_strobes(300);
     wait_strobes(3);
     read_all_registers();
+    end_reference_steps();
+
+    bin_field_steps();
     end_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fields that hold bins and lengths
+  // ---------------------------------------------------------------------------
+
+  task automatic expect_read(logic [9:0] address, longint expected, string name);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (longint'(data) != expected)
+      fail($sformatf("%s at %s reads %s, not %s", name, hex(address), hex(data), hex(expected)));
+  endtask
+
+  // All ones keep exactly the field's width, and the bit above it is dropped
+  task automatic check_field_width(logic [9:0] address, int width, string name);
+    ahb_write(address, 32'hFFFF_FFFF);
+    expect_read(address, (longint'(1) << width) - 1, name);
+    ahb_write(address, 32'(1) << width);
+    expect_read(address, 0, name);
+  endtask
+
+  // Reset values after a fabric reset and the widths from the package, then
+  // a set at the top of the range in force. Each window holds BINS+1 samples,
+  // which needs the top bit of its length, and keeps only its first few
+  // samples in the last bins of the line, so DROPPED shows both fields.
+  task automatic bin_field_steps();
+    cfg_t c;
+    set_watchdog(6 * BINS + 20000);
+
+    wait_commit_ready();
+    fabric_reset_assert();
+    repeat (2)
+      @(posedge hclk);
+    fabric_reset_release();
+    expect_read(ADDR_LINE_LAST, BINS - 1, "LINE_LAST after reset");
+    for (int b = 0; b < BEAMS; b++) begin
+      expect_read(beam_reg(b, 'h04), 0, "WINDOW_LENGTH after reset");
+      expect_read(beam_reg(b, 'h08), 0, "RANGE_OFFSET after reset");
+    end
+
+    check_field_width(ADDR_LINE_LAST, BIN_WIDTH, "LINE_LAST");
+    for (int b = 0; b < BEAMS; b++) begin
+      check_field_width(beam_reg(b, 'h04), LENGTH_WIDTH, "WINDOW_LENGTH");
+      check_field_width(beam_reg(b, 'h08), BIN_WIDTH, "RANGE_OFFSET");
+    end
+
+    c = empty_cfg();
+    c.beam_enable = 4'hF;
+    c.line_last   = BIN_WIDTH'(BINS - 1);
+    for (int b = 0; b < BEAMS; b++) begin
+      set_beam(c, b, b, BINS + 1, BINS - 1 - 2 * b, 6000);
+      set_fd_taps(c, b);
+    end
+    apply_cfg(c);
+    traffic        = TRAFFIC_RANDOM;
+    sample_percent = 50;
+    pri_plan = '{300, BINS + 12, 300};
+    start_strobes(300, 20);
+    wait_strobes(5);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1684,7 +1899,7 @@ module mackay_emu_tb;
     start_strobes(200, 150);
     for (int k = 0; k < 34; k++) begin
       c = empty_cfg();
-      c.line_last = 11'($urandom_range(120, 179));
+      c.line_last = BIN_WIDTH'($urandom_range(120, 179));
       c.beam_enable = (k == 0) ? 4'b1010 : ~previous.beam_enable;
       for (int b = 0; b < BEAMS; b++) begin
         int start;
@@ -1773,13 +1988,13 @@ module mackay_emu_tb;
 
     a = empty_cfg();
     a.beam_enable = 4'hF;
-    a.line_last   = 11'd299;
+    a.line_last   = BIN_WIDTH'(299);
     for (int k = 0; k < BEAMS; k++) begin
       set_beam(a, k, 0, 100, 70 * k, 1200);
       set_fd_taps(a, k);
     end
     b = a;
-    b.line_last   = 11'd99;
+    b.line_last   = BIN_WIDTH'(99);
     b.beam_enable = 4'b0110;
     for (int k = 0; k < BEAMS; k++)
       set_random_taps(b, k);
@@ -1861,7 +2076,136 @@ module mackay_emu_tb;
       read_status_counters();
     end
     set_scan_mode(0);
+    end_reference_steps();
+
+    reset_request_steps(a, b);
+    reset_read_steps();
     end_run();
+  endtask
+
+  // rst_n low across one rising hclk edge and no rising clk edge, as scan_mode
+  // allows. Rising clk edges lie at odd multiples of half its period.
+  task automatic pulse_between_clk_edges(output longint first_edge);
+    real hclk_edge;
+    real clk_before;
+    real clk_after;
+    forever begin
+      @(posedge hclk);
+      hclk_edge  = $realtime + HCLK_NS;
+      clk_before = clk_ns / 2.0 + $floor((hclk_edge - clk_ns / 2.0) / clk_ns) * clk_ns;
+      clk_after  = clk_before + clk_ns;
+      if (hclk_edge - clk_before >= 1.0 && clk_after - hclk_edge >= 1.0)
+        break;
+    end
+    #(clk_before + 0.5 - $realtime);
+    compute_reset_assert();
+    #(clk_after - clk_before - 1.0);
+    compute_reset_release(first_edge);
+  endtask
+
+  // rst_n falls while a commit waits for its strobe, so the compute side's
+  // request synchronizer holds a one. The next set is staged before the
+  // reset and committed four hclk cycles after the release, the earliest
+  // that the model judges, with strobes every MIN_PRI cycles from the
+  // release: it must be applied at the first strobe that the apply bound
+  // allows. The last two passes run in scan_mode, the last with a pulse
+  // between two clk edges.
+  task automatic reset_request_steps(cfg_t first, cfg_t second);
+    set_watchdog(20000);
+    quiet_bus = 0;
+    traffic   = TRAFFIC_FULL;
+    for (int k = 0; k < 4; k++) begin
+      longint first_edge;
+      bit     error;
+      set_scan_mode(k >= 2);
+      wait_commit_ready();
+      write_cfg(second);
+      ahb_commit(error);
+      if (error)
+        fail("commit before the compute reset refused");
+      write_cfg(first);
+      wait_cycles(8);
+      if (k == 3) begin
+        pulse_between_clk_edges(first_edge);
+      end else begin
+        compute_reset_assert();
+        repeat (3)
+          @(posedge hclk);
+        @(negedge clk);
+        #1;
+        compute_reset_release(first_edge);
+      end
+      start_strobes(MIN_PRI);
+      repeat (4)
+        @(posedge hclk);
+      wait_commit_ready();
+      ahb_commit(error);
+      if (error)
+        fail("commit after the compute reset refused");
+      wait_strobes(6);
+      stop_strobes();
+      read_status_counters();
+    end
+    set_scan_mode(0);
+    settle(1);
+  endtask
+
+  // rst_n falls in the cycle after beam 2 reads its bank-0 SRAM, or in one of
+  // the three cycles after it, while the line of an even PRI streams. Beam
+  // 2's extent starts on an odd bin, so the first line after the reset takes
+  // that bin from a read made for the bin before it. The last two passes run
+  // in scan_mode.
+  task automatic reset_read_steps();
+    cfg_t r;
+    set_watchdog(40000);
+
+    r = empty_cfg();
+    r.beam_enable = 4'hF;
+    r.line_last   = BIN_WIDTH'(199);
+    set_beam(r, 0, 0, 60, 0, 3000);
+    set_beam(r, 1, 0, 60, 40, 2000);
+    set_beam(r, 2, 0, 100, 61, 5000);
+    set_beam(r, 3, 0, 60, 150, 0);
+    for (int b = 0; b < BEAMS; b++)
+      set_fd_taps(r, b);
+
+    quiet_bus = 0;
+    traffic   = TRAFFIC_FULL;
+    for (int pass = 0; pass <= 6; pass++) begin
+      longint strobe_edge;
+      longint first_edge;
+      set_scan_mode(pass >= 4);
+      stop_strobes();
+      apply_cfg(r);
+      start_strobes(400, 20);
+      wait_strobes(1);
+      if (pass == 6)
+        break;
+
+      // A strobe that closes a PRI of parity 0, with r in force
+      do begin
+        wait_strobes(1);
+        strobe_edge = edge_index + 1;
+        wait_cycles(2);
+      end while (model().comp.parity != 1);
+
+      // Bin 80 is read at edge 7 of the readout, counted from the strobe's
+      // edge as edge 1
+      while (edge_index < strobe_edge + 6 + 80 + pass % 4)
+        @(negedge clk);
+      compute_reset_assert();
+      if (pass >= 4) begin
+        #30.0;
+      end else begin
+        repeat (3)
+          @(posedge hclk);
+        @(negedge clk);
+        #1;
+      end
+      compute_reset_release(first_edge);
+    end
+    wait_strobes(3);
+    set_scan_mode(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1880,8 +2224,8 @@ module mackay_emu_tb;
     b = empty_cfg();
     a.beam_enable = 4'hF;
     b.beam_enable = 4'b1011;
-    a.line_last   = 11'd139;
-    b.line_last   = 11'd119;
+    a.line_last   = BIN_WIDTH'(139);
+    b.line_last   = BIN_WIDTH'(119);
     for (int k = 0; k < BEAMS; k++) begin
       set_beam(a, k, 3 + k, 28 + k, 1 + 25 * k, 900 + 100 * k);
       set_beam(b, k, 1 + k, 35 - k, 3 + 22 * k, 2500 - 300 * k);
@@ -1969,7 +2313,7 @@ module mackay_emu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Windows ending at the strobe, history across PRIs, bins beyond 2047
+  // Windows ending at the strobe, history across PRIs, bins beyond the line
   // ---------------------------------------------------------------------------
 
   task automatic test_windows();
@@ -1981,7 +2325,7 @@ module mackay_emu_tb;
     // beam holds a half word when the PRI ends (PRI of 4 x 150 cycles)
     c = empty_cfg();
     c.beam_enable = 4'hF;
-    c.line_last   = 11'd599;
+    c.line_last   = BIN_WIDTH'(599);
     for (int b = 0; b < BEAMS; b++) begin
       set_beam(c, b, 2 * b + 1, 149 - 2 * b, 140 * b, 2500);
       set_fd_taps(c, b);
@@ -2003,12 +2347,12 @@ module mackay_emu_tb;
     plan.push_back(c);
     plan.push_back(c);
 
-    // Windows running past bin 2047
-    c.line_last = 11'd2047;
-    set_beam(c, 0, 0, 150, 1990, 500);
-    set_beam(c, 1, 5, 140, 2047, 500);
-    set_beam(c, 2, 0, 149, 1900, 500);
-    set_beam(c, 3, 10, 130, 2040, 0);
+    // Windows running past the last bin
+    c.line_last = BIN_WIDTH'(BINS - 1);
+    set_beam(c, 0, 0, 150, BINS - 58, 500);
+    set_beam(c, 1, 5, 140, BINS - 1, 500);
+    set_beam(c, 2, 0, 149, BINS - 148, 500);
+    set_beam(c, 3, 10, 130, BINS - 8, 0);
     plan.push_back(c);
     plan.push_back(c);
 
@@ -2031,7 +2375,7 @@ module mackay_emu_tb;
     c = empty_cfg();
     c.beam_enable = 4'hF;
     for (int b = 0; b < BEAMS; b++) begin
-      set_beam(c, b, 1, 4095, 2047, 100);
+      set_beam(c, b, 1, 4095, BINS - 1, 100);
       set_fd_taps(c, b);
     end
     apply_cfg(c);
@@ -2045,7 +2389,7 @@ module mackay_emu_tb;
     // The sample counter saturates at 65535, and sample 65535 is never inside
     c = empty_cfg();
     c.beam_enable = 4'b0001;
-    c.line_last   = 11'd599;
+    c.line_last   = BIN_WIDTH'(599);
     set_beam(c, 0, 65000, 4095, 0, 0);
     set_fd_taps(c, 0);
     apply_cfg(c);
@@ -2071,7 +2415,7 @@ module mackay_emu_tb;
 
     c = empty_cfg();
     c.beam_enable  = 4'hF;
-    c.line_last    = 11'd99;
+    c.line_last    = BIN_WIDTH'(99);
     planned_offset = '{0, 20, 30, 35};
     for (int b = 0; b < BEAMS; b++) begin
       set_beam(c, b, 0, 100, planned_offset[b], 1500 + 700 * b);

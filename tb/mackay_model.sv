@@ -136,12 +136,20 @@ package mackay_model_pkg;
     bit          strobe_closed_pri;
     int          bins_seen_blank_pair [3];
     int          pair_weight_saturated [3];
+    int          last_bin_kept;
+    int          first_past_dropped;
+    int          upper_words_written;
+    int          upper_words_read;
 
     function new();
-      edge_count        = 0;
-      reset_bypassed    = 0;
-      samples_accepted  = 0;
-      strobe_closed_pri = 0;
+      edge_count          = 0;
+      reset_bypassed      = 0;
+      samples_accepted    = 0;
+      strobe_closed_pri   = 0;
+      last_bin_kept       = 0;
+      first_past_dropped  = 0;
+      upper_words_written = 0;
+      upper_words_read    = 0;
       foreach (presence_bins[m]) begin
         presence_bins[m]       = 0;
         presence_blank_bins[m] = 0;
@@ -296,8 +304,14 @@ package mackay_model_pkg;
       if (k > BINS - 1) begin
         if (dropped < COUNT_MAX)
           dropped++;
+        if (k == BINS)
+          first_past_dropped++;
         return;
       end
+      if (k == BINS - 1)
+        last_bin_kept++;
+      if (k / 2 >= WORDS / 2)
+        upper_words_written++;
 
       // History, a blank entering as zero
       for (int t = TAPS - 1; t > 0; t--) begin
@@ -459,6 +473,8 @@ package mackay_model_pkg;
             beat_present = line_present[s][j];
             beat_blanked = line_blanked[s][j];
             beat_cut     = line_cut[s];
+            if (j / 2 >= WORDS / 2 && beat_present != '0)
+              upper_words_read++;
           end
         end
       end
@@ -884,16 +900,16 @@ package mackay_model_pkg;
       if (address == ADDR_CONTROL)
         staging.beam_enable = data[3:0];
       else if (address == ADDR_LINE_LAST)
-        staging.line_last = data[10:0];
+        staging.line_last = data[BIN_WIDTH-1:0];
       else if (address >= ADDR_BEAM && address < ADDR_BEAM + 10'h100) begin
         beam   = int'(address[7:6]);
         offset = int'(address[5:0]);
         if (offset == 'h00)
           staging.beam[beam].window_start = data[15:0];
         else if (offset == 'h04)
-          staging.beam[beam].window_length = data[11:0];
+          staging.beam[beam].window_length = data[LENGTH_WIDTH-1:0];
         else if (offset == 'h08)
-          staging.beam[beam].range_offset = data[10:0];
+          staging.beam[beam].range_offset = data[BIN_WIDTH-1:0];
         else if (offset == 'h0C) begin
           if (beam < BEAMS - 1)
             staging.beam[beam].xfade_step = data[15:0];
