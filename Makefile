@@ -133,7 +133,7 @@ $(SRAM_VIEW_LIB): $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(STAMP_DIR)/s
 PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/wire_rc.tcl $(FLOORPLAN_DEF) flow/pdn.tcl flow/spares.tcl \
                flow/floorplan_cells.tcl flow/read_registers.tcl \
                flow/rows.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl \
-               flow/scan_stitch.tcl $(FLOW_TOOL_HOOKS)
+               flow/scan_stitch.tcl flow/reset_tree.tcl $(FLOW_TOOL_HOOKS)
 
 STAMP_place := $(PLACE_HOOKS)
 
@@ -228,7 +228,7 @@ route-report: $(ROUTE_DB) $(SRAM_VIEW_LIB)
 
 # Read-data registers and SRAM pins, and clock arrival by gated branch, on the
 # extraction of the last whole sign-off run
-SIGNOFF_SPEF := build/signoff/$(BLOCK)/parasitics
+SIGNOFF_SPEF ?= build/signoff/$(BLOCK)/parasitics
 STAGE_REPORTS := $(BUILD)/reports
 
 .PHONY: read-stage clock-spread
@@ -246,6 +246,25 @@ read-stage: $(FINAL_DB) $(SRAM_VIEW_LIB)
 	        $(PNR_RUN) scripts/report_read_stage.tcl > $(STAGE_REPORTS)/read_stage_$$corner.log 2>&1; \
 	    tail -4 $(STAGE_REPORTS)/read_stage_$$corner.txt; \
 	done
+
+# Recovery and removal of the reset trees in both modes, at the slow and fast
+# corners, on the extraction of the last whole sign-off run
+.PHONY: reset-report
+
+reset-report: $(FINAL_DB) $(SRAM_VIEW_LIB)
+	mkdir -p $(STAGE_REPORTS)
+	for corner in slow fast; do for mode in func shift; do \
+	    case $$corner in \
+	        slow) libs="$(SLOW_LIBS)"; spef=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef ;; \
+	        fast) libs="$(FAST_LIBS)"; spef=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    test -s $$spef || { echo "reset-report: no sign-off extraction $$spef"; exit 1; }; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) RESET_CORNER=$$corner RESET_LIBS="$$libs" \
+	    RESET_DEF=$(FLOW_RESULTS)/6_final.def RESET_SPEF=$$spef RESET_SPEF_CORNER=1 \
+	    RESET_SDC=constraints/$(BLOCK)/$$mode.sdc RESET_REPORT=$(STAGE_REPORTS)/reset_$${mode}_$$corner \
+	        $(PNR_RUN) scripts/report_reset.tcl > $(STAGE_REPORTS)/reset_$${mode}_$$corner.log 2>&1; \
+	    echo "== $$mode"; cat $(STAGE_REPORTS)/reset_$${mode}_$$corner/summary.txt; \
+	done; done
 
 clock-spread: $(FINAL_DB) $(SRAM_VIEW_LIB)
 	mkdir -p $(STAGE_REPORTS)

@@ -82,6 +82,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 export SCAN_CHAINS_FILE              = $(BLOCK_BUILD)/flow/scan_chains.txt
 
+# The resets get planned buffer trees before repair, which leaves them alone
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/reset_tree.tcl
+
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
@@ -93,10 +96,12 @@ export SCAN_CHAINS_FILE              = $(BLOCK_BUILD)/flow/scan_chains.txt
 # up to sg13g2_buf_8 and a buf_16 root cut the insertion delay by about
 # 1.1 ns against a tree of buffers up to buf_4: the 5% derate on the unshared
 # part of each clock path then costs less hold, and hold repair at global
-# routing fell from 919 cells to 134.
+# routing fell from 919 cells to 134. A skew bound of 0.1 ns in place of 0.2
+# took the routed hold cells from 523 to about 300 in the grade and from 601
+# to about 270 in the derivative, whose trees had spread to 222 ps.
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
 export READ_CLOCK_LEAD
-export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.2 \
+export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 \
                      -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
                      -root_buf sg13g2_buf_16 $(CTS_TOOL_ARGS)
 
@@ -105,9 +110,12 @@ export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.2 \
 # and took 529 of the flops in the first layout of release 1.2
 export DONT_USE_CELLS = sg13g2_sdfrbpq_2
 
-# Repair of slew aims 10% under the 0.8 ns bound: sign-off's extraction read
-# two nets at 0.81 ns that repair had left within the bound on estimated wires
-export SLEW_MARGIN = 10
+# Repair of slew aims 20% under the bound. At 10% sign-off's extraction read
+# two nets of the grade at 0.81 ns that repair had left within the bound on
+# estimated wires, and later long nets of both blocks at up to 0.91 ns
+# (grade, 0.8 ns bound) and 1.01 ns (derivative, 1.0 ns bound) after
+# detailed routing, which the repair of the routed layout saw within them.
+export SLEW_MARGIN = 20
 
 # The constraints are read again on the built tree before repair, and hold
 # into the SRAM inputs wants a margin

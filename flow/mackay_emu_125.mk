@@ -20,7 +20,7 @@ FLOORPLAN_DEF := flow/mackay_emu_125.floorplan.def
 # Clock leads at the slow corner
 # -----------------------------------------------------------------------------
 
-# The SRAM read (8.36 ns derated) and the edge-9 transport share two cycles:
+# The SRAM read (7.72 ns derated) and the edge-9 transport share two cycles:
 # the SRAM clock pins run 1.6 ns ahead of the registers and the read-data
 # registers 0.8 ns ahead, so each stage gets 8.8 ns
 SRAM_CLOCK_LEAD := 1.6
