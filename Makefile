@@ -66,7 +66,7 @@ STAMP_synth := $(DESIGN_FILE) $(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl
 STAMP_flow  := $(FLOW_SDC) $(SDC_SOURCES) flow/config.mk flow/$(BLOCK).mk tools/tools.mk
 STAMP_cts   := flow/clock_prepare.tcl flow/clock_finish.tcl
 STAMP_grt   := flow/global_route.tcl
-STAMP_route := $(ROUTE_TOOL_HOOKS)
+STAMP_route := $(ROUTE_TOOL_HOOKS) flow/extract_wires.tcl
 
 $(STAMP_DIR)/%.sha: FORCE
 	mkdir -p $(STAMP_DIR)
@@ -409,7 +409,7 @@ SIGNOFF_FLAGS :=
 signoff: $(addprefix signoff-,$(BLOCKS))
 
 $(addprefix signoff-,$(BLOCKS)):
-	$(MAKE) --no-print-directory signoff-block BLOCK=$(patsubst signoff-%,%,$@)
+	$(MAKE) --no-print-directory -j1 signoff-block BLOCK=$(patsubst signoff-%,%,$@)
 
 signoff-block: layout views picture picture-tree
 	status=0; \
@@ -424,10 +424,13 @@ clean-flow:
 # Continuous integration: global placement, its checks and equivalence
 # -----------------------------------------------------------------------------
 
-ci: $(addprefix ci-,$(BLOCKS))
+# The two blocks run side by side, each in one job, and each block's output
+# is printed when it ends
+ci:
+	$(MAKE) --no-print-directory -j2 -Orecurse $(addprefix ci-,$(BLOCKS))
 
 $(addprefix ci-,$(BLOCKS)):
-	$(MAKE) --no-print-directory ci-block BLOCK=$(patsubst ci-%,%,$@)
+	$(MAKE) --no-print-directory -j1 ci-block BLOCK=$(patsubst ci-%,%,$@)
 
 ci-block: signoff-function ci-place check-placed check-floorplan early equiv ci-layout
 
@@ -557,7 +560,7 @@ check-scan:
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	scripts/run_check.sh check_power $(POWER_DIR)/check_power.log 60 \
 	    python3 scripts/check_power.py $(POWER_DIR) --netlist $(CHECK_NETLIST) --spef "$(CHECK_SPEF)" \
-	    --def "$(CHECK_DEF)" --design $(DESIGN_FILE)
+	    --def "$(CHECK_DEF)" --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW)
 
 # Activity of one testbench run on the netlist, then its power. The VCD of the
 # full load takes over a gigabyte, so it is removed once read.
@@ -692,23 +695,36 @@ test-checks-power: | $(SYNTH_NETLIST)
 
 # The bad power cases, made again from release 1.1's reports and compared
 # with the committed ones
-POWER_CASES := power_over_limit power_bench_10ns
+POWER_CASES := power_over_limit power_bench_10ns power_wide_over_limit power_wide_bench_8ns
 
 $(TEST_DIR)/power_cases: tests/cases/power_cases.py FORCE
 	python3 tests/cases/power_cases.py tests/cases/power_release_1_1 $@
 	for case in $(POWER_CASES); do diff -r tests/cases/$$case $@/$$case; done
 
-# Release 1.1's energy per cycle at 8 ns (28.14 mW), over the full-load limit
+# For each block, a full load over its limit (release 1.1's energy per cycle
+# at 8 ns, 28.14 mW, against the grade's 25.4 mW; release 1.1 at 10 ns,
+# 22.56 mW, against the derivative's 20.30 mW), and activity taken at the
+# other block's period
+POWER_OVER_CASE_mackay_emu_125   := power_over_limit
+POWER_OVER_TEXT_mackay_emu_125   := FAIL full load 28.14 mW (at most 25.40)
+POWER_PERIOD_CASE_mackay_emu_125 := power_bench_10ns
+POWER_PERIOD_TEXT_mackay_emu_125 := FAIL workload: clk at 10.000 ns in the activity
+POWER_OVER_CASE_mackay_emu_wide   := power_wide_over_limit
+POWER_OVER_TEXT_mackay_emu_wide   := FAIL full load 22.56 mW (at most 20.30)
+POWER_PERIOD_CASE_mackay_emu_wide := power_wide_bench_8ns
+POWER_PERIOD_TEXT_mackay_emu_wide := FAIL workload: clk at 8.000 ns in the activity
+
 test-checks-power-limit: $(TEST_DIR)/power_cases
 	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power_limit.log \
-	    python3 scripts/check_power.py tests/cases/power_over_limit --netlist release_1.1 --design design.json
-	grep -q "FAIL full load 28.14 mW (at most 25.40)" $(TEST_DIR)/power_limit.log
+	    python3 scripts/check_power.py tests/cases/$(POWER_OVER_CASE_$(BLOCK)) --netlist release_1.1 \
+	    --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW)
+	grep -q "$(POWER_OVER_TEXT_$(BLOCK))" $(TEST_DIR)/power_limit.log
 
-# Release 1.1's activity at 10 ns under 8 ns constraints, within the limit
 test-checks-power-period: $(TEST_DIR)/power_cases
 	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power_period.log \
-	    python3 scripts/check_power.py tests/cases/power_bench_10ns --netlist release_1.1 --design design.json
-	grep -q "FAIL workload: clk at 10.000 ns in the activity" $(TEST_DIR)/power_period.log
+	    python3 scripts/check_power.py tests/cases/$(POWER_PERIOD_CASE_$(BLOCK)) --netlist release_1.1 \
+	    --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW)
+	grep -q "$(POWER_PERIOD_TEXT_$(BLOCK))" $(TEST_DIR)/power_period.log
 
 # A grid plan whose TopMetal1 pitch differs from the routed straps
 test-checks-views: $(VIEWS)

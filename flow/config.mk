@@ -110,19 +110,22 @@ export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 \
 # and took 529 of the flops in the first layout of release 1.2
 export DONT_USE_CELLS = sg13g2_sdfrbpq_2
 
-# Repair of slew aims 20% under the bound. At 10% sign-off's extraction read
-# two nets of the grade at 0.81 ns that repair had left within the bound on
-# estimated wires, and later long nets of both blocks at up to 0.91 ns
-# (grade, 0.8 ns bound) and 1.01 ns (derivative, 1.0 ns bound) after
-# detailed routing, which the repair of the routed layout saw within them.
-export SLEW_MARGIN = 20
+# Repair of slew aims 10% under the bound: sign-off's extraction read two
+# nets at 0.81 ns that repair had left within the bound on estimated wires.
+# What still breaks the bound on sign-off's view of the routed wires is
+# repaired by an ECO after detailed routing.
+export SLEW_MARGIN = 10
 
-# The constraints are read again on the built tree before repair, and hold
-# into the SRAM inputs wants a margin
+# The constraints are read again on the built tree before repair. Hold
+# repair keeps 0.05 ns in hand: the flow's last hold slack came within 5 ps
+# of sign-off's, and at 0.1 ns repair at global routing buffered hundreds of
+# endpoints that met hold (grade 250 routed hold cells, derivative 405,
+# against 133 and 309 at 0.05). The SRAM inputs, for which 0.1 ns was set in
+# release 1.0, now have the SRAM clock lead in hand.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SETTINGS)/clock_finish.tcl
 export LAYOUT_SDC             = $(FLOW_SETTINGS)/mackay_emu.sdc
-export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_SLACK_MARGIN      = 0.05
 
 # -----------------------------------------------------------------------------
 # Routing

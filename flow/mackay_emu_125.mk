@@ -25,3 +25,12 @@ FLOORPLAN_DEF := flow/mackay_emu_125.floorplan.def
 # registers 0.8 ns ahead, so each stage gets 8.8 ns
 SRAM_CLOCK_LEAD := 1.6
 READ_CLOCK_LEAD := 0.8
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Full-load standard-cell power at the typical corner: the energy per cycle
+# of release 1.2's 20.30 mW at 10 ns, held at 8 ns (20.30 x 10 / 8 = 25.375,
+# rounded to 25.4 mW)
+POWER_LIMIT_MW := 25.4

@@ -25,3 +25,11 @@ FLOORPLAN_DEF := flow/mackay_emu_wide.floorplan.def
 
 SRAM_CLOCK_LEAD := 0.8
 READ_CLOCK_LEAD := 0.4
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Full-load standard-cell power at the typical corner: the target of
+# releases 1.2 and 1.3 at 10 ns
+POWER_LIMIT_MW := 20.30

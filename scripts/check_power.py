@@ -11,9 +11,6 @@ import sys
 RUNS = ("workload", "partial", "idle")
 LIMITS = {"partial": 40.0, "idle": 15.0}
 
-# The energy per cycle of release 1.2's 20.30 mW at 10 ns, held at 8 ns:
-# 20.30 x 10 / 8 = 25.375, rounded to 25.4 mW
-FULL_LOAD_MW = 25.4
 MIN_ANNOTATED = 95.0
 
 
@@ -64,6 +61,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", default="")
 parser.add_argument("--def", dest="layout", default="")
 parser.add_argument("--design", default="design.json")
+parser.add_argument("--limit-mw", type=float, required=True, help="full-load limit of the block")
 arguments = parser.parse_args()
 
 power = {}
@@ -95,8 +93,8 @@ if power["workload"] <= 0.0:
 # Results
 print(f"power: netlist {arguments.netlist}, typical corner, macros excluded, "
       + ", ".join(f"{port} at {period:g} ns" for port, period in design.items()))
-passed = power["workload"] <= FULL_LOAD_MW
-print(f"power: {'workload':<9} {power['workload']:8.3f} mW  (at most {FULL_LOAD_MW:.2f} mW)")
+passed = power["workload"] <= arguments.limit_mw
+print(f"power: {'workload':<9} {power['workload']:8.3f} mW  (at most {arguments.limit_mw:.2f} mW)")
 for run, limit in LIMITS.items():
     share = 100.0 * power[run] / power["workload"]
     passed = passed and share <= limit
@@ -115,5 +113,5 @@ else:
     basis = "estimate without parasitics"
 idle = 100.0 * power["idle"] / power["workload"]
 partial = 100.0 * power["partial"] / power["workload"]
-verdict(passed, f"full load {power['workload']:.2f} mW (at most {FULL_LOAD_MW:.2f}), "
+verdict(passed, f"full load {power['workload']:.2f} mW (at most {arguments.limit_mw:.2f}), "
                 f"idle {idle:.1f}%, partial {partial:.1f}% of it ({basis})")

@@ -9,7 +9,7 @@ rtl_dir=$1
 copy_dir=$2
 
 mkdir -p "$copy_dir"
-cp "$rtl_dir"/*.sv "$copy_dir"/
+cp -r "$rtl_dir"/. "$copy_dir"/
 sed -i "/^ *stage_valid *<= '0;/d" "$copy_dir/mackay_readout.sv"
 
 if cmp -s "$rtl_dir/mackay_readout.sv" "$copy_dir/mackay_readout.sv"; then

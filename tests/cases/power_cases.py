@@ -3,8 +3,9 @@
 # power_cases.py : bad power reports made from release 1.1's
 # =============================================================================
 
-# Writes the cases power_over_limit and power_bench_10ns, which are committed
-# in tests/cases beside this generator.
+# Writes the cases power_over_limit and power_bench_10ns of the grade and
+# power_wide_over_limit and power_wide_bench_8ns of the derivative, which are
+# committed in tests/cases beside this generator.
 
 import argparse
 import json
@@ -26,6 +27,14 @@ OVER_LIMIT = ("The internal and switching power of every group is scaled by 10/8
 BENCH_10NS = ("The reports are unchanged and record clk at 8 ns in the constraints but at 10 ns in the "
               "activity, as when the testbench runs at its default period. The full load of 22.56 mW lies "
               "under the 25.4 mW limit, so the power check must fail on the period alone.")
+
+
+WIDE_OVER_LIMIT = ("The reports are unchanged, release 1.1's power at a clk period of 10 ns in the constraints "
+                   "and the activity (full load {full_load:.2f} mW). The power check must fail on the full load, "
+                   "which the derivative limits to 20.30 mW at 10 ns.")
+WIDE_BENCH_8NS = ("The reports are those of power_over_limit, release 1.1's energy per cycle at 8 ns, and record "
+                  "clk at 10 ns in the constraints but at 8 ns in the activity, as when the derivative's power "
+                  "runs take the grade's period. The power check must fail on the period.")
 
 
 def write_readme(path, title, body):
@@ -64,7 +73,9 @@ arguments = parser.parse_args()
 scale = SOURCE_NS / GRADE_NS
 over_limit = os.path.join(arguments.out, "power_over_limit")
 bench_10ns = os.path.join(arguments.out, "power_bench_10ns")
-for folder in (over_limit, bench_10ns):
+wide_over_limit = os.path.join(arguments.out, "power_wide_over_limit")
+wide_bench_8ns = os.path.join(arguments.out, "power_wide_bench_8ns")
+for folder in (over_limit, bench_10ns, wide_over_limit, wide_bench_8ns):
     os.makedirs(folder, exist_ok=True)
 
 # Same energy per cycle at 8 ns
@@ -82,6 +93,9 @@ for run in RUNS:
     write_report(os.path.join(over_limit, f"{run}.json"), scaled)
     shutil.copyfile(f"{source}.annotation", os.path.join(over_limit, f"{run}.annotation"))
     write_clocks(os.path.join(over_limit, f"{run}.clocks"), GRADE_NS, GRADE_NS)
+    write_report(os.path.join(wide_bench_8ns, f"{run}.json"), scaled)
+    shutil.copyfile(f"{source}.annotation", os.path.join(wide_bench_8ns, f"{run}.annotation"))
+    write_clocks(os.path.join(wide_bench_8ns, f"{run}.clocks"), SOURCE_NS, GRADE_NS)
     if run == "workload":
         full_load = standard_cell_mw(scaled)
 
@@ -91,7 +105,17 @@ for run in RUNS:
     for suffix in ("json", "annotation"):
         shutil.copyfile(f"{source}.{suffix}", os.path.join(bench_10ns, f"{run}.{suffix}"))
     write_clocks(os.path.join(bench_10ns, f"{run}.clocks"), GRADE_NS, SOURCE_NS)
+    for suffix in ("json", "annotation"):
+        shutil.copyfile(f"{source}.{suffix}", os.path.join(wide_over_limit, f"{run}.{suffix}"))
+    write_clocks(os.path.join(wide_over_limit, f"{run}.clocks"), SOURCE_NS, SOURCE_NS)
+    if run == "workload":
+        with open(f"{source}.json") as file:
+            wide_full_load = standard_cell_mw(json.load(file))
 
 write_readme(os.path.join(over_limit, "README.rst"), "release 1.1's power at 8 ns, over the limit",
              OVER_LIMIT.format(full_load=full_load))
 write_readme(os.path.join(bench_10ns, "README.rst"), "release 1.1's power with activity at 10 ns", BENCH_10NS)
+write_readme(os.path.join(wide_over_limit, "README.rst"), "release 1.1's power at 10 ns, over the derivative's limit",
+             WIDE_OVER_LIMIT.format(full_load=wide_full_load))
+write_readme(os.path.join(wide_bench_8ns, "README.rst"), "release 1.1's power at 8 ns under 10 ns constraints",
+             WIDE_BENCH_8NS)
