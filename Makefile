@@ -16,7 +16,7 @@ BLOCK  ?= mackay_emu_125
 ifeq ($(filter $(BLOCK),$(BLOCKS)),)
 $(error BLOCK must be one of $(BLOCKS))
 endif
-export BLOCK SRAM
+export BLOCK SRAM TOP
 
 # Top, design file, SRAM, outline and clock leads
 include flow/$(BLOCK).mk
@@ -297,10 +297,10 @@ VIEWS     := $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP)
 views: $(VIEWS) $(FINAL_DIR)/view_figures.txt
 
 # Figures that an integrator reads first, taken from the views
-$(FINAL_DIR)/view_figures.txt: $(VIEWS) flow/pdn.tcl scripts/view_figures.py
+$(FINAL_DIR)/view_figures.txt: $(VIEWS) flow/pdn.tcl scripts/view_figures.py $(SDC_SOURCES)
 	python3 scripts/view_figures.py $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_slow.lib \
 	    $(FINAL_DIR)/$(TOP)_fast.lib $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).scan_chains.txt \
-	    --pdn flow/pdn.tcl --out $@ > /dev/null
+	    --pdn flow/pdn.tcl --sdc $(FUNC_SDC) --out $@ > /dev/null
 
 $(FINAL_DIR)/$(TOP).gds: $(VIEW_GDS)
 	mkdir -p $(FINAL_DIR)
@@ -735,17 +735,18 @@ test-checks-views: $(VIEWS)
 	tests/cases/expect_fail.sh view_figures $(TEST_DIR)/views.log \
 	    python3 scripts/view_figures.py $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_slow.lib \
 	    $(FINAL_DIR)/$(TOP)_fast.lib $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).scan_chains.txt \
-	    --pdn $(TEST_DIR)/pdn_pitch.tcl --out $(TEST_DIR)/view_figures.txt
+	    --pdn $(TEST_DIR)/pdn_pitch.tcl --sdc $(FUNC_SDC) --out $(TEST_DIR)/view_figures.txt
 
 # The port budgets as the functional constraints give them, then from a copy
-# without the clk clock
+# of the constraints without the clk clock
 test-checks-view-budgets:
 	mkdir -p $(TEST_DIR)
 	python3 scripts/view_figures.py --sdc $(FUNC_SDC) --budgets
-	grep -v '^create_clock -name clk ' $(FUNC_SDC) > $(TEST_DIR)/func_no_clk.sdc
-	! cmp -s $(FUNC_SDC) $(TEST_DIR)/func_no_clk.sdc
+	rm -rf $(TEST_DIR)/constraints && cp -r constraints $(TEST_DIR)/constraints
+	grep -v '^create_clock -name clk ' constraints/func.sdc > $(TEST_DIR)/constraints/func.sdc
+	! cmp -s constraints/func.sdc $(TEST_DIR)/constraints/func.sdc
 	tests/cases/expect_fail.sh view_figures $(TEST_DIR)/view_budgets.log \
-	    python3 scripts/view_figures.py --sdc $(TEST_DIR)/func_no_clk.sdc --budgets
+	    python3 scripts/view_figures.py --sdc $(TEST_DIR)/constraints/$(BLOCK)/func.sdc --budgets
 
 # -----------------------------------------------------------------------------
 # Synthesis against comment changes

@@ -30,7 +30,7 @@ switch [file extension $design] {
     }
     .v {
         read_verilog $design
-        link_design mackay_emu
+        link_design $::env(TOP)
     }
     default {
         verdict FAIL "$design is neither a netlist (.v) nor a DEF"

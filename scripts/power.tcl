@@ -29,7 +29,7 @@ if {[info exists ::env(POWER_DEF)] && $::env(POWER_DEF) ne ""} {
     estimate_parasitics -placement
 } else {
     read_verilog $netlist
-    link_design mackay_emu
+    link_design $::env(TOP)
     read_sdc $::env(POWER_SDC)
 }
 

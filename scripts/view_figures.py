@@ -202,10 +202,35 @@ def worst(entries, pick, label):
 
 # Clock periods, the -max port delays of each named port group as
 # (patterns, direction, clock, period, budget), and the load on every output
-def read_constraints(path):
+SOURCE_HERE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]((?:\s+[\w.]+)+)\]\s*$")
+SET_NUMBER = re.compile(r"^\s*set\s+(\w+)\s+([\d.]+)\s*$")
+EXPRESSION = re.compile(r"\[expr\s+\{([\d.\s+*/()-]+)\}\]")
+
+
+# Lines of a constraints file and of the files that it sources beside it,
+# with numeric variables put in and their arithmetic worked out
+def constraint_lines(path, variables):
     text = open(path).read().replace("\\\n", " ")
-    periods, groups, clocks, delays, load = {}, {}, {}, {}, None
     for number, line in enumerate(text.splitlines(), 1):
+        include = SOURCE_HERE.match(line)
+        if include:
+            target = os.path.join(os.path.dirname(path), *include.group(1).split())
+            if not os.path.isfile(target):
+                fail(f"{path}:{number}: sources the missing file {target}")
+            yield from constraint_lines(target, variables)
+            continue
+        for name, value in variables.items():
+            line = re.sub(r"\$" + name + r"\b", value, line)
+        line = EXPRESSION.sub(lambda found: f"{eval(found.group(1), {'__builtins__': {}}):g}", line)
+        number_set = SET_NUMBER.match(line)
+        if number_set:
+            variables[number_set.group(1)] = number_set.group(2)
+        yield path, number, line
+
+
+def read_constraints(path):
+    periods, groups, clocks, delays, load = {}, {}, {}, {}, None
+    for where, number, line in constraint_lines(path, {}):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
@@ -213,12 +238,12 @@ def read_constraints(path):
             name = re.search(r"-name\s+(\S+)", line)
             period = re.search(r"-period\s+([\d.]+)", line)
             if not name or not period:
-                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+                fail(f"{where}:{number}: cannot read '{line.strip()}'")
             periods[name.group(1)] = float(period.group(1))
         elif words[0] == "set" and len(words) > 2 and words[2] == "[get_ports":
             ports = re.match(r"\s*set\s+\w+\s+\[get_ports\s+(\{[^}]*\}|\S+)(.*)\]\s*$", line)
             if not ports:
-                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+                fail(f"{where}:{number}: cannot read '{line.strip()}'")
             direction = re.search(r"direction\s*==\s*(\w+)", ports.group(2))
             groups[words[1]] = (ports.group(1).strip("{}").split(), direction and direction.group(1))
         elif words[0] == "set" and len(words) == 4 and words[2] == "[at_mean_arrival":
@@ -229,7 +254,7 @@ def read_constraints(path):
             clock = re.search(r"\{\*\}\$(\w+)|-clock\s+(\S+)", line)
             budget = re.search(r"-max\s+([\d.]+)", line)
             if not clock or not budget or not words[-1].startswith("$"):
-                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+                fail(f"{where}:{number}: cannot read '{line.strip()}'")
             clock = clocks.get(clock.group(1)) if clock.group(1) else clock.group(2)
             delays[words[-1][1:]] = (words[0][4:-6], clock, float(budget.group(1)))
     budgets = []

@@ -8,12 +8,12 @@
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(VIEWS_CORNER)
 set views    $::env(VIEWS_DIR)
-set top      mackay_emu
 
 foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEWS_DB)
+set top [[ord::get_db_block] getName]
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
