@@ -753,9 +753,9 @@ test-checks-view-budgets:
 # -----------------------------------------------------------------------------
 
 # Copies of the constraints that differ in comments and blank lines only must
-# give the netlist of the committed ones. The second copy ends a comment in a
-# backslash, which takes the next command into the comment, and the comparison
-# must fail on it. The block's own constraints, alone in a folder, cannot
+# give the netlist of the committed ones. The second copy puts a comment that
+# ends in a backslash above the clk clock, which takes the clock into the
+# comment, and the comparison must fail on it. The block's own constraints, alone in a folder, cannot
 # source the shared ones, and the log check of synthesis must fail on that.
 # Unlike test-checks, this target runs synthesis three times.
 COMMENTS_DIR := $(TEST_DIR)/sdc_comments

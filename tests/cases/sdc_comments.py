@@ -11,11 +11,11 @@ taken out, every other comment line upper-cased and every blank line doubled.
 The commands stand as written, so synthesis of the copies must give the same
 netlist as synthesis of the sources.
 
-With --swallow, the comment above the first set_max_delay of the shared
-func.sdc (at the top of the tree) also
-ends in a backslash. Line by line that is still a comment edit, but Tcl
-continues a comment over a backslash-newline, so the command is lost. This is
-the bad input on which the netlist comparison must fail.
+With --swallow, a comment that ends in a backslash is also put above the
+create_clock of clk in the shared func.sdc (at the top of the tree). Line by
+line that is still a comment edit, but Tcl continues a comment over a
+backslash-newline, so the clock is lost. This is the bad input on which the
+netlist comparison must fail.
 """
 
 import argparse
@@ -63,10 +63,13 @@ def edit(lines, swallow):
             continue
         if not line.strip():
             edited += [line, line]
+            if swallow and not swallowed and following.startswith("create_clock -name clk "):
+                edited.append("# COMPUTE CLOCK \\\n")
+                swallowed = True
         elif not is_comment(line) or is_rule(line):
             edited.append(line)
-        elif swallow and not swallowed and following.startswith("set_max_delay"):
-            edited.append(line.rstrip("\n").upper() + " \\\n")
+        elif swallow and not swallowed and following.startswith("create_clock -name clk "):
+            edited += [line.upper(), "# COMPUTE CLOCK \\\n"]
             swallowed = True
         else:
             edited.append(line.upper())
@@ -101,7 +104,7 @@ def main():
         print(f"{name}: {len(lines)} lines, {len(edited)} in the copy")
 
     if args.swallow and not swallowed_any:
-        sys.exit("sdc_comments: no comment above a set_max_delay in func.sdc")
+        sys.exit("sdc_comments: no create_clock of clk in func.sdc")
 
 
 if __name__ == "__main__":
