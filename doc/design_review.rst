@@ -21,7 +21,9 @@ release 1.3, made in metal on the spare cells of release 1.2, found four more
 (H9 to H12), and the clock tree of release 1.2 gave one more (H13). A
 review of the plan of release 2.0, the 125 MHz speed grade of release 1.3,
 against the requirements, the specification and the project found five more
-(H14 to H18). The
+(H14 to H18). A review of release 2.0 as built found five more (H19 to H23),
+and a review of the plan of release 3.0, the wide-swath derivative built beside
+the grade from one tree, found two (H24, H25). The
 table below gives each failing case, its severity, the fix and the bench run,
 assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -151,4 +153,38 @@ H18     The release bar asked for SIGNOFF PASS with nothing        serious   The
         rule ended the work on the period.                                   figure and cause, the release run ends in SIGNOFF OPEN with
                                                                              only those rows open, and the README says that the grade is
                                                                              not signed off.
+H19     The grade lists the filter's 600 operand and product       serious   The operand and product registers are packed vectors, so      sign-off rtl check of both blocks with no
+        registers under ``[[retimed]]``, though synthesis kept               synthesis names each flop as the check reads the RTL (for     ``[[retimed]]`` entry: all 5,584 and
+        them under their RTL names. The check reads an unpacked              example ``u_fd_filter.operand_q[64]``). The entry is gone     5,654 registers paired; 580 and 581
+        array as one flat vector and synthesis names the flops               from both configurations.                                     points rest on its random runs (filter
+        by element and bit, so they were never paired.                                                                                     products and the words they feed)
+H20     In the shift mode the reset reaches                        serious   The compute and fabric resets are built as trees after        ``make reset-report``: recovery and
+        ``u_readout.rc_tdata[29]`` through its scan mux and                  global placement: clear pins in clusters of at most eight,    removal in both modes at the slow and
+        twenty repeaters of sizes 1 to 8 (5.83 ns against 8 ns),             five levels of buffers at the clusters' centres, sized for    fast corners, on sign-off's extraction
+        built by repair rather than planned.                                 0.2 ns of slew, repeaters every 600 um, the scan mux beside   (release records of both blocks)
+                                                                             the root, held from repair.
+H21     The clock's own branch of the grade reaches its 122        minor     The 122 sinks are 95 clock-gate pins and 27 flops; the flops  wide-swath run record, clock tree
+        registers through 4 to 11 levels, from 1.13 to 2.87 ns.              lie within 0.11 ns at 10 to 11 levels, padded to wait for     section; ``make clock-spread`` of both
+                                                                             the SRAM pins and read-data registers, which lead by 1.6 and  blocks
+                                                                             0.8 ns and stand up to 2.7 mm away. The levels of both trees
+                                                                             are planned from the leads of each block.
+H22     Two mutants survive: the lost resets of the compute-side   minor     The ``compute_reset`` run applies the reset while each        sign-off mutants check of both blocks;
+        request synchronizer and of one SRAM's read-done flag.               register holds a one and checks what follows. Both still      the bench's README gives the reason of
+                                                                             survive, as neither can change a port (the synchronizer       each survivor
+                                                                             stage reloads zero at the first edge; the read-done flag's
+                                                                             register is reloaded before any read uses it).
+H23     Synthesis gave 24,823 cells and then 24,268 after a        minor     No input's text moves the netlist: the two figures came       ``make test-synth-comments``: the
+        change to comments in the constraints.                               from the run that keeps the units apart and the flat run.     netlist from constraints with their
+                                                                             Synthesis now fails where a constraint cannot be applied,     comments changed equals the committed
+                                                                             which it only warned of before.                               one; a comment that swallows a command
+                                                                                                                                           and constraints that cannot source
+                                                                                                                                           their shared part both fail
+H24     The testbench and model of release 1.3 are locked, while   serious   The locked copies are withdrawn with release 3.0. Release     the transcript of release 2.0's bench on
+        the derivative needs a bench that reads its sizes from               2.0's bench was run on the grade's RTL before the first       the grade's RTL (bench reference run
+        the package and names its own top, so the first such                 change and its transcript kept; the grade's twelve runs       record); the lock check of both blocks
+        commit would fail the lock check for both blocks.                    keep every check that it made.
+H25     The release bars allow nothing open, so a listed miss or   serious   A block that passes is signed off under the release bars; a   release run of both blocks (release
+        a ``tool:`` row could never give SIGNOFF OPEN under them.            block with listed rows is run without them and must give      record of release 3.0)
+                                                                             SIGNOFF OPEN with only those rows open, and the README says
+                                                                             which block is not signed off and why.
 ======  =========================================================  ========  ============================================================  ==========================================

@@ -9,36 +9,41 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-The block is delivered as one hard macro, ``mackay_emu``, of release 2.0, the
-125 MHz speed grade of release 1.3. ``make views`` builds every view of it
-from the repository into ``build/final/``, and none is committed. The figures
-in these notes are read from the views of the release run release_5 on a
-clean clone of commit b15ff36 by ``scripts/view_figures.py``, which writes
-them to ``view_figures.txt`` beside the views. The table below lists the
-views.
+Release 3.0 delivers two hard macros, each under its own cell name so that one
+library can hold both: ``mackay_emu``, release 2.1 of the 125 MHz grade, and
+``mackay_emu_wide``, the wide-swath derivative MACKAY-EMU-W. ``make views``
+builds every view of one block from the repository into
+``build/BLOCK/final/``, where BLOCK is ``mackay_emu_125`` (the default) or
+``mackay_emu_wide`` as given on the command line (``make views
+BLOCK=mackay_emu_wide``). ``make signoff`` builds and signs off both blocks.
+None of the views is committed. The figures in these notes are read from the
+views by ``scripts/view_figures.py``, which writes them to
+``view_figures.txt`` beside the views. The table below lists the views of a
+block, with CELL standing for its cell name.
 
 =====================  ==========================================  =================================
 View                   File                                        Content
 =====================  ==========================================  =================================
-Layout                 ``mackay_emu.gds``                          routed block with the SRAM layouts
-Placed design          ``mackay_emu.def``                          routed DEF, spare cells included
-Abstract               ``mackay_emu.lef``                          outline, pins, obstructions
-Timing, slow corner    ``mackay_emu_slow.lib``                     1.08 V, 125 C, functional mode
-Timing, fast corner    ``mackay_emu_fast.lib``                     1.32 V, -40 C, functional mode
-Netlist                ``mackay_emu.v``                            routed netlist with scan
-Parasitics             ``mackay_emu.spef``                         extracted from the routed block
-Constraints            ``mackay_emu_func.sdc``,                    both modes, clocks propagated
-                       ``mackay_emu_shift.sdc``
-Scan chains            ``mackay_emu.scan_chains.txt``              order of every chain
+Layout                 ``CELL.gds``                                routed block with the SRAM layouts
+Placed design          ``CELL.def``                                routed DEF, spare cells included
+Abstract               ``CELL.lef``                                outline, pins, obstructions
+Timing, slow corner    ``CELL_slow.lib``                           1.08 V, 125 C, functional mode
+Timing, fast corner    ``CELL_fast.lib``                           1.32 V, -40 C, functional mode
+Netlist                ``CELL.v``                                  routed netlist with scan
+Parasitics             ``CELL.spef``                               extracted from the routed block
+Constraints            ``CELL_func.sdc``,                          both modes, clocks propagated
+                       ``CELL_shift.sdc``
+Scan chains            ``CELL.scan_chains.txt``                    order of every chain
 =====================  ==========================================  =================================
 
 Each Liberty view is written in a session with only its own corner loaded, so
 the fast view carries fast delays throughout. The constraints behind them have
 no driving cell, which the model would otherwise count into every arc. They
-carry the maximum transition of 0.8 ns on every net, and the chip must drive
-the block's inputs within that bound.
+carry the block's maximum transition on every net, 0.8 ns in the grade and
+1.0 ns in the derivative, and the chip must drive the block's inputs within
+that bound.
 
-The views leave out the following.
+The views of both blocks leave out the following.
 
 * The timing views model the functional mode only. Shift-mode timing is
   signed off inside the block, and ``scan_en`` and ``scan_mode`` carry no arc.
@@ -49,47 +54,62 @@ The views leave out the following.
 * The 22 AHB-Lite inputs that the block never reads (``ahb_haddr[1:0]``,
   ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:16]``) have no arc, and the
   8 read-data bits that are constant (``ahb_hrdata[18, 20, 21, 23, 25, 28, 29,
-  31]``) have none either.
+  31]``) have none either. The two identities differ only in their low half,
+  so these bits are the same in both blocks.
 * The timing views hold no power data. Power is given in section 7.
 * The SPEF is one extraction, with the kit's one set of extraction rules for
   both corners.
 * The GDS holds no metal fill and no seal ring. The kit's density rules were
   not run on the block.
 
-2 Changes from release 1.3
-==========================
+2 Blocks and changes
+====================
 
-Release 2.0 takes the place of release 1.3 in the chip. Its function, ports,
-registers and cycle counts are those of release 1.3, the blank marker on
-blanked bins included (interface datasheet, section 3), and its outline, pins,
-pin order and supply straps are those of releases 1.0 to 1.3. It is laid out
-anew, so its netlist, DEF, GDS, SPEF, chain order and timing views are its
-own. The table below gives what changes for the chip.
+Release 2.1 of the grade takes the place of release 2.0 in the chip. Its
+function, ports, registers, cycle counts, outline, pins, pin order and supply
+straps are those of release 2.0. It is built from the tree of release 3.0,
+which carries the fixes of the review of release 2.0, and signed off again,
+so its netlist, DEF, GDS, SPEF, chain order and timing views are its own
+(see runs/runs.rst).
 
-===============================  ==========================  ==========================
-Item                             Release 1.3                 Release 2.0
-===============================  ==========================  ==========================
-``clk`` at the slow corner       100 MHz (10 ns)             125 MHz (8 ns)
-Maximum transition, both modes   1.0 ns                      0.8 ns
-Crossing and ``rst_n`` bounds    10 ns                       8 ns
-Full-load power limit            20.30 mW                    25.4 mW
-Full-load power                  19.66 mW at 10 ns           23.63 mW at 8 ns
-``rc_*`` clock to output, slow   2.649 to 3.090 ns           2.850 to 3.218 ns
-===============================  ==========================  ==========================
+The derivative is a block of its own for a chip whose receive windows span
+twice the range. It has the function, ports, register map, pin order and
+cycle counts of the grade. The table below gives what differs between the two
+blocks for the chip.
 
-The full-load limit of 25.4 mW holds the energy per cycle of release 1.2's
-limit, 20.30 mW at 10 ns, at 8 ns. The fabric clock, scan shift, the port
-budgets and the 12-cycle latency are unchanged, and the Liberty figures of
-every port group are given in section 5.
+=================================  ========================  ========================
+Item                               ``mackay_emu``            ``mackay_emu_wide``
+=================================  ========================  ========================
+Release                            2.1                       3.0
+``clk`` at the slow corner         125 MHz (8 ns)            100 MHz (10 ns)
+Bins per beam and PRI              2,048                     4,096
+SRAMs                              eight 1024 x 64           eight 2048 x 64
+ID register                        0x4D4B4531                0x4D4B4557
+Outline                            4,586.64 x 1,163.61 um    4,048.80 x 2,208.78 um
+Maximum transition, both modes     0.8 ns                    1.0 ns
+Crossing and ``rst_n`` bounds      8 ns                      10 ns
+Scan ports 0 to 5, func mode       4.0 ns each way           5.0 ns each way
+SRAM clock lead, slow corner       1.6 ns                    0.8 ns
+Read-data register lead            0.8 ns                    0.4 ns
+Full-load power limit              25.4 mW                   20.30 mW
+First bin after the strobe         96 ns                     120 ns
+=================================  ========================  ========================
 
-The integration notes of release 1.3, with the spare cells that its change
-in metal used, stand in its commit ec615f4.
+The fabric clock, scan shift at 25 MHz, the port budgets, the pin edges and
+layers, the 12-cycle latency and the throughput are the same in both blocks.
+The derivative's register fields that hold a bin or a length are one bit
+wider (MACKAY-EMU interface datasheet, section 1).
+
+The integration notes of release 2.0 stand in its commit b15ff36, and those of
+release 1.3, with the spare cells that its change in metal used, in its commit
+ec615f4.
 
 3 Outline, pins and supplies
 ============================
 
-The outline is a 4:1 rectangle of 4,586.64 x 1,163.61 um (5.337 mm2). The
-table below gives the pins by edge.
+The grade's outline is that of releases 1.0 to 2.0, a 4:1 rectangle of
+4,586.64 x 1,163.61 um (5.337 mm2). The derivative's is 4,048.80 x 2,208.78 um
+(8.943 mm2). The table below gives the pins by edge, the same in both blocks.
 
 ====================================  =====  ======  ======
 Ports                                 Pins   Edge    Layer
@@ -100,39 +120,48 @@ Ports                                 Pins   Edge    Layer
 ``scan_*``
 ====================================  =====  ======  ======
 
-The east edge has no pins. Signals route on Metal2 to Metal5 inside the
-block, and TopMetal2 is left free for the chip.
+The derivative's pins are those of the grade on the same edges and layers, in
+the same order and at the same pitch, with each edge's group centred on its
+edge of the derivative's outline. The east edge has no pins. Signals route on
+Metal2 to Metal5 inside the block, and TopMetal2 is left free for the chip.
 
 The block's supply pins are its TopMetal1 straps, which run north to south
 across the whole block. The chip's grid on TopMetal2 should drop onto every one
-of them. The grid is given in the table below. It is built by the same grid
-plan on the same outline as in releases 1.0 to 1.3.
+of them. The grid is given in the table below. Both blocks are built by the
+same grid plan, and the grade's grid is that of releases 1.0 to 2.0 on the
+same outline.
 
 =========  ==========  ========  ==========  =====================================
 Layer      Width (um)  Pitch     Direction   Extent
 =========  ==========  ========  ==========  =====================================
 TopMetal1  5.0         75.6 um   vertical    whole block, VDD and VSS alternating
-                                             (60 VDD, 61 VSS)
 Metal5     4.0         20.0 um   horizontal  over each SRAM, down to its Metal4
                                              supply pins
 Metal1     0.44        7.56 um   horizontal  standard-cell rails on every row
 =========  ==========  ========  ==========  =====================================
 
+The grade has 60 VDD and 61 VSS straps on TopMetal1. The derivative's straps
+are counted in its layout record (see runs/wide_swath.rst).
+
 The static IR-drop limit of 2% per rail holds for the block's own grid, fed
-on its TopMetal1 straps, and the block drops 0.037% (0.44 mV) on VDD and
-0.032% (0.39 mV) on VSS. The chip's grid down to those straps adds its own
+on its TopMetal1 straps. Release 2.0 of the grade dropped 0.037% (0.44 mV) on
+VDD and 0.032% (0.39 mV) on VSS. The drops of release 2.1 are given in its
+record (see runs/runs.rst), and those of the derivative in its own
+(see runs/wide_swath.rst). The chip's grid down to those straps adds its own
 drop, so the chip must budget the two together.
 
-The standard-cell area carries 32 groups of spare cells for a later change in
-the metal layers alone, placed as in release 1.2 on a grid of 360 x 230 um.
-Release 2.0 uses none of them. Each group holds two sg13g2_inv_1, two
+The standard-cell area carries groups of spare cells for a later change in
+the metal layers alone, on a grid of 360 x 230 um. A layout from the RTL
+leaves them unused. Each group holds two sg13g2_inv_1, two
 sg13g2_nand2_1, two sg13g2_nor2_1, an sg13g2_a21oi_1, an sg13g2_mux2_1, an
 sg13g2_buf_2 and an sg13g2_sdfrbpq_1, in one row, with three sg13g2_tielo
 cells that hold every input low. The outputs are open, and the scan flop's
 clock and reset are tied low as well, so a change that uses it must connect
 them. The instances are named ``spare_LINE_COLUMN_N`` (the tie cells
-``_tieN``), and their places are fixed. The table below gives the groups by
-region, with the lower-left corner of each group's first tie cell.
+``_tieN``), and their places are fixed. The grade carries 32 groups, placed
+as in release 1.2. The table below gives them by region, with the lower-left
+corner of each group's first tie cell. The groups of the derivative stand on
+the same grid over its own core (see runs/wide_swath.rst).
 
 =====================================  ======  ===========================  ====================
 Region                                 Groups  x (um)                       y (um)
@@ -142,77 +171,83 @@ Channel of the west strip (bank 0)     8       313, 673, 1,033, 1,393       465,
 Channel of the east strip (bank 1)     8       3,193, 3,553, 3,913, 4,273   465, 696
 =====================================  ======  ===========================  ====================
 
-No row of the core lies farther than 323 um from a group. The spare cells and
-their tie cells are counted apart from the design's cells. The project's own
-checks tell a used spare cell from an unused one by its connections, count
-unused spare flops apart from the clock gating share and the chains, and
-allow them no clock. Where a wire of another net runs over a pin of a spare
-cell, a change that needs that pin must route the net again.
+No row of the grade's core lies farther than 323 um from a group. The spare
+cells and their tie cells are counted apart from the design's cells. The
+project's own checks tell a used spare cell from an unused one by its
+connections, count unused spare flops apart from the clock gating share and
+the chains, and allow them no clock. Where a wire of another net runs over a
+pin of a spare cell, a change that needs that pin must route the net again.
 
 4 Clocks and resets
 ===================
 
-``clk`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous and need no phase
-relation. The clock tree inside the block starts at each clock pin. The table
-below gives its insertion delay as the Liberty views give it, at a sharp edge
-on the clock pin (rising edge).
+``clk`` (125 MHz in the grade, 100 MHz in the derivative) and ``hclk``
+(50 MHz) are asynchronous and need no phase relation. The clock tree inside
+the block starts at each clock pin. The table below gives its insertion delay
+as the Liberty views give it, at a sharp edge on the clock pin (rising edge),
+from the shortest to the longest path.
 
-=======  ======  =============  ============
-Clock    Corner  Shortest (ns)  Longest (ns)
-=======  ======  =============  ============
-clk      slow    0.720          2.366
-clk      fast    0.383          1.090
-hclk     slow    1.662          1.743
-hclk     fast    0.714          0.740
-=======  ======  =============  ============
+=======  ======  ===========================  ===========================
+Clock    Corner  Grade (ns)                   Derivative (ns)
+=======  ======  ===========================  ===========================
+clk      slow    see runs/runs.rst            see runs/wide_swath.rst
+clk      fast    see runs/runs.rst            see runs/wide_swath.rst
+hclk     slow    see runs/runs.rst            see runs/wide_swath.rst
+hclk     fast    see runs/runs.rst            see runs/wide_swath.rst
+=======  ======  ===========================  ===========================
 
-The shortest ``clk`` paths are those of the SRAM clock pins, which the tree
-is built to clock 1.6 ns ahead of most registers at the slow corner. The SRAM
-read-data registers and the parity and half-select registers of edge 9 are
-built to be clocked 0.8 ns ahead of the other registers, so that the SRAM
-read and the transport of its data to the merge each have 8.8 ns. The other
-registers lie near the longest figure. The chip's tree should balance the block's clock pins against
-this insertion delay, which is how the port budgets in section 5 were signed
-off.
+The shortest ``clk`` paths are those of the SRAM clock pins, which the tree is
+built to clock ahead of most registers at the slow corner, by 1.6 ns in the
+grade and 0.8 ns in the derivative. The SRAM read-data registers and the
+parity and half-select registers of edge 9 are built to be clocked ahead of
+the other registers by 0.8 ns in the grade and 0.4 ns in the derivative, so
+that the SRAM read and the transport of its data to the merge each have a
+period plus that lead: 8.8 ns in the grade and 10.4 ns in the derivative. The
+other registers lie near the longest figure. The chip's tree should balance
+the block's clock pins against this insertion delay, which is how the port
+budgets in section 5 were signed off.
 
 ``rst_n`` may be asserted and released at any time, and its release is
 synchronized inside the block. ``ahb_hresetn`` must be released in step with
 ``hclk``, as AHB-Lite requires, because it resets the AHB slave directly. Each
-reset may be applied alone, and the effect is given in the block
-specification (section 5).
+reset may be applied alone, and the effect is given in the MACKAY-EMU block
+specification, section 5.
 
 5 Port timing
 =============
 
-The port budgets are those of the 100 MHz block, because the delays of the
-neighbours outside the block do not shrink with the period. The sign-off
-checked every port against them, counted from the mean clock arrival at the
-port registers. The Liberty views give the same windows at the block's pins,
-counted from the edge at the clock pin. The table below gives them at sharp
-edges and, for outputs, at the constraints' load of 20 fF, worst over each
-group's pins. Available time is the period less the budget, and the margin is
-the available time less the setup or clock-to-output time at the pin.
+The port budgets are the same in both blocks, those of the 100 MHz releases,
+because the delays of the neighbours outside the block do not shrink with the
+period. The sign-off checks every port against them, counted from the mean
+clock arrival at the port registers. The Liberty views give the same windows
+at the block's pins, counted from the edge at the clock pin. The table below
+gives the budgets and the time that they leave the block, which is the period
+less the budget.
 
-=========  ======  ======  ==========  =========  ====================  =========  ===========
-Ports      Corner  Budget  Setup (ns)  Hold (ns)  Clock to output (ns)  Available  Margin (ns)
-                   (ns)                                                 (ns)
-=========  ======  ======  ==========  =========  ====================  =========  ===========
-rx_*       slow    4.5     -1.052      1.776      .                     3.5        4.552
-rx_*       fast    4.5     -0.535      0.845      .                     3.5        4.035
-tg_*       slow    5.0     -0.688      1.782      .                     3.0        3.688
-tg_*       fast    5.0     -0.359      0.830      .                     3.0        3.359
-ahb_* in   slow    11.0    2.427       1.357      .                     9.0        6.573
-ahb_* in   fast    11.0    0.976       0.577      .                     9.0        8.024
-rc_*       slow    4.0     .           .          2.850 to 3.218        4.0        0.782
-rc_*       fast    4.0     .           .          1.272 to 1.421        4.0        2.579
-ahb_* out  slow    11.0    .           .          2.683 to 6.992        9.0        2.008
-ahb_* out  fast    11.0    .           .          1.132 to 2.857        9.0        6.143
-=========  ======  ======  ==========  =========  ====================  =========  ===========
+=========  ======  ===========  ===================  ===================
+Ports      Dir     Budget (ns)  Available, grade     Available,
+                                (ns)                 derivative (ns)
+=========  ======  ===========  ===================  ===================
+rx_*       in      4.5          3.5                  5.5
+tg_*       in      5.0          3.0                  5.0
+rc_*       out     4.0          4.0                  6.0
+ahb_*      in      11.0         9.0                  9.0
+ahb_*      out     11.0         9.0                  9.0
+=========  ======  ===========  ===================  ===================
 
-At 8 ns the range-compression outputs have 4.0 ns, where release 1.3 needed
-up to 3.090 ns at the slow corner. Budgets scaled with the period would have
-given input delays of 3.6 and 4.0 ns and an output delay of 3.2 ns, which the
-neighbours cannot meet.
+The setup, hold and clock-to-output times of each port group at the pins, at
+both corners, at sharp edges and, for outputs, at the constraints' load of
+20 fF, are read from each block's Liberty views with the margin that they leave
+against the available time. They are recorded for the grade (see runs/runs.rst)
+and for the derivative (see runs/wide_swath.rst). In the functional mode the
+scan ports are timed with half a period of their chain's clock each way, 4.0 ns
+in the grade and 5.0 ns in the derivative for chains 0 to 5, and 10 ns for
+chains 6 and 7.
+
+At 8 ns the grade's range-compression outputs have 4.0 ns, where release 1.3
+needed up to 3.090 ns at the slow corner. Budgets scaled with the period would
+have given input delays of 3.6 and 4.0 ns and an output delay of 3.2 ns, which
+the neighbours cannot meet.
 
 Note that the hold times at the pins can be positive. They are met when the
 chip's tree clocks the block's pins early by the insertion delay of section 4,
@@ -225,49 +260,59 @@ the pins.
 ======
 
 ``scan_mode`` and ``scan_en`` must be held low in functional operation. In
-test mode the eight chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted
-at up to 25 MHz. The table below gives the chains of the routed block.
+test mode the eight chains of either block run from ``scan_in[i]`` to
+``scan_out[i]``, shifted at up to 25 MHz. Chains 0 to 5 hold the ``clk`` flops
+and chains 6 and 7 the ``hclk`` flops. The table below gives the chains of
+each routed block.
 
-=======  =====  ============================
-Chains   Clock  Flops
-=======  =====  ============================
-0 to 5   clk    745, 745, 745, 745, 744, 744
-6, 7     hclk   558, 558
-=======  =====  ============================
+=======  =====  ===========================  ===========================
+Chains   Clock  Flops, grade                 Flops, derivative
+=======  =====  ===========================  ===========================
+0 to 5   clk    see runs/runs.rst            see runs/wide_swath.rst
+6, 7     hclk   see runs/runs.rst            see runs/wide_swath.rst
+=======  =====  ===========================  ===========================
 
-The 5,584 scan flops are every flop of the design. The 32 spare scan flops
-are on no chain. The longest chain holds 745 flops, 6.7% over the mean, so a
-full load takes as many shift cycles. No chain mixes clocks, so no lockup
-latch is needed, and every chain ends on a flop with a reset. Clock gates pass the clock while ``scan_en`` is high.
-With ``scan_mode`` high, ``rst_n`` reaches every compute flop directly.
+Every flop of the design is a scan flop, and the spare scan flops are on no
+chain. Within each clock the chains are balanced to one flop, and the longest
+chain stays within 10% of the mean of all eight. A full load takes as many
+shift cycles as the longest chain holds flops. In release 2.0 the 5,584 scan
+flops formed chains of 745 and 744 flops on ``clk`` and 558 on ``hclk``, the
+longest 6.7% over the mean. No chain mixes clocks, so no lockup latch is
+needed, and every chain ends on a flop with a reset. Clock gates pass the
+clock while ``scan_en`` is high. With ``scan_mode`` high, ``rst_n`` reaches
+every compute flop directly.
 
-Each chain was shifted in simulation through the routed netlist (``make
-check-scan``). No ATPG was run, and no fault coverage is given. The SRAMs'
-BIST ports are tied off inside the block, so the memories are tested through
-the functional path only.
+Each chain is shifted in simulation through the routed netlist of each block
+(``make check-scan``, part of ``make signoff``). No ATPG was run, and no fault
+coverage is given. The SRAMs' BIST ports are tied off inside the block, so the
+memories are tested through the functional path only.
 
 7 Power
 =======
 
-The specification measures standard-cell power. The table below gives the
-three figures of release 2.0 at the typical corner (1.20 V, 25 C), each from
-the activity of one testbench run at 8 ns on the routed netlist with the
-parasitics of the SPEF view (``make power``). The activity is zero-delay, so
-glitches are not counted. The SRAMs are given on their own line, from the
-same runs.
+Power is standard-cell power, held to the limits of the MACKAY-EMU block
+specification, section 8. The table below gives the three figures of each
+block at the typical corner (1.20 V, 25 C), each from the
+activity of one testbench run at the block's own period on the routed netlist
+with the parasitics of the SPEF view (``make power``). The activity is
+zero-delay, so glitches are not counted. The SRAMs are estimated apart, from
+the same runs, and recorded beside these figures.
 
-==============  ==================  ==============  ==================  ===================
-Load            Testbench run       Standard cells  Share of full load  SRAMs (8, estimate)
-==============  ==================  ==============  ==================  ===================
-Full load       ``test=workload``   23.63 mW        100%                1.170 mW
-Partial load    ``test=partial``    7.13 mW         30.2%               0.289 mW
-Idle            ``test=idle``       2.94 mW         12.5%               0.008 mW
-==============  ==================  ==============  ==================  ===================
+============  ==================  ========================  =========================
+Load          Testbench run       Grade, at 8 ns            Derivative, at 10 ns
+============  ==================  ========================  =========================
+Full load     ``test=workload``   see runs/runs.rst         see runs/wide_swath.rst
+Partial load  ``test=partial``    see runs/runs.rst         see runs/wide_swath.rst
+Idle          ``test=idle``       see runs/runs.rst         see runs/wide_swath.rst
+============  ==================  ========================  =========================
 
-The limits are 25.4 mW at full load, and 40% (partial load) and 15% (idle)
-of the full load. Release 1.3 gave 19.66, 5.71 and 1.93 mW at 10 ns. The
-sign-off command's own power figure of the full load is 24.62 mW, 4% above
-that of ``make power``.
+The limits are 25.4 mW at full load in the grade and 20.30 mW in the
+derivative, and in both 40% (partial load) and 15% (idle) of the full load.
+Release 2.0 of the grade gave 23.63, 7.13 and 2.94 mW at 8 ns, with the eight
+SRAMs estimated at 1.170, 0.289 and 0.008 mW, and the sign-off command's own
+full-load figure was 24.62 mW, 4% above that of ``make power``. Release 1.3
+gave 19.66, 5.71 and 1.93 mW at 10 ns against the limit of 20.30 mW that the
+derivative keeps.
 
 The SRAM figures are estimates. They rest on the power tables of the SRAM's
 typical Liberty view, not on a simulation of the array. Power at the slow and
@@ -276,6 +321,7 @@ fast corners was not computed.
 8 Latency to range compression
 ==============================
 
-The first bin of every line leaves exactly 12 clk cycles (96 ns at 8 ns)
-after the cycle in which the accepted strobe is at ``tg_pri_strobe``. Range
-compression can arm its window at that offset.
+The first bin of every line leaves exactly 12 clk cycles after the cycle in
+which the accepted strobe is at ``tg_pri_strobe``: 96 ns in the grade at 8 ns
+and 120 ns in the derivative at 10 ns. Range compression can arm its window at
+that offset. A line of L bins ends 12 + L - 1 cycles after the strobe.

@@ -9,9 +9,30 @@ MACKAY-EMU interface datasheet
 1 Ports
 =======
 
-This datasheet describes release 2.0, the 125 MHz speed grade of release 1.3.
-Its ports, registers, responses and cycle counts are those of release 1.3.
-Only the period of ``clk`` changes, from 10 ns to 8 ns.
+This datasheet describes both blocks of release 3.0: the 125 MHz grade
+``mackay_emu`` (release 2.1 of the grade) and the wide-swath derivative
+MACKAY-EMU-W, ``mackay_emu_wide``. Both have the ports, responses and cycle
+counts of release 1.3, and the same register map. The derivative holds 4,096
+bins per beam and PRI instead of 2,048, so its register fields that hold a bin
+or a length are one bit wider, and its identity register reads a value of its
+own so that software can tell the two blocks apart. The table below gives what
+differs at the interface.
+
+===============================  ======================  ======================
+Item                             Grade                   Derivative
+===============================  ======================  ======================
+``clk``                          125 MHz (8 ns)          100 MHz (10 ns)
+Bins per beam and PRI            0 to 2,047              0 to 4,095
+ID                               0x4D4B4531 ("MKE1")     0x4D4B4557 ("MKEW")
+LINE_LAST field, reset value     [10:0], 0x7FF           [11:0], 0xFFF
+WINDOW_LENGTH field              [11:0]                  [12:0]
+RANGE_OFFSET field               [10:0]                  [11:0]
+First bin after the strobe       96 ns                   120 ns
+===============================  ======================  ======================
+
+WINDOW_LENGTH and RANGE_OFFSET reset to zero in both blocks. Below, B is the
+width of a bin field, 11 bits in the grade and 12 in the derivative, and BINS
+is the number of bins, 2,048 or 4,096.
 
 Every port name starts with its interface's prefix. The receiver and range
 compression streams carry I in bits 15:0 and Q in bits 31:16, and neither has
@@ -20,7 +41,7 @@ TREADY. The table below lists every port.
 =================  ===  =====  =====  =====  =================================================
 Port               Dir  Width  Clock  Edge   Function
 =================  ===  =====  =====  =====  =================================================
-clk                in   1      .      north  compute clock, 125 MHz (8 ns)
+clk                in   1      .      north  compute clock, 125 or 100 MHz
 rst_n              in   1      .      north  compute reset, active low
 rx_tvalid          in   1      clk    north  receiver sample valid
 rx_tdata           in   32     clk    north  sample, I in 15:0, Q in 31:16
@@ -60,16 +81,17 @@ A sample is taken in every cycle in which ``rx_tvalid`` is high, since the port
 has no backpressure. ``tg_pri_strobe`` marks a PRI in the cycle in which it is
 high, and a sample in that cycle belongs to the new PRI. ``tg_tx_blank`` is
 sampled together with each sample and makes it a blank. The rules of the input
-gate, the filter and the readout are given in the block specification
-(``doc/specification.rst``, section 3).
+gate, the filter and the readout are given in the MACKAY-EMU block
+specification, section 3.
 
 3 Range compression
 ===================
 
 One line is sent after each accepted strobe that closes a PRI, with its first
-bin exactly 12 cycles after the strobe's cycle (96 ns at 8 ns) and one bin in
-every following cycle. ``rc_tlast`` marks the last bin of the line, also when
-a strobe cuts the line short.
+bin exactly 12 cycles after the strobe's cycle and one bin in every following
+cycle, so a line of L bins ends 12 + L - 1 cycles after its strobe.
+``rc_tlast`` marks the last bin of the line, also when a strobe cuts the line
+short.
 
 Every bin is a merged bin or one of two kinds of gap bin, chosen by the rules
 of the block specification (section 3.5). A blanked bin has beams present, all
@@ -114,28 +136,28 @@ While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and
 4.2 Register map
 ----------------
 
-The registers below are 32 bits wide. Bits not listed read as zero and are
-ignored on writes. The per-beam registers of beam b (0 to 3) lie at
-0x100 + 0x40 x b plus the offset given.
+The registers below are 32 bits wide, with B and BINS as in section 1. Bits
+not listed read as zero and are ignored on writes. The per-beam registers of
+beam b (0 to 3) lie at 0x100 + 0x40 x b plus the offset given.
 
 =============  =================  ====  ==========  =============================================
 Address        Name               Type  Default     Fields
 =============  =================  ====  ==========  =============================================
-0x000          ID                 RO    0x4D4B4531  identity
+0x000          ID                 RO    per block   identity (section 1)
 0x004          PARAMS             RO    0x00000046  [3:0] TAPS, [7:4] beams
 0x008          CONTROL            RW    0x00000000  [3:0] BEAM_ENABLE
-0x00C          LINE_LAST          RW    0x000007FF  [10:0] line length minus one
+0x00C          LINE_LAST          RW    BINS - 1    [B-1:0] line length minus one
 0x010          COMMIT             WO    .           any write commits the staging copy
 0x014          STATUS             RO    .           [0] COMMIT_READY, [1] COMMIT_PENDING,
                                                     [2] COMPUTE_RESET
-0x018          DROPPED            RO    0           [15:0] samples dropped beyond bin 2047
+0x018          DROPPED            RO    0           [15:0] samples dropped beyond bin BINS - 1
 0x01C          IGNORED_STROBES    RO    0           [15:0] strobes ignored
 0x020          CUT_LINES          RO    0           [15:0] lines cut by a strobe
 0x024          COMMITS_APPLIED    RO    0           [15:0] commits acknowledged
 0x028          COMMITS_ABANDONED  RO    0           [15:0] commits dropped by a compute reset
 b + 0x00       WINDOW_START       RW    0           [15:0] first sample number in the window
-b + 0x04       WINDOW_LENGTH      RW    0           [11:0] samples in the window
-b + 0x08       RANGE_OFFSET       RW    0           [10:0] bin of the window's first sample
+b + 0x04       WINDOW_LENGTH      RW    0           [B:0] samples in the window
+b + 0x08       RANGE_OFFSET       RW    0           [B-1:0] bin of the window's first sample
 b + 0x0C       XFADE_STEP         RW    0           [15:0] weight step towards beam b+1;
                                                     beam 3 has none and reads zero
 b + 0x10 + 4t  COEF t (t = 0..7)  RW    0           [11:0] signed tap t; slots t >= TAPS read

@@ -18,11 +18,40 @@ banks of the finished PRI are read in range order, adjacent beams are
 crossfaded where their swaths overlap, and one merged bin per cycle is streamed
 to range compression, exactly 12 cycles after the strobe.
 
-The block is one flat level, ``mackay_emu``, on IHP SG13G2. Release 2.0 is its
-125 MHz speed grade: it runs the compute clock ``clk`` at 125 MHz (8 ns at the
-slow corner) and the AHB-Lite fabric clock ``hclk`` at 50 MHz,
-asynchronous to each other, and holds eight 1024 x 64 single-port SRAMs. Ports
-and registers are given in the interface datasheet (``doc/interface.rst``).
+Release 3.0 builds two blocks from one source, each one flat level on IHP
+SG13G2 with the AHB-Lite fabric clock ``hclk`` at 50 MHz, asynchronous to the
+compute clock ``clk``. The 125 MHz grade, ``mackay_emu``, is released as 2.1:
+it runs ``clk`` at 8 ns at the slow corner and holds 2,048 bins per beam and
+PRI in eight 1024 x 64 single-port SRAMs. The wide-swath derivative
+MACKAY-EMU-W, ``mackay_emu_wide``, serves receive windows that span twice the
+range: it holds 4,096 bins per beam and PRI in eight 2048 x 64 SRAMs and runs
+``clk`` at 10 ns. In all else both blocks keep release 2.0: the four beams, the
+gate, the filter, the banks, the readout merger with the blank marker, the
+registers, the ports, the 12-cycle latency and the throughput. The table below
+gives what differs.
+
+================================  ==================================  ==================================
+Item                              Grade                               Derivative
+================================  ==================================  ==================================
+Top module and cell name          ``mackay_emu``                      ``mackay_emu_wide``
+Block name of build and sign-off  ``mackay_emu_125``                  ``mackay_emu_wide``
+Release                           2.1                                 3.0
+Design file                       ``design.json``                     ``design_wide.json``
+``clk`` at the slow corner        8 ns (125 MHz)                      10 ns (100 MHz)
+Bins per beam and PRI (BINS)      2,048                               4,096
+Words per SRAM (WORDS)            1,024                               2,048
+Bin, address and length fields    11, 10 and 12 bits                  12, 11 and 13 bits
+Identity                          0x4D4B4531 ("MKE1")                 0x4D4B4557 ("MKEW")
+SRAM                              RM_IHPSG13_1P_1024x64_c2_bm_bist    RM_IHPSG13_1P_2048x64_c2_bm_bist
+Die                               4,586.64 x 1,163.61 um              4,048.80 x 2,208.78 um
+================================  ==================================  ==================================
+
+Each block takes its sizes from its own package ``mackay_pkg``
+(``rtl/grade/mackay_pkg.sv`` or ``rtl/wide/mackay_pkg.sv``) and its SRAM
+wrapper from the same folder. The rest of the RTL is shared, and the top
+module is written once, under the name that the design file gives. Below,
+BINS and WORDS stand for the figures of the block at hand. Ports and
+registers are given in the MACKAY-EMU interface datasheet.
 
 2 Formats
 =========
@@ -75,9 +104,10 @@ strobe's cycle belongs to the new PRI and has number n = 0. A sample of beam b
 * WINDOW_START[b] <= n < WINDOW_START[b] + WINDOW_LENGTH[b].
 
 Its bin is k = RANGE_OFFSET[b] + n - WINDOW_START[b]. A sample inside the window
-with k > 2047 is dropped and counted in DROPPED. A sample outside the window is
-dropped without being counted. The sample counter saturates at 65535, and a
-sample with n = 65535 is never inside a window.
+with k > BINS - 1 (2,047 in the grade, 4,095 in the derivative) is dropped and
+counted in DROPPED. A sample outside the window is dropped without being
+counted. The sample counter saturates at 65535, and a sample with n = 65535 is
+never inside a window.
 
 A sample that is accepted while ``tg_tx_blank`` is high in the same cycle is a
 blank. It keeps its bin, is stored as the blank marker and enters the filter
@@ -107,8 +137,9 @@ otherwise.
 
 Each beam has two banks, one SRAM each: bank 0 is used in PRIs of even parity
 and bank 1 in PRIs of odd parity. The first PRI after a compute reset has
-parity 0 and each accepted strobe toggles it. The value of bin k goes into word
-k / 2, bits 31:0 for an even k and bits 63:32 for an odd k. Only the half words
+parity 0 and each accepted strobe toggles it. Bins 0 to BINS - 1 lie in words
+0 to WORDS - 1, two bins to a word. The value of bin k goes into word k / 2,
+bits 31:0 for an even k and bits 63:32 for an odd k. Only the half words
 of accepted samples are written, so a bin that no sample of this PRI reached
 keeps older contents, which the readout never uses.
 
@@ -122,9 +153,10 @@ extent is written in that PRI. A beam with no accepted sample has no extent.
 At each accepted strobe other than the first after a compute reset, the
 finished PRI's line is streamed on the range-compression port. The line has
 L = LINE_LAST + 1 bins, with LINE_LAST and the crossfade steps taken from the
-configuration in force during the finished PRI. Bin j is sent in the cycle 12 + j
-after the strobe's cycle, with ``rc_tvalid`` high and ``rc_tlast`` high on
-bin L - 1.
+configuration in force during the finished PRI. LINE_LAST resets to BINS - 1,
+a full line. Bin j is sent in the cycle 12 + j after the strobe's cycle, with
+``rc_tvalid`` high and ``rc_tlast`` high on bin L - 1, so a line of L bins
+ends 12 + L - 1 cycles after its strobe.
 
 For bin j, beam b is present when j lies in its extent. A present beam is
 blanked when its stored value for j is the blank marker. The output of bin j is
@@ -174,11 +206,17 @@ fall, and not at all otherwise.
 3.7 Cut lines
 -------------
 
-A line whose strobe was accepted T cycles before the next accepted strobe sends
-only the bins j < T, when T < L. The last bin sent, T - 1, carries
-``rc_tlast``, and the line is counted in CUT_LINES. The next line follows with
-its first bin 12 cycles after its own strobe, so the stream has no gap between
-them. A strobe that is ignored does not cut a line.
+A line is cut only by a PRI shorter than the line. A line whose strobe was
+accepted T cycles before the next accepted strobe sends only the bins j < T,
+when T < L. The last bin sent, T - 1, carries ``rc_tlast``, and the line is
+counted in CUT_LINES. The next line follows with its first bin 12 cycles after
+its own strobe, so the stream has no gap between them. A strobe that is
+ignored does not cut a line.
+
+A PRI of L cycles or more leaves the line whole. With L to L + 10 cycles, for
+example a PRI of BINS to BINS + 10 cycles behind a full line, the next strobe
+comes while the last bins of the line are still in the readout. The line is
+then sent whole while the next PRI's samples are written.
 
 3.8 Status counters
 -------------------
@@ -201,26 +239,28 @@ hclk cycles after ``ahb_hresetn`` rises may show a newer count.
 4 Pipeline
 ==========
 
-The write path is counted in clock edges from the cycle in which a sample is at
-the receiver port. The budget of a stage is the time from the clock edge of the
-registers that launch into it to the setup of the registers at its edge, with
-the 0.3 ns setup uncertainty taken off, at the 8 ns clock of release 2.0.
+Both blocks have the same pipeline, budgeted at their own clock. The write path
+is counted in clock edges from the cycle in which a sample is at the receiver
+port. The budget of a stage is the time from the clock edge of the registers
+that launch into it to the setup of the registers at its edge, with the 0.3 ns
+setup uncertainty taken off, at 8 ns in the grade and 10 ns in the derivative.
 
-====  ==================================================================  ======
-Edge  Write path stage                                                    Budget
-====  ==================================================================  ======
-1     receiver input registers at the north pins; strobe and blanking     3.2 ns
-      input registers at the west pins
-2     gate register: window test, blank flag, bin, PRI parity,            7.7 ns
+====  ============================================================  =======  ==========
+Edge  Write path stage                                              Grade    Derivative
+====  ============================================================  =======  ==========
+1     receiver input registers at the north pins; strobe and        3.2 ns   5.2 ns
+      blanking input registers at the west pins
+2     gate register: window test, blank flag, bin, PRI parity,      7.7 ns   9.7 ns
       first-of-window flag, beam one-hot
-3     operand registers: sample, history and coefficients of that beam    7.7 ns
-4     product registers                                                   7.7 ns
-5     word registers, one per beam: sum, round, saturate, blank marker,   7.7 ns
-      pairing with the held even half word
-6     SRAM input registers at the pins of the strip that the sample's     7.7 ns
-      parity selects
-7     SRAM write                                                          6.1 ns
-====  ==================================================================  ======
+3     operand registers: sample, history and coefficients of that   7.7 ns   9.7 ns
+      beam
+4     product registers                                             7.7 ns   9.7 ns
+5     word registers, one per beam: sum, round, saturate, blank     7.7 ns   9.7 ns
+      marker, pairing with the held even half word
+6     SRAM input registers at the pins of the strip that the        7.7 ns   9.7 ns
+      sample's parity selects
+7     SRAM write                                                    6.1 ns   8.9 ns
+====  ============================================================  =======  ==========
 
 When the last sample of a PRI reaches the word registers, every beam's held
 half word is written in the same cycle, each to its own SRAM, so the last write
@@ -228,23 +268,24 @@ of a PRI takes place at edge 6 after the strobe.
 
 The readout is counted in edges from the strobe's cycle.
 
-====  ==================================================================  ======
-Edge  Readout stage                                                       Budget
-====  ==================================================================  ======
-1     strobe input register at the west pins                              2.7 ns
-2     strobe accepted; extents, line length and steps captured; apply     7.7 ns
-3     bin sequencer                                                       7.7 ns
-4     presence and crossfade weights                                      7.7 ns
-5     read request transport                                              7.7 ns
-6     read address registers at the read strip                            7.7 ns
-7     SRAM read                                                           6.1 ns
-8     read-data registers at the SRAM pins                                8.5 ns
-9     transport to the centre, half-word select, blank test and blanked   8.5 ns
-      flag, pair choice
-10    crossfade products                                                  7.7 ns
-11    sum, round, saturate, gap flag                                      7.7 ns
-12    output registers at the south pins, carrying bin 0                  7.7 ns
-====  ==================================================================  ======
+====  ============================================================  =======  ==========
+Edge  Readout stage                                                 Grade    Derivative
+====  ============================================================  =======  ==========
+1     strobe input register at the west pins                        2.7 ns   4.7 ns
+2     strobe accepted; extents, line length and steps captured;     7.7 ns   9.7 ns
+      apply
+3     bin sequencer                                                 7.7 ns   9.7 ns
+4     presence and crossfade weights                                7.7 ns   9.7 ns
+5     read request transport                                        7.7 ns   9.7 ns
+6     read address registers at the read strip                      7.7 ns   9.7 ns
+7     SRAM read                                                     6.1 ns   8.9 ns
+8     read-data registers at the SRAM pins                          8.5 ns   10.1 ns
+9     transport to the centre, half-word select, blank test and     8.5 ns   10.1 ns
+      blanked flag, pair choice
+10    crossfade products                                            7.7 ns   9.7 ns
+11    sum, round, saturate, gap flag                                7.7 ns   9.7 ns
+12    output registers at the south pins, carrying bin 0            7.7 ns   9.7 ns
+====  ============================================================  =======  ==========
 
 The blanked flag marks a bin for rule 3 of section 3.5. It travels with the
 valid, gap and last flags of the bin to edge 12, where it selects the blank
@@ -254,29 +295,54 @@ The first read of a bank (edge 7) follows its last write (edge 6), so no SRAM
 sees a read and a write in one cycle and no word is read before it is written.
 The strobe-to-first-bin latency is exactly 12 cycles on every line.
 
-The port stages take what the neighbours leave: 8.0 ns less the 4.5 ns
-receiver and 5.0 ns timing-generator input budgets, and 8.0 ns less the
+The port stages take what the neighbours leave: the period less the 4.5 ns
+receiver and 5.0 ns timing-generator input budgets, and the period less the
 4.0 ns range-compression output budget for the path from the output registers
-to the south pins (3.7 ns). These budgets are those of the 100 MHz block,
-because the delays outside the block do not shrink with the period.
+to the south pins (3.7 ns in the grade, 5.7 ns in the derivative). The port
+budgets are the same in both blocks, those of the 100 MHz releases, because
+the delays outside the block do not shrink with the period.
 
 The SRAM clock, the read and the edge-9 transport are budgeted as one chain
-over two cycles. At the slow corner the read takes 7.72 ns from ``A_CLK`` to
-``A_DOUT`` with the 5% derate, more than a cycle less the uncertainty. The SRAM
-clock pins are therefore clocked 1.6 ns ahead of the other registers, which
-the SRAM input stage pays (edges 7 of both tables, 6.1 ns against paths of
-about 3 ns). The read-data registers, and the parity and half-word selects of
-edge 9, are clocked 0.8 ns ahead, so the read gets 8.8 ns less the
-uncertainty and so does the transport from the read-data registers to the
-merge operands. The select registers load from edge 7 copies of the same
-flags, which leaves 6.9 ns. Each read-data register is clocked no later than
-the registers that capture from it.
+over two cycles, with leads in the clock tree that each block sets from its
+own budget. The table below gives the leads at the slow corner over the other
+registers of the compute clock, the select registers being those of the parity
+and the half word.
+
+=============================================  =======  ==========
+Clock pins                                     Grade    Derivative
+=============================================  =======  ==========
+SRAM clock pins (``A_CLK``)                    1.6 ns   0.8 ns
+Read-data registers, edge-9 select registers   0.8 ns   0.4 ns
+=============================================  =======  ==========
+
+In the grade the read takes 7.72 ns from ``A_CLK`` to ``A_DOUT`` at the slow
+corner with the 5% derate, more than a cycle less the uncertainty. The SRAM
+clock pins lead by 1.6 ns, which the SRAM input stage pays (edges 7 of both
+tables, 6.1 ns against paths of about 3 ns). The read-data registers lead by
+0.8 ns, so the read gets 8.8 ns less the uncertainty and so does the transport
+from the read-data registers to the merge operands.
+
+In the derivative the read takes about 9.5 ns derated, and with about 0.33 ns
+of register setup and the 0.3 ns uncertainty it needs 10.13 ns, which a 10 ns
+cycle cannot hold from a common clock arrival. The SRAM clock pins lead the
+read-data registers by 0.4 ns, so the read gets 10.4 ns less the uncertainty,
+and so does the transport from the read-data registers to the merge operands.
+The SRAM lead of 0.8 ns over the input registers is set by hold at the SRAM
+inputs (section 6) rather than by the read. A larger lead would raise the
+insertion delay of the tree on a die whose farthest SRAM clock pin lies about
+3.5 mm from ``clk``, and with it hold cells and clock power.
+
+In both blocks the select registers of edge 9 load from edge 7 copies of the
+same flags, which leaves them the period less their lead and the uncertainty
+(6.9 ns and 9.3 ns). Each read-data register is clocked no later than the
+registers that capture from it.
 
 Reset recovery is budgeted like a stage: the second stage of the compute reset
-synchronizer reaches every clear pin within 7.7 ns less the recovery time, and
-the fabric reset likewise within its 20 ns clock. In shift mode, where
-``rst_n`` bypasses the synchronizers, its arrival at the clear pins is bounded
-by 8.0 ns.
+synchronizer reaches every clear pin within 7.7 ns in the grade and 9.7 ns in
+the derivative, less the recovery time, and the fabric reset likewise within
+its 20 ns clock. In shift mode, where ``rst_n``
+bypasses the synchronizers, its arrival at the clear pins is bounded by one
+compute period, 8.0 ns in the grade and 10.0 ns in the derivative.
 
 5 Resets
 ========
@@ -322,61 +388,72 @@ request low, so a request raised before the reset is never applied afterwards.
 6 Memories
 ==========
 
-Each beam has two SRAMs of the kit's RM_IHPSG13_1P_1024x64_c2_bm_bist, one for
-each bank. Bank 0 of all four beams lies in the west strip and bank 1 in the east
-strip, so one line's readout takes all its operands from one strip while the
-writer feeds the other. Memory enable and read enable are raised only for a beam
-present in the word being read, and write enable only for a real write. The
-half-word mask is driven by two registers for each SRAM, one for each half.
-``A_DLY`` is tied high and the BIST inputs are tied inactive in the wrapper.
+Each beam has two SRAMs, one for each bank: RM_IHPSG13_1P_1024x64_c2_bm_bist
+of the kit (784.48 x 336.46 um) in the grade and
+RM_IHPSG13_1P_2048x64_c2_bm_bist (784.48 x 626.7 um) in the derivative. Bank 0
+of all four beams lies in the west strip and bank 1 in the east strip, so one
+line's readout takes all its operands from one strip while the writer feeds the
+other. Memory enable and read enable are raised only for a beam present in the
+word being read, and write enable only for a real write. The half-word mask is
+driven by two registers for each SRAM, one for each half. ``A_DLY`` is tied
+high and the BIST inputs are tied inactive in the wrapper.
 
 The SRAM timing that sets the pipeline is given below, from the kit's Liberty
-at the smallest input slew.
+at the smallest input slew and load. The two SRAMs differ only in the read.
 
-====================  ========  =========  ========
-Arc                   Slow      Typical    Fast
-====================  ========  =========  ========
-clock to read data    7.27 ns   4.34 ns    2.67 ns
-hold, data and mask   1.05 ns   0.64 ns    0.41 ns
-hold, address         0.85 ns   0.52 ns    0.34 ns
-setup, enables        0.32 ns   0.20 ns    0.14 ns
-====================  ========  =========  ========
+====================  ===========  ========  =========  ========
+Arc                   SRAM         Slow      Typical    Fast
+====================  ===========  ========  =========  ========
+clock to read data    1024 x 64    7.27 ns   4.34 ns    2.67 ns
+clock to read data    2048 x 64    8.99 ns   5.39 ns    3.33 ns
+hold, data and mask   both         1.05 ns   0.64 ns    0.41 ns
+hold, address         both         0.85 ns   0.52 ns    0.34 ns
+setup, enables        both         0.32 ns   0.20 ns    0.14 ns
+====================  ===========  ========  =========  ========
 
-At the slow corner the read takes 7.27 ns at the smallest slew and 7.72 ns
-as laid out with the 5% derate, which a cycle of 8 ns less the 0.3 ns
-uncertainty cannot hold. The SRAM clock pins are clocked 1.6 ns ahead of the
-registers at the slow corner, and the read-data registers 0.8 ns ahead
-(section 4), so the read has 8.5 ns to the setup of registers that sit in the
-rows beside the ``A_DOUT`` pins on unbuffered wires. The input registers at the
-pins give about 0.3 ns from clock to output against up to 1.05 ns of hold,
-which the lead clears at the slow corner. Delay cells mend what remains at the
-fast corner, where the lead built in the tree is shorter.
+In the grade the read takes 7.27 ns at the smallest slew and 7.72 ns as laid
+out with the 5% derate, which a cycle of 8 ns less the 0.3 ns uncertainty
+cannot hold. The SRAM clock pins are clocked 1.6 ns ahead of the registers at
+the slow corner, and the read-data registers 0.8 ns ahead (section 4), so the
+read has 8.5 ns to the setup of registers that sit in the rows beside the
+``A_DOUT`` pins on unbuffered wires. In the derivative the read takes about
+9.5 ns as laid out, and the leads of 0.8 ns and 0.4 ns give it 10.1 ns to the
+same registers.
+
+The input registers at the pins give about 0.3 ns from clock to output against
+up to 1.05 ns of hold at the slow corner. The grade's lead of 1.6 ns clears it
+with room, and the derivative's lead of 0.8 ns is set to clear it. Delay cells
+mend what remains at the fast corner, where the lead built in the tree is
+shorter.
 
 7 Clocks and modes
 ==================
 
 The two clocks are asynchronous. The table below gives them in each mode.
 
-=====  ======  =======  ======================  ====================================
-Clock  func    shift    Uncertainty setup/hold  Registers
-=====  ======  =======  ======================  ====================================
-clk    8 ns    40 ns    0.3 / 0.05 ns           all but the fabric domain
-hclk   20 ns   40 ns    0.6 / 0.05 ns           AHB slave, staging copy, transfer
-                                                register, fabric side of the
-                                                crossings
-=====  ======  =======  ======================  ====================================
+=====  ========  ==========  =======  ======================  ==========================
+Clock  func,     func,       shift    Uncertainty setup/hold  Registers
+       grade     derivative
+=====  ========  ==========  =======  ======================  ==========================
+clk    8 ns      10 ns       40 ns    0.3 / 0.05 ns           all but the fabric domain
+hclk   20 ns     20 ns       40 ns    0.6 / 0.05 ns           AHB slave, staging copy,
+                                                              transfer register, fabric
+                                                              side of the crossings
+=====  ========  ==========  =======  ======================  ==========================
 
-Every net's transition is held to 0.8 ns, a tenth of the clk period, in both
-modes and at every corner. Slow edges cost short-circuit current in the gates
-that they drive and widen the window in which coupling can upset a net. The
-100 MHz releases held 1.0 ns by the same rule, and release 1.0 only the
-Liberty default of 2.5 ns.
+Every net's transition is held to a tenth of the functional clk period, 0.8 ns
+in the grade and 1.0 ns in the derivative, in both modes and at every corner.
+Slow edges cost short-circuit current in the gates that they drive and widen
+the window in which coupling can upset a net. The 100 MHz releases held 1.0 ns
+by the same rule, and release 1.0 only the Liberty default of 2.5 ns.
 
 Only these signals cross between the clocks: the request and acknowledge of a
 commit, the transfer register (held still from the commit until the
 acknowledge), the status snapshot of the compute counters under its own
 handshake, and the compute reset into the fabric domain. Each control bit
-crosses through a two-flop synchronizer.
+crosses through a two-flop synchronizer. The wires into the first stages, the
+skew of the transfer register and of the snapshot, and ``rst_n`` at the clear
+pins are each bounded by one compute period (8 ns or 10 ns).
 
 In ``scan_mode`` the ``rst_n`` synchronizers are bypassed so that the reset port
 controls every flop directly and shifting never resets the design. Clock gates
@@ -384,10 +461,34 @@ are the latch-based sg13g2_slgcp_1 behind a wrapper, with ``scan_en`` on the
 test enable. Scan chains 0 to 5 hold the clk flops and chains 6 and 7 the hclk
 flops, so no chain mixes clocks and no lockup latch is needed. Within each clock
 the chains are balanced to one flop, and the longest chain stays within 10% of
-the mean of all eight, which sets the shift time.
+the mean of all eight, which sets the shift time. In the functional mode the
+scan ports carry no function and are timed with half a period of their chain's
+clock each way: 4.0 ns in the grade and 5.0 ns in the derivative for chains 0
+to 5, and 10 ns for chains 6 and 7 in both.
+
+Each block's constraints of the functional and shift modes
+(``constraints/mackay_emu_125/`` and ``constraints/mackay_emu_wide/``) set its
+clk period and read the shared constraints of that mode and of the crossings,
+which derive every figure above that depends on the period.
 
 8 Power
 =======
+
+Power is the standard-cell power at the typical corner (1.20 V, 25 C), with
+the SRAMs left out, from activity simulated at the block's own period. The
+table below gives the limits of each block.
+
+============  =========================  =========================
+Load          Grade, at 8 ns             Derivative, at 10 ns
+============  =========================  =========================
+Full load     at most 25.4 mW            at most 20.30 mW
+Partial load  at most 40% of full load   at most 40% of full load
+Idle          at most 15% of full load   at most 15% of full load
+============  =========================  =========================
+
+The grade's limit holds the energy per cycle of release 1.2's limit, 20.30 mW
+at 10 ns, at 8 ns (20.30 x 10 / 8 = 25.375 mW). The derivative runs at 10 ns
+and keeps the limit of releases 1.2 and 1.3.
 
 Every pipeline stage loads only when its valid bit is set, and every register
 group with such an enable is behind a clock gate. The readout datapath loads
@@ -465,26 +566,68 @@ buf_8 and buf_16 cells and the repair and port buffers by 13,323 um2 at
 8 ns, while the hold cells shrank by 4,754 um2 (counted from the routed DEFs
 of both releases by cell name).
 
+Release 2.1 of the grade and the derivative are counted in the same way and
+held to the same estimate. The derivative's logic differs from the grade's
+only in the width of its bin, address and length fields. The counts of
+release 2.1 are recorded with its layout (see runs/runs.rst), and those of the
+derivative with its own (see runs/wide_swath.rst).
+
 10 Floorplan
 ============
 
-The block is a 4:1 rectangle between the receiver on the north long edge and
-range compression on the south long edge. Each SRAM strip holds one bank: two
-SRAMs flush with the north core edge in R0, with their pins facing south, and
-two flush with the south edge in MX, with their pins facing north. Beams 0 and
-1 are north, beams 2 and 3 south. The SRAM input registers sit along the pins
-in the channel between the two rows, and each read-data register is fixed in
-the rows beside its own ``A_DOUT`` pin, about 20 um from it. The gate and filter lie in
-the centre below the receiver pins, and the readout near the range-compression
-pins. The AHB slave, the staging copy, the crossing and the control unit are
-placed by timing in the west half of the centre, between the filter and the
-west strip, and reach their west-edge pins along the channel.
+10.1 Arrangement
+----------------
 
-The outline of release 1.0 was derived from the measured area, as below, so
-that the routed block came out at the specification's 52% utilization. The
-chip's floorplan holds that outline and the pins, so from release 1.2 the
-outline is fixed at these figures and each pin keeps its layer, shape and
-place, and the utilization is what the netlist gives.
+Both blocks are laid out from the data flow in the same way. Each SRAM strip
+holds one bank, bank 0 in the west and bank 1 in the east. A strip is a 2 x 2
+of SRAMs with 20 um halos: two SRAMs along the north core edge in R0, with
+their pins facing south, and two along the south edge in MX, with their pins
+facing north. Beams 0 and 1 are north, beams 2 and 3 south. The SRAM input
+registers sit along the pins in the channel between the two rows, and each
+read-data register is fixed in the rows beside its own ``A_DOUT`` pin, about
+20 um from it. The gate and filter lie in the centre below the receiver pins,
+and the readout near the range-compression pins. The AHB slave, the staging
+copy, the crossing and the control unit are placed by timing in the west half
+of the centre, between the filter and the west strip, and reach their
+west-edge pins along the channel.
+
+The receiver pins, ``clk`` and ``rst_n`` lie on the north edge between the
+strips, the range-compression pins on the south edge between the strips, and
+all other pins on the west edge within the channel. Signals route on Metal2 to
+Metal5. The grid has Metal1 rails, Metal5 straps over the SRAMs down to their
+Metal4 supply pins, and TopMetal1 straps over the whole block, which are its
+supply pins. TopMetal2 is left to the chip. The clock enters near the north
+centre and is distributed along the long axis to both strips, with each clock
+gate at the median of its registers and the SRAM clock pins taken off the tree
+ahead of the other registers by the block's lead (section 4). The register
+clock pins aim at 0.2 ns of slew at the slow corner, because a flop's
+clock-pin energy stays flat up to 0.33 ns and the sharper aim of earlier
+releases built the leaves of 8x buffers. From release 2.0 the tree takes
+buffers up to the 8x size under a 16x root, which cut the insertion delay by
+about 1.1 ns against a tree of buffers up to the 4x size, and with it the hold
+that the 5% derate costs on the unshared part of each clock path.
+
+The standard-cell area carries spare cells, so that a later change of function
+can be made in the metal layers alone. They stand in groups on a grid of 360 x
+230 um. Each group holds two inverters, two two-input NANDs, two two-input
+NORs, an AND-OR-invert (A21OI), a two-input multiplexer, a buffer and a scan
+flop with reset, with three tie cells that hold their inputs low. Their places
+are fixed before placement, their outputs are open, and repair, resizing,
+fill and the scan chains leave them out. They are counted apart from the
+design's size. The grade has carried 32 groups since release 1.2, and no row
+of its core lies more than 323 um from a group. The groups of the derivative
+are given with its layout (see runs/wide_swath.rst).
+
+10.2 Grade
+----------
+
+The grade is a 4:1 rectangle between the receiver on the north long edge and
+range compression on the south long edge, with its SRAMs flush with the core
+edges. The outline of release 1.0 was derived from the measured area, as
+below, so that the routed block came out at the specification's 52%
+utilization. The chip's floorplan holds that outline and the pins, so from
+release 1.2 the outline is fixed at these figures and each pin keeps its
+layer, shape and place, and the utilization is what the netlist gives.
 
 ===========================================  ========================
 Quantity                                     Value
@@ -499,30 +642,49 @@ Channel between the SRAM rows                468.6 um
 Centre between the strips                    1,348.3 um
 ===========================================  ========================
 
-The receiver pins, ``clk`` and ``rst_n`` lie on the north edge between the
-strips, the range-compression pins on the south edge between the strips, and
-all other pins on the west edge within the channel. Signals route on Metal1 to
-Metal5. The grid has Metal1 rails, Metal5 straps over the SRAMs down to their
-Metal4 supply pins, and TopMetal1 straps over the whole block, which are its
-supply pins. TopMetal2 is left to the chip. The clock enters at the north
-centre and is distributed along the long axis to both strips, with each clock
-gate at the median of its registers and the SRAM clock pins taken off the tree
-about 0.8 ns ahead of their pin registers. From release 1.2 the register clock
-pins aim at 0.2 ns of slew at the slow corner, with buffers up to the 4x size.
-A flop's clock-pin energy stays flat up to 0.33 ns of slew, and the sharper
-aim of earlier releases built the leaves of 8x buffers.
-
-From release 1.2 the standard-cell area carries spare cells, so that a later
-change of function can be made in the metal layers alone. They stand in 32
-groups on a grid of 360 x 230 um, and no row lies more than 323 um from a
-group. Each group holds two inverters, two two-input NANDs, two two-input
-NORs, an AND-OR-invert (A21OI), a two-input multiplexer, a buffer and a scan
-flop with reset, with three tie cells that hold their inputs low. Their places
-are fixed before placement, their outputs are open, and repair, resizing,
-fill and the scan chains leave them out. They are counted apart from the
-design's size.
-
 Release 1.3 places no new cell. It is made in the metal layers of the routed
 layout of release 1.2, with spare gates for its changed logic and three spare
 flops as the blanked-flag registers of section 4. Those three flops become
 design registers and are stitched into three different clk chains.
+
+
+10.3 Derivative
+---------------
+
+The derivative's outline is derived from the routed cell area of release 2.0,
+whose logic it shares, and its eight SRAMs at the specification's 52%
+utilization, as below. Its die area is at most 9,060,000 um2.
+
+===========================================  ===============================
+Quantity                                     Value
+===========================================  ===============================
+Cells and taps, routed, release 2.0          651,870 um2
+Eight SRAMs, 784.48 x 626.7 um each          3,933,069 um2
+Core at 52%                                  8,817,190 um2
+Core, whole rows and sites                   4,028.64 x 2,188.62 um
+                                             (8,393 sites by 579 rows)
+Die, 10.08 um margin                         4,048.80 x 2,208.78 um
+                                             (8,942,908 um2)
+Strip, two SRAMs and their halos             1,608.96 um wide
+Channel between the SRAM rows                935.22 um
+Centre between the strips                    810.72 um
+===========================================  ===============================
+
+The channel is the core height less two SRAMs. The north SRAMs stand 2.52 um
+below the core edge, so the placed rows are 931.44 um apart.
+
+The 52% rule fixes the core area, so the height of the channel sets the width
+of the centre, which the 256 transport nets from the read-data registers to
+the merge operands cross. With the grade's channel of 468.6 um the core would
+be about 5,120 um wide and the centre about 1,900 um. The channel of 935 um
+narrows the centre to 811 um, which shortens each transport net by about
+0.5 mm on average. That is about 128 mm of wire on the 256 nets, or about
+22 pF, worth about 0.8 mW at the activity of random data at 10 ns against the
+full-load limit of 20.30 mW. The narrower centre also brings the farthest SRAM
+clock pin closer to ``clk``. The block is a 1.83:1 rectangle.
+
+The derivative has the grade's pins on the same edges and layers, in the same
+order and at the same pitch, with each edge's group centred on its edge of
+the new outline. They were moved from the grade's floorplan by
+``scripts/move_pins.py`` (``make wide-pins``). The routed utilization and the
+cause of any growth are recorded with the layout (see runs/wide_swath.rst).
