@@ -13,10 +13,12 @@ slow corner, laid out anew in the outline and pins of release 1.0. Its RTL is
 that of release 1.3 with the blank marker written in (commit e8fc6b9), and no
 RTL change was needed after it, so RTL freeze stands at that commit.
 
-Synthesis at 8 ns gave 24,823 cells, 5,584 of them flops, and estimated the
-clock missed by 0.03 ns, from a filter product to a bank-writer word. After a
-change of comments in the constraints it gave 24,268 cells, missed by 0.04 ns
-(run synth_2), which every run from cts_3 on takes. The flow of
+Synthesis at 8 ns gave 24,268 cells, 5,584 of them flops, and estimated the
+clock missed by 0.04 ns (run synth_2), which every run from cts_3 on takes.
+The figure of 24,823 cells, missed by 0.03 ns from a filter product to a
+bank-writer word, that this record first gave as an earlier synthesis was
+the total of the run that keeps the units apart for their counts; no change
+of comments moves the netlist (design review H23). The flow of
 release 1.2, unchanged but for the 8 ns constraints, then placed the design
 (run place_3). With ideal clocks and the SRAM clock pins given a latency of
 -1.0 ns, the placed design showed the three problems that the plan foresaw:
