@@ -446,4 +446,7 @@ set count [size_buffers [concat $::built [list $port_buffer]]]
 puts "reset_tree: rst_n, $::repeaters repeaters, sizes $count"
 $mux setDoNotTouch 1
 
+# The new buffers join the supplies, as the placed design's checks ask
+global_connect
+
 estimate_parasitics -placement
