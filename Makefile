@@ -445,8 +445,17 @@ check-placed: $(FLOW_RESULTS)/3_3_place_gp.odb
 	CHECK_DB=$< CHECK_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) scripts/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed.log
 
+# Planned core aspect, and the reach of clk and rst_n from the centre: the
+# derivative's north pins are the grade's group centred on its edge, which
+# puts clk 215 um west of the centre, within its 811 um centre
+CHECK_ASPECT_mackay_emu_125     := 4.0
+CHECK_PIN_REACH_mackay_emu_125  := 100
+CHECK_ASPECT_mackay_emu_wide    := 1.841
+CHECK_PIN_REACH_mackay_emu_wide := 250
+
 check-floorplan: $(FLOW_DIR)/3_3_place_gp.def
 	CHECK_DEF=$< CHECK_SETTINGS=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_ASPECT=$(CHECK_ASPECT_$(BLOCK)) CHECK_PIN_REACH=$(CHECK_PIN_REACH_$(BLOCK)) \
 	    $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
 
 early: $(FLOW_DIR)/3_3_place_gp.def

@@ -82,8 +82,9 @@ if {abs($utilization - $target) > $tolerance} {
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "outline: core %.2f x %.2f um, aspect %.3f" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect]
-if {abs($aspect - 4.0) > 0.02} {
-    fail [format "core aspect %.3f is not 4:1" $aspect]
+set planned_aspect $::env(CHECK_ASPECT)
+if {abs($aspect - $planned_aspect) > 0.02} {
+    fail [format "core aspect %.3f is not the planned %.3f" $aspect $planned_aspect]
 }
 
 # -----------------------------------------------------------------------------
@@ -218,7 +219,7 @@ if {$intruders > 10} {
 # -----------------------------------------------------------------------------
 
 # North and south pins lie between the strips, west pins within the channel,
-# and the clock and reset within 100 um of the centre.
+# and the clock and reset within CHECK_PIN_REACH um of the centre.
 set sides {
     clk     north
     rst_n   north
@@ -268,8 +269,8 @@ foreach bterm [$block getBTerms] {
         fail [format "pin %s at (%.2f, %.2f) is not on the %s edge where the plan puts it" \
             $name [expr {$x / $dbu}] [expr {$y / $dbu}] $side]
     }
-    if {$name in {clk rst_n} && abs($x - $center_x) > 100.0 * $dbu} {
-        fail "pin $name is more than 100 um from the centre"
+    if {$name in {clk rst_n} && abs($x - $center_x) > $::env(CHECK_PIN_REACH) * $dbu} {
+        fail "pin $name is more than $::env(CHECK_PIN_REACH) um from the centre"
     }
 }
 
