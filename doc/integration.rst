@@ -70,7 +70,7 @@ function, ports, registers, cycle counts, outline, pins, pin order and supply
 straps are those of release 2.0. It is built from the tree of release 3.0,
 which carries the fixes of the review of release 2.0, and signed off again,
 so its netlist, DEF, GDS, SPEF, chain order and timing views are its own
-(see runs/runs.rst).
+(run signoff_12).
 
 The derivative is a block of its own for a chip whose receive windows span
 twice the range. It has the function, ports, register map, pin order and
@@ -140,14 +140,14 @@ Metal5     4.0         20.0 um   horizontal  over each SRAM, down to its Metal4
 Metal1     0.44        7.56 um   horizontal  standard-cell rails on every row
 =========  ==========  ========  ==========  =====================================
 
-The grade has 60 VDD and 61 VSS straps on TopMetal1. The derivative's straps
-are counted in its layout record (see runs/wide_swath.rst).
+The grade has 60 VDD and 61 VSS straps on TopMetal1, the derivative 53 VDD and
+54 VSS.
 
 The static IR-drop limit of 2% per rail holds for the block's own grid, fed
 on its TopMetal1 straps. Release 2.0 of the grade dropped 0.037% (0.44 mV) on
-VDD and 0.032% (0.39 mV) on VSS. The drops of release 2.1 are given in its
-record (see runs/runs.rst), and those of the derivative in its own
-(see runs/wide_swath.rst). The chip's grid down to those straps adds its own
+VDD and 0.032% (0.39 mV) on VSS. Release 2.1 drops 0.035% (0.42 mV) on
+VDD and 0.040% (0.48 mV) on VSS, the derivative 0.028% (0.33 mV) and 0.042%
+(0.50 mV), from the whole sign-off run signoff_12. The chip's grid down to those straps adds its own
 drop, so the chip must budget the two together.
 
 The standard-cell area carries groups of spare cells for a later change in
@@ -160,8 +160,8 @@ clock and reset are tied low as well, so a change that uses it must connect
 them. The instances are named ``spare_LINE_COLUMN_N`` (the tie cells
 ``_tieN``), and their places are fixed. The grade carries 32 groups, placed
 as in release 1.2. The table below gives them by region, with the lower-left
-corner of each group's first tie cell. The groups of the derivative stand on
-the same grid over its own core (see runs/wide_swath.rst).
+corner of each group's first tie cell. The derivative carries 45 groups on
+the same grid over its own core.
 
 =====================================  ======  ===========================  ====================
 Region                                 Groups  x (um)                       y (um)
@@ -190,10 +190,10 @@ from the shortest to the longest path.
 =======  ======  ===========================  ===========================
 Clock    Corner  Grade (ns)                   Derivative (ns)
 =======  ======  ===========================  ===========================
-clk      slow    see runs/runs.rst            see runs/wide_swath.rst
-clk      fast    see runs/runs.rst            see runs/wide_swath.rst
-hclk     slow    see runs/runs.rst            see runs/wide_swath.rst
-hclk     fast    see runs/runs.rst            see runs/wide_swath.rst
+clk      slow    0.816 to 2.487               0.988 to 2.038
+clk      fast    0.374 to 1.101               0.471 to 0.907
+hclk     slow    1.666 to 1.774               1.341 to 1.436
+hclk     fast    0.722 to 0.772               0.580 to 0.622
 =======  ======  ===========================  ===========================
 
 The shortest ``clk`` paths are those of the SRAM clock pins, which the tree is
@@ -238,8 +238,8 @@ ahb_*      out     11.0         9.0                  9.0
 The setup, hold and clock-to-output times of each port group at the pins, at
 both corners, at sharp edges and, for outputs, at the constraints' load of
 20 fF, are read from each block's Liberty views with the margin that they leave
-against the available time. They are recorded for the grade (see runs/runs.rst)
-and for the derivative (see runs/wide_swath.rst). In the functional mode the
+against the available time. ``make views`` writes them for each block
+into ``view_figures.txt`` beside the views. In the functional mode the
 scan ports are timed with half a period of their chain's clock each way, 4.0 ns
 in the grade and 5.0 ns in the derivative for chains 0 to 5, and 10 ns for
 chains 6 and 7.
@@ -268,8 +268,8 @@ each routed block.
 =======  =====  ===========================  ===========================
 Chains   Clock  Flops, grade                 Flops, derivative
 =======  =====  ===========================  ===========================
-0 to 5   clk    see runs/runs.rst            see runs/wide_swath.rst
-6, 7     hclk   see runs/runs.rst            see runs/wide_swath.rst
+0 to 5   clk    745 745 745 745 744 744      754 754 753 753 753 753
+6, 7     hclk   558 558                      567 567
 =======  =====  ===========================  ===========================
 
 Every flop of the design is a scan flop, and the spare scan flops are on no

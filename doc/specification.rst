@@ -568,9 +568,12 @@ of both releases by cell name).
 
 Release 2.1 of the grade and the derivative are counted in the same way and
 held to the same estimate. The derivative's logic differs from the grade's
-only in the width of its bin, address and length fields. The counts of
-release 2.1 are recorded with its layout (see runs/runs.rst), and those of the
-derivative with its own (see runs/wide_swath.rst).
+only in the width of its bin, address and length fields. In the whole
+sign-off run signoff_12, release 2.1 places 35,306 cells (10.3% over the
+estimate) with 174 hold cells and 663,562 um2 of cells, and the derivative
+33,357 cells (4.2% over) with 99 hold cells and 637,477 um2, both areas by
+sign-off's count, which gave release 2.0 651,869 um2. The grade's growth of
+1.8% was not broken down by cause.
 
 10 Floorplan
 ============
@@ -615,8 +618,8 @@ flop with reset, with three tie cells that hold their inputs low. Their places
 are fixed before placement, their outputs are open, and repair, resizing,
 fill and the scan chains leave them out. They are counted apart from the
 design's size. The grade has carried 32 groups since release 1.2, and no row
-of its core lies more than 323 um from a group. The groups of the derivative
-are given with its layout (see runs/wide_swath.rst).
+of its core lies more than 323 um from a group. The derivative carries 45
+groups on the same grid over its own core.
 
 10.2 Grade
 ----------
@@ -686,5 +689,7 @@ clock pin closer to ``clk``. The block is a 1.83:1 rectangle.
 The derivative has the grade's pins on the same edges and layers, in the same
 order and at the same pitch, with each edge's group centred on its edge of
 the new outline. They were moved from the grade's floorplan by
-``scripts/move_pins.py`` (``make wide-pins``). The routed utilization and the
-cause of any growth are recorded with the layout (see runs/wide_swath.rst).
+``scripts/move_pins.py`` (``make wide-pins``). The routed block is at 51.93%
+utilization (run signoff_12): its cells came out 2.2% under release 2.0's
+measured area, which sized the outline, since at 10 ns repair adds fewer
+buffers than at 8 ns.

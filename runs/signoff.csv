@@ -34,16 +34,32 @@ mackay_emu-eco,wire_length_um,3.16319e+06
 mackay_emu_125,bench_bins_per_kcycle,1000
 mackay_emu_125,bench_samples_per_kcycle,1000
 mackay_emu_125,bench_strobe_to_bin_cycles,12
-mackay_emu_125,cell_area_um2,651869
+mackay_emu_125,cell_area_um2,663562
 mackay_emu_125,core_area_um2,5.21264e+06
 mackay_emu_125,die_area_um2,5.33706e+06
 mackay_emu_125,excepted_endpoints,11292
 mackay_emu_125,exceptions,14
-mackay_emu_125,hold_slack_ns,0.080784
+mackay_emu_125,hold_slack_ns,0.062033
 mackay_emu_125,max_delays_ns,8
 mackay_emu_125,period_ns,8
-mackay_emu_125,power_mw,24.6211
-mackay_emu_125,setup_slack_ns,0.258452
-mackay_emu_125,synth_cells,24260
+mackay_emu_125,power_mw,24.9206
+mackay_emu_125,setup_slack_ns,0.45201
+mackay_emu_125,synth_cells,24389
 mackay_emu_125,timed_endpoints,35162
-mackay_emu_125,wire_length_um,3.27873e+06
+mackay_emu_125,wire_length_um,3.22423e+06
+mackay_emu_wide,bench_bins_per_kcycle,1000
+mackay_emu_wide,bench_samples_per_kcycle,1000
+mackay_emu_wide,bench_strobe_to_bin_cycles,12
+mackay_emu_wide,cell_area_um2,637477
+mackay_emu_wide,core_area_um2,8.80193e+06
+mackay_emu_wide,die_area_um2,8.94291e+06
+mackay_emu_wide,excepted_endpoints,11436
+mackay_emu_wide,exceptions,14
+mackay_emu_wide,hold_slack_ns,0.01732
+mackay_emu_wide,max_delays_ns,10
+mackay_emu_wide,period_ns,10
+mackay_emu_wide,power_mw,22.92
+mackay_emu_wide,setup_slack_ns,0.267962
+mackay_emu_wide,synth_cells,24438
+mackay_emu_wide,timed_endpoints,35580
+mackay_emu_wide,wire_length_um,3.02817e+06
