@@ -79,6 +79,41 @@ route_17    GDS and views, SIGNOFF PASS  +0.258     0.000    +0.081 (33)        
             (33)                         (33)
 release_5   release 2.0, SIGNOFF PASS    +0.258     0.000    +0.081 (34)        0 (33)     0 (34)     651,870 um2 of cells
                                          (34)
+grade_1     GDS, slack and electrical    +0.380     0.000    +0.038             not read   not read   523 hold cells, 53.00%
+            (35)                         (35)
+wide_1      GDS, slack and electrical    +0.188     0.000    +0.000             not read   not read   601 hold cells, 51.88%
+            (35)                         (35)
+grade_2     as grade_1 (35)              +0.355     0.000    +0.063             not read   not read   295 hold cells, 53.09%
+wide_2      as grade_1, 4 slew misses    +0.318     0.000    +0.055             not read   not read   265 hold cells, 52.02%
+            (35)
+grade_3     as grade_1, 4 slew misses    +0.443     0.000    +0.039             not read   not read   183 hold cells, 53.21%
+            (35)
+wide_3      as grade_1 (35)              +0.275     0.000    +0.027             not read   not read   116 hold cells, 51.93%
+grade_4     as grade_1 (35)              +0.256     0.000    +0.063             not read   not read   250 hold cells, 53.19%
+wide_4      as grade_1, 2 slew misses    +0.189     0.000    +0.043             not read   not read   405 hold cells, 52.01%
+            (35)
+grade_5     as grade_1, 1 slew miss (35) +0.372     0.000    +0.042             not read   not read   151 hold cells, 53.44%
+wide_5      as grade_1 (35)              +0.092     0.000    +0.049             not read   not read   366 hold cells, 52.13%
+grade_6     as grade_1, 8 slew misses    +0.248     0.000    +0.079             not read   not read   170 hold cells, 53.34%
+            (35)
+wide_6      as grade_1 (35)              +0.082     0.000    +0.067             not read   not read   295 hold cells, 52.03%
+grade_7     as grade_1, 4 slew misses    +0.445     0.000    +0.060             not read   not read   150 hold cells, 53.23%
+            (35)
+wide_7      as grade_1 (35)              +0.268     0.000    +0.011             not read   not read   99 hold cells, 51.93%
+grade_8     whole sign-off signoff_11,   +0.445     0.000    +0.060 (36)        0 (36)     0 (36)     150 hold cells, 53.23%
+            SIGNOFF PASS (36)            (36)
+wide_8      as grade_1 (35)              +0.268     0.000    +0.011             not read   not read   99 hold cells, 51.93%
+wide_9      whole sign-off signoff_11,   +0.268     0.000    +0.011 (36)        0 (36)     0 (36)     99 hold cells, 51.93%
+            SIGNOFF PASS (36)            (36)
+grade_9     whole sign-off signoff_12,   +0.452     0.000    +0.062 (37)        0 (37)     0 (37)     174 hold cells, 663,562 um2
+            SIGNOFF PASS (37)            (37)                                                         of cells, 53.24%
+wide_10     whole sign-off signoff_12,   +0.268     0.000    +0.017 (37)        0 (37)     0 (37)     99 hold cells, 637,477 um2
+            SIGNOFF PASS (37)            (37)                                                         of cells, 51.93%
+power_1     wide_10 with clock leaves    not read   n/a      not read           not read   not read   full load 21.38 mW
+            at 0.25 ns (38)
+power_2     wide_10 with no slew         not read   n/a      not read           not read   not read   full load 22.08 mW
+            repair margin (38)
+power_3     power_1 and power_2 (38)     not read   n/a      not read           not read   not read   full load 21.38 mW
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -202,6 +237,24 @@ tracks in all. Hold is the worst of both corners.
 b15ff36: SIGNOFF PASS with the figures of signoff_10, DRC and LVS clean,
 recorded in `Release 2.0`_.
 
+(35) Sign-off's slack and electrical groups alone on the routed layout
+(``make signoff-slack``), worst over modes and corners; hold cells are the
+routed ``hold*`` cells. Runs grade_1 to wide_10 are releases 2.1 and 3.0,
+whose changes and figures stand in `Closure of the wide-swath derivative`_.
+
+(36) The whole run signoff_11 of both blocks, SIGNOFF PASS for each. The
+placed-design check of CI then found the reset trees' new buffers without
+supply connections at global placement, which later stages made, and the fix
+moved the layouts (grade_9, wide_10).
+
+(37) The whole run signoff_12 of both blocks with ``--record``, SIGNOFF PASS
+for each with DRC and LVS clean; its figures are those of runs/signoff.csv.
+The derivative's own full-load power, 21.28 mW against 20.30 mW, is a listed
+miss.
+
+(38) Trials of the derivative's full-load power on the layout of wide_10,
+each from the floorplan through the power runs in a build folder of its own.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -264,6 +317,7 @@ grade`_.
 .. _Release 1.2: release_3.rst
 .. _ECO of release 1.3: eco_2.rst
 .. _Closure of the 125 MHz speed grade: speed_grade.rst
+.. _Closure of the wide-swath derivative: wide_swath.rst
 .. _Sign-off of release 2.0: signoff_10.rst
 .. _Release 2.0: release_5.rst
 .. _Release 1.3: release_4.rst

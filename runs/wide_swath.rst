@@ -137,6 +137,12 @@ wide_7    as grade_7                                          +0.268     +0.011 
 grade_8   ECO upsizing or buffering each driver that          +0.445     +0.060     150         53.23%    pass
           OpenROAD's timer reads within 5% of the bound
 wide_8    as grade_8                                          +0.268     +0.011     99          51.93%    pass
+wide_9    the ECO keeps to the cells barred from use: a       +0.268     +0.011     99          51.93%    pass
+          buf_8 after a read-data flop in place of sdfrbpq_2
+          (signoff_11)
+grade_9   reset trees' buffers joined to the supplies at      +0.452     +0.062     174         53.24%    pass
+          once (signoff_12, release 2.1)
+wide_10   as grade_9 (signoff_12, release 3.0)                +0.268     +0.017     99          51.93%    pass
 ========  ==================================================  =========  =========  ==========  ========  =================
 
 What failed on the way, and why:
@@ -163,7 +169,84 @@ What failed on the way, and why:
   mutant runs rename the top by its text, found none, and caught no mutant.
   The name is written out for each block.
 
-7 Final figures
+* Run signoff_11 signed off grade_8 and wide_9, but CI's placed-design check
+  then found the reset trees' new buffers without supply connections at
+  global placement (later stages made them). Joining them at once moved the
+  layouts, and signoff_12 signed off grade_9 and wide_10.
+
+7 Full-load power of the derivative
+-----------------------------------
+
+The derivative's full load reads 21.28 mW against its limit of 20.30 mW
+(``make power BLOCK=mackay_emu_wide`` on wide_10, with the SPEF view;
+sign-off's own figure, 22.92 mW with 1.63 mW of SRAM, agrees). Per unit, on
+the same activity, against the grade's energy per cycle held at 10 ns (its
+8 ns figures times 0.8):
+
+====================  ==========  ============  ===========
+Unit                  Grade       Derivative    Difference
+====================  ==========  ============  ===========
+``u_fd_filter``       4.62 mW     5.47 mW       +0.85 mW
+unnamed logic         7.25 mW     7.78 mW       +0.53 mW
+clock tree            3.75 mW     3.99 mW       +0.24 mW
+``u_bank_writer``     0.92 mW     1.10 mW       +0.18 mW
+``u_readout``         1.10 mW     1.23 mW       +0.13 mW
+====================  ==========  ============  ===========
+
+The SRAM strips' figures hold the SRAMs and are left out. Three attempts, each
+laid out anew and measured, did not lower the full load: clock leaves aimed
+at 0.25 ns in place of 0.2 ns (power_1, 21.38 mW), slew repair with no margin
+(power_2, 22.08 mW, its tree grew) and both (power_3, 21.38 mW). The excess
+lies in the filter and the datapath at 10 ns on the derivative's workload run,
+not in the clock tree or repair, and no change of the layout that was tried
+reaches it. The miss stands in ``signoff/pending`` and the README; the best
+layout, wide_10, is kept.
+
+8 Final figures
 ---------------
 
-(Filled from the whole sign-off runs below.)
+The whole sign-off run signoff_12 (``make -j2 signoff SIGNOFF_FLAGS=--record``)
+gave SIGNOFF PASS for both blocks, 30 checks each, with DRC and LVS clean.
+Worst paths (sign-off's timing reports):
+
+====================  ==================================================  ==================================================
+Path                  Grade, release 2.1                                  Derivative, release 3.0
+====================  ==================================================  ==================================================
+Setup, func, slow     +0.452 ns, ``u_strip0.g_beam[2].u_sram.u_macro``    +0.268 ns, ``u_strip1.g_beam[0].u_sram.u_macro``
+                      ``/A_DOUT[5]`` to ``read_data[5]``                  ``/A_DOUT[55]`` to ``read_data[55]``
+Hold, func, fast      +0.062 ns, ``scan_in[4]`` to                        +0.017 ns, ``rx_tuser[1]`` to
+                      ``u_readout.mix_weight[2]/SCD``                     ``u_rx_gate.rx_beam[1]/D``
+Setup, shift, slow    +2.550 ns, ``u_cfg_cdc.transfer[239]`` to           +3.998 ns, ``u_cfg_cdc.transfer[501]`` to
+                      ``u_rx_gate.g_beam[1].seen_beam``                   ``u_rx_gate.g_beam[3].seen_beam``
+Worst transition      0.696 ns (bound 0.8 ns)                             0.49 ns at an SRAM input (bound 1.0 ns)
+====================  ==================================================  ==================================================
+
+``make read-stage`` on the same extraction: the read into the read-data
+registers has +0.452 ns (grade) and +0.267 ns (derivative), the transport out
+of them +0.834 and +0.927 ns, and hold at the SRAM inputs +0.419 and +0.085 ns
+at the fast corner (+1.004 and +0.236 ns at the slow one).
+
+``make clock-spread`` at the slow corner: the grade's 141 gated branches are
+clocked from 1.97 to 3.02 ns, at most 0.80 ns within one branch (the branches
+that hold read-data registers clocked ahead); the derivative's from 1.56 to
+2.44 ns, at most 0.41 ns within one. The clock's own branch reaches its 122
+sinks at 1.24 to 2.94 ns (grade) and 1.18 to 2.36 ns (derivative), 4 to 11 and
+4 to 9 levels.
+
+``make reset-report`` (recovery and removal of the reset trees, ns):
+
+==========  ======  =================================  =================================
+Mode        Corner  Grade: compute, fabric             Derivative: compute, fabric
+==========  ======  =================================  =================================
+func        slow    recovery +3.45, +5.64;             recovery +6.48, +6.39;
+                    removal +2.20, +1.86               removal +1.49, +1.28
+func        fast    recovery +6.04, +7.34;             recovery +8.39, +7.62;
+                    removal +0.79, +0.67               removal +0.56, +0.46
+shift       slow    recovery +5.28, +26.64             recovery +7.33, +27.39
+shift       fast    recovery +6.91, +28.34             recovery +8.90, +28.62
+==========  ======  =================================  =================================
+
+The compute reset reaches its 4,466 (grade) and 4,518 (derivative) clear pins
+through 6 to 8 and 5 to 8 buffers; shift mode times no removal on it, as
+``rst_n`` bypasses the synchronizer there. Other figures of both blocks stand
+in the README's table.
