@@ -12,7 +12,9 @@ Each release below is named by its commit, and each was signed off by its
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
 that commit, which gave SIGNOFF PASS and passed the project's own checks.
 Release 2.0, the 125 MHz speed grade of release 1.3, commit b15ff36, signed
-off by its release run release_5, is given in the README.
+off by its release run release_5, is given in its release record, and is
+rebuilt by ``make signoff`` in a clean clone of b15ff36. Releases 2.1 of the
+grade and 3.0, the wide-swath derivative, are given in the README.
 
 =======  =========  ===========  ==================================================  ====================
 Release  Commit     Run          Content                                             Rebuilt from
@@ -31,8 +33,8 @@ Release  Commit     Run          Content                                        
 -------------------------------
 
 The sign-off command's lock check compares a checkout with the files that are
-locked today: the testbench and model of release 1.3 and the limits of the
-125 MHz grade. The commits of earlier releases predate them, so an earlier
+locked today: the limits of the 100 MHz block, of the 125 MHz grade and of the
+wide-swath derivative. The commits of earlier releases predate them, so an earlier
 release signed off beside today's locked files fails that check. An earlier
 release is therefore rebuilt by ``make signoff`` in a clean clone of the
 commit that builds it, in a folder of its own with no locked files of today
