@@ -132,7 +132,7 @@ wide_5    as grade_5                                          +0.092     +0.049 
 grade_6   wires cut at 500 um before global routing           +0.248     +0.079     170         53.34%    8 pins, to 0.829
 wide_6    as grade_6 (1,076 buffers)                          +0.082     +0.067     295         52.03%    pass
 grade_7   slew repair 10% under; ECO of slew on OpenROAD's    +0.445     +0.060     150         53.23%    4 pins, to 0.849
-          extraction, repaired by laypnr's timer
+          extraction, repaired on the layout tool's timing
 wide_7    as grade_7                                          +0.268     +0.011     99          51.93%    pass
 grade_8   ECO upsizing or buffering each driver that          +0.445     +0.060     150         53.23%    pass
           OpenROAD's timer reads within 5% of the bound
