@@ -109,6 +109,9 @@ grade_9     whole sign-off signoff_12,   +0.452     0.000    +0.062 (37)        
             SIGNOFF PASS (37)            (37)                                                         of cells, 53.24%
 wide_10     whole sign-off signoff_12,   +0.268     0.000    +0.017 (37)        0 (37)     0 (37)     99 hold cells, 637,477 um2
             SIGNOFF PASS (37)            (37)                                                         of cells, 51.93%
+release_6   releases 2.1 and 3.0,        +0.452,    0.000    +0.062, +0.017     0 (39)     0 (39)     as grade_9 and wide_10
+            SIGNOFF PASS both (39)       +0.268                (39)
+            (39)
 power_1     wide_10 with clock leaves    not read   n/a      not read           not read   not read   full load 21.38 mW
             at 0.25 ns (38)
 power_2     wide_10 with no slew         not read   n/a      not read           not read   not read   full load 22.08 mW
@@ -252,6 +255,11 @@ for each with DRC and LVS clean; its figures are those of runs/signoff.csv.
 The derivative's own full-load power, 21.28 mW against 20.30 mW, is a listed
 miss.
 
+(39) ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit cbd4f3c: SIGNOFF PASS for both blocks with the figures of signoff_12
+and byte-identical DEFs, recorded in `Releases 2.1 and 3.0`_; the derivative's
+own power check failed on its listed miss.
+
 (38) Trials of the derivative's full-load power on the layout of wide_10,
 each from the floorplan through the power runs in a build folder of its own.
 
@@ -318,6 +326,7 @@ grade`_.
 .. _ECO of release 1.3: eco_2.rst
 .. _Closure of the 125 MHz speed grade: speed_grade.rst
 .. _Closure of the wide-swath derivative: wide_swath.rst
+.. _Releases 2.1 and 3.0: release_6.rst
 .. _Sign-off of release 2.0: signoff_10.rst
 .. _Release 2.0: release_5.rst
 .. _Release 1.3: release_4.rst
