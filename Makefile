@@ -534,6 +534,9 @@ CLK_PERIOD = $(or $(shell $(DESIGN_INFO) period clk),$(error $(DESIGN_FILE) give
 POWER_DIR  := $(CHECK_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
 POWER_RUNS := workload partial idle
 
+# Port activity of the three runs in release 3.0, which every run must repeat
+POWER_ACTIVITY := scripts/power_activity.json
+
 .PHONY: own-checks check-gating check-xprop check-xprop-rtl check-xprop-netlist \
         check-scan power
 
@@ -569,12 +572,14 @@ check-scan:
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	scripts/run_check.sh check_power $(POWER_DIR)/check_power.log 60 \
 	    python3 scripts/check_power.py $(POWER_DIR) --netlist $(CHECK_NETLIST) --spef "$(CHECK_SPEF)" \
-	    --def "$(CHECK_DEF)" --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW)
+	    --def "$(CHECK_DEF)" --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW) \
+	    --activity $(POWER_ACTIVITY) --block $(BLOCK)
 
-# Activity of one testbench run on the netlist, then its power. The VCD of the
-# full load takes over a gigabyte, so it is removed once read.
+# Activity of one testbench run on the netlist, then its power and the
+# activity at the DUT's ports over the same span. The VCD of the full load
+# takes over a gigabyte, so it is removed once read.
 $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) \
-                     scripts/power.tcl $(SDC_SOURCES) $(DESIGN_FILE)
+                     scripts/power.tcl scripts/port_activity.py $(SDC_SOURCES) $(DESIGN_FILE)
 	mkdir -p $(POWER_DIR)
 	test -f $(CHECK_NETLIST) || { echo "check_power: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
 	timeout 1800 $(call SIMULATE_GATES,mackay_emu_tb) $(PKG_FILE) $(CHECK_NETLIST) \
@@ -585,6 +590,8 @@ $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) \
 	POWER_SPEF="$(CHECK_SPEF)" POWER_DEF="$(CHECK_DEF)" POWER_SCOPE=mackay_emu_tb/dut POWER_REPORT=$(POWER_DIR)/$* \
 	PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 $(POWER_RUN) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
 	    || { echo "check_power: FAIL no power for the $* run (see $(POWER_DIR)/$*.power.log)"; exit 1; }
+	python3 scripts/port_activity.py $(POWER_DIR)/$*.vcd $(POWER_DIR)/$*.activity \
+	    || { echo "check_power: FAIL no port activity for the $* run"; exit 1; }
 	rm -f $(POWER_DIR)/$*.vcd
 
 # Full-load power split by kind of cell, by clock domain and by unit, with
@@ -636,12 +643,12 @@ stage-power: $(STAGE_DB)
 TEST_DIR := $(CHECK_DIR)/tests
 
 .PHONY: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
-        test-checks-power-period test-checks-views test-checks-view-budgets test-checks-spare-scan \
-        test-checks-spare-gating test-checks-spare-placed
+        test-checks-power-period test-checks-power-activity test-checks-views test-checks-view-budgets \
+        test-checks-spare-scan test-checks-spare-gating test-checks-spare-placed
 
 test-checks: test-checks-gating test-checks-xprop test-checks-scan test-checks-power test-checks-power-limit \
-             test-checks-power-period test-checks-views test-checks-view-budgets test-checks-spare-scan \
-             test-checks-spare-gating test-checks-spare-placed
+             test-checks-power-period test-checks-power-activity test-checks-views test-checks-view-budgets \
+             test-checks-spare-scan test-checks-spare-gating test-checks-spare-placed
 
 # The bad netlists are made from the synthesized netlist as it stands, so that
 # a test never starts synthesis.
@@ -733,8 +740,8 @@ test-checks-power: | $(SYNTH_NETLIST)
 # with the committed ones
 POWER_CASES := power_over_limit power_bench_10ns power_wide_over_limit power_wide_bench_8ns
 
-$(TEST_DIR)/power_cases: tests/cases/power_cases.py FORCE
-	python3 tests/cases/power_cases.py tests/cases/power_release_1_1 $@
+$(TEST_DIR)/power_cases: tests/cases/power_cases.py $(POWER_ACTIVITY) FORCE
+	python3 tests/cases/power_cases.py tests/cases/power_release_1_1 $@ --activity $(POWER_ACTIVITY)
 	for case in $(POWER_CASES); do diff -r tests/cases/$$case $@/$$case; done
 
 # For each block, a full load over its limit (release 1.1's energy per cycle
@@ -753,14 +760,47 @@ POWER_PERIOD_TEXT_mackay_emu_wide := FAIL workload: clk at 8.000 ns in the activ
 test-checks-power-limit: $(TEST_DIR)/power_cases
 	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power_limit.log \
 	    python3 scripts/check_power.py tests/cases/$(POWER_OVER_CASE_$(BLOCK)) --netlist release_1.1 \
-	    --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW)
+	    --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW) --activity $(POWER_ACTIVITY) --block $(BLOCK)
 	grep -q "$(POWER_OVER_TEXT_$(BLOCK))" $(TEST_DIR)/power_limit.log
 
 test-checks-power-period: $(TEST_DIR)/power_cases
 	tests/cases/expect_fail.sh check_power $(TEST_DIR)/power_period.log \
 	    python3 scripts/check_power.py tests/cases/$(POWER_PERIOD_CASE_$(BLOCK)) --netlist release_1.1 \
-	    --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW)
+	    --design $(DESIGN_FILE) --limit-mw $(POWER_LIMIT_MW) --activity $(POWER_ACTIVITY) --block $(BLOCK)
 	grep -q "$(POWER_PERIOD_TEXT_$(BLOCK))" $(TEST_DIR)/power_period.log
+
+# Port activity of a full-load run, on small VCDs written by
+# tests/cases/activity_vcd.py: release 3.0's activity of the block, the same
+# run with 2,000 quiet cycles added at its end, and three files that the
+# reader must refuse (no rx_tvalid, no span of time, a value that is no logic
+# level). The first two stand in the block's over-limit case, so the first
+# must pass the activity and fail on the full load, and the second must fail
+# on the activity.
+ACTIVITY_TEST := $(TEST_DIR)/power_activity
+ACTIVITY_RUN   = python3 scripts/check_power.py $(ACTIVITY_TEST)/$(1) --netlist release_1.1 --design $(DESIGN_FILE) \
+                 --limit-mw $(POWER_LIMIT_MW) --activity $(POWER_ACTIVITY) --block $(BLOCK)
+
+test-checks-power-activity:
+	rm -rf $(ACTIVITY_TEST) && mkdir -p $(ACTIVITY_TEST)
+	for form in same quiet no-valid empty garbled; do \
+	    python3 tests/cases/activity_vcd.py $(POWER_ACTIVITY) $(BLOCK) workload $(ACTIVITY_TEST)/$$form.vcd \
+	        --form $$form; \
+	done
+	for form in same quiet; do \
+	    python3 scripts/port_activity.py $(ACTIVITY_TEST)/$$form.vcd $(ACTIVITY_TEST)/$$form.activity; \
+	    cp -r tests/cases/$(POWER_OVER_CASE_$(BLOCK)) $(ACTIVITY_TEST)/$$form; \
+	    cp $(ACTIVITY_TEST)/$$form.activity $(ACTIVITY_TEST)/$$form/workload.activity; \
+	done
+	tests/cases/expect_fail.sh check_power $(ACTIVITY_TEST)/same.log $(call ACTIVITY_RUN,same)
+	grep -q "^activity: workload .*(as release 3.0)" $(ACTIVITY_TEST)/same.log
+	grep -q "$(POWER_OVER_TEXT_$(BLOCK))" $(ACTIVITY_TEST)/same.log
+	tests/cases/expect_fail.sh check_power $(ACTIVITY_TEST)/quiet.log $(call ACTIVITY_RUN,quiet)
+	grep -q "FAIL workload: port activity" $(ACTIVITY_TEST)/quiet.log
+	for form in no-valid empty garbled; do \
+	    tests/cases/expect_fail.sh port_activity $(ACTIVITY_TEST)/$$form.log \
+	        python3 scripts/port_activity.py $(ACTIVITY_TEST)/$$form.vcd $(ACTIVITY_TEST)/$$form.activity; \
+	    test ! -e $(ACTIVITY_TEST)/$$form.activity; \
+	done
 
 # A grid plan whose TopMetal1 pitch differs from the routed straps
 test-checks-views: $(VIEWS)

@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -12,6 +13,8 @@ RUNS = ("workload", "partial", "idle")
 LIMITS = {"partial": 40.0, "idle": 15.0}
 
 MIN_ANNOTATED = 95.0
+
+ACTIVITY = ("clk_cycles", "samples", "data_toggles", "toggle_rate")
 
 
 def verdict(passed, text):
@@ -55,6 +58,25 @@ def annotated_pct(report):
     return 100.0 * (pins - counts["unannotated"]) / pins
 
 
+# Port activity of a run as scripts/port_activity.py records it
+def port_activity(path):
+    figures = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and fields[0] in ACTIVITY:
+                figures[fields[0]] = float(fields[1]) if fields[0] == "toggle_rate" else int(fields[1])
+    missing = [name for name in ACTIVITY if name not in figures]
+    if missing:
+        raise ValueError(f"{path} gives no {', '.join(missing)}")
+    return figures
+
+
+def activity_text(figures):
+    return (f"{figures['clk_cycles']} clk cycles, {figures['samples']} samples accepted, "
+            f"rx_tdata toggle rate {figures['toggle_rate']:.6f}")
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("report_dir")
 parser.add_argument("--netlist", required=True)
@@ -62,6 +84,8 @@ parser.add_argument("--spef", default="")
 parser.add_argument("--def", dest="layout", default="")
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--limit-mw", type=float, required=True, help="full-load limit of the block")
+parser.add_argument("--activity", default="scripts/power_activity.json", help="port activity of release 3.0")
+parser.add_argument("--block", default=os.environ.get("BLOCK", ""))
 arguments = parser.parse_args()
 
 power = {}
@@ -86,6 +110,33 @@ try:
         sram[run] = macro_mw(report)
 except (OSError, ValueError, KeyError, IndexError, TypeError) as problem:
     verdict(False, f"cannot read the power reports or {arguments.design}: {problem}")
+
+# Port activity against release 3.0
+# Quiet cycles or slower data added to a run lower the figure with no change
+# to the design, so every run must drive the ports exactly as in release 3.0.
+changed = []
+try:
+    with open(arguments.activity) as file:
+        reference = json.load(file)
+    if arguments.block not in reference:
+        verdict(False, f"{arguments.activity} holds no port activity for block '{arguments.block}'")
+    for run in RUNS:
+        if run not in reference[arguments.block]:
+            verdict(False, f"{arguments.activity} holds no port activity of the {run} run of {arguments.block}")
+        expected = {name: reference[arguments.block][run][name] for name in ACTIVITY}
+        measured = port_activity(f"{arguments.report_dir}/{run}.activity")
+        same = all(measured[name] == expected[name] for name in ACTIVITY[:3]) \
+            and abs(measured["toggle_rate"] - expected["toggle_rate"]) < 5e-7
+        print(f"activity: {run:<9} {measured['clk_cycles']:6d} clk cycles  {measured['samples']:6d} samples accepted  "
+              f"{measured['toggle_rate']:.6f} toggles per rx_tdata bit per cycle  "
+              f"({'as release 3.0' if same else 'differs from release 3.0'})")
+        if not same:
+            changed.append(f"{run}: port activity {activity_text(measured)}, "
+                           f"release 3.0 had {activity_text(expected)}")
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as problem:
+    verdict(False, f"cannot read the port activity or {arguments.activity}: {problem}")
+if changed:
+    verdict(False, changed[0])
 
 if power["workload"] <= 0.0:
     verdict(False, f"full load gives {power['workload']:.3f} mW")

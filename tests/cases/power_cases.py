@@ -5,7 +5,9 @@
 
 # Writes the cases power_over_limit and power_bench_10ns of the grade and
 # power_wide_over_limit and power_wide_bench_8ns of the derivative, which are
-# committed in tests/cases beside this generator.
+# committed in tests/cases beside this generator. Each case carries its
+# block's port activity of release 3.0, so that the power check fails on the
+# case's own fault and not on the activity.
 
 import argparse
 import json
@@ -17,6 +19,11 @@ RUNS = ("workload", "partial", "idle")
 SOURCE_NS = 10.0
 GRADE_NS = 8.0
 HCLK_NS = 20.0
+
+ACTIVITY = (("clk_cycles", "rising edges of clk"),
+            ("samples", "rising edges of clk with rx_tvalid and rst_n at 1"),
+            ("data_toggles", "changes between 0 and 1 of the 32 rx_tdata bits"),
+            ("toggle_rate", "toggles per rx_tdata bit per clk cycle"))
 
 RULE = ".. " + "=" * 76
 SOURCE = ("Written by ``tests/cases/power_cases.py`` from the power reports of release 1.1 in "
@@ -36,10 +43,22 @@ WIDE_BENCH_8NS = ("The reports are those of power_over_limit, release 1.1's ener
                   "clk at 10 ns in the constraints but at 8 ns in the activity, as when the derivative's power "
                   "runs take the grade's period. The power check must fail on the period.")
 
+ACTIVITY_TEXT = (" The port activity of each run (``.activity``) is that of release 3.0 of the {block}, "
+                 "from ``scripts/power_activity.json``.")
+
 
 def write_readme(path, title, body):
     with open(path, "w") as file:
         file.write("\n".join([RULE, f".. README.rst : {title}", RULE, "", textwrap.fill(SOURCE + body, 78), ""]))
+
+
+def write_activity(path, reference, figures):
+    lines = [f"# port activity of release 3.0 from {reference}"]
+    for name, meaning in ACTIVITY:
+        value = f"{figures[name]:.6f}" if name == "toggle_rate" else str(figures[name])
+        lines.append(f"{name:<14} {value:<12} {meaning}")
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
 
 
 def write_report(path, groups):
@@ -68,7 +87,11 @@ def standard_cell_mw(groups):
 parser = argparse.ArgumentParser()
 parser.add_argument("source", help="folder of release 1.1's reports")
 parser.add_argument("out", help="folder that receives the cases")
+parser.add_argument("--activity", default="scripts/power_activity.json", help="port activity of release 3.0")
 arguments = parser.parse_args()
+
+with open(arguments.activity) as file:
+    activity = json.load(file)
 
 scale = SOURCE_NS / GRADE_NS
 over_limit = os.path.join(arguments.out, "power_over_limit")
@@ -112,10 +135,19 @@ for run in RUNS:
         with open(f"{source}.json") as file:
             wide_full_load = standard_cell_mw(json.load(file))
 
+# Port activity of release 3.0
+for folders, block in (((over_limit, bench_10ns), "mackay_emu_125"),
+                       ((wide_over_limit, wide_bench_8ns), "mackay_emu_wide")):
+    for folder in folders:
+        for run in RUNS:
+            write_activity(os.path.join(folder, f"{run}.activity"), arguments.activity, activity[block][run])
+
+grade = ACTIVITY_TEXT.format(block="grade")
+wide = ACTIVITY_TEXT.format(block="derivative")
 write_readme(os.path.join(over_limit, "README.rst"), "release 1.1's power at 8 ns, over the limit",
-             OVER_LIMIT.format(full_load=full_load))
-write_readme(os.path.join(bench_10ns, "README.rst"), "release 1.1's power with activity at 10 ns", BENCH_10NS)
+             OVER_LIMIT.format(full_load=full_load) + grade)
+write_readme(os.path.join(bench_10ns, "README.rst"), "release 1.1's power with activity at 10 ns", BENCH_10NS + grade)
 write_readme(os.path.join(wide_over_limit, "README.rst"), "release 1.1's power at 10 ns, over the derivative's limit",
-             WIDE_OVER_LIMIT.format(full_load=wide_full_load))
+             WIDE_OVER_LIMIT.format(full_load=wide_full_load) + wide)
 write_readme(os.path.join(wide_bench_8ns, "README.rst"), "release 1.1's power at 8 ns under 10 ns constraints",
-             WIDE_BENCH_8NS)
+             WIDE_BENCH_8NS + wide)
