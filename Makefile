@@ -596,28 +596,27 @@ $(POWER_DIR)/%.json: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) \
 
 # Full-load power split by kind of cell, by clock domain and by unit, with
 # each unit's cells, area, net capacitance and toggles (runs/wide_power.rst).
-# The full-load run is made again on the netlist and its activity kept, since
-# the power check removes its own.
+# The full-load run is made again on the netlist, and its VCD is removed once
+# read, as the power check's own.
 SPLIT_DIR := $(BUILD)/power_split/$(subst /,_,$(basename $(CHECK_NETLIST)))
 
 .PHONY: power-split
 
 power-split: $(SPLIT_DIR)/split.txt
 
-$(SPLIT_DIR)/workload.vcd: $(wildcard $(CHECK_NETLIST)) $(BENCH_FILES) $(DESIGN_FILE)
+$(SPLIT_DIR)/split.txt: $(wildcard $(CHECK_NETLIST)) $(CHECK_SPEF) $(BENCH_FILES) $(DESIGN_FILE) $(FUNC_SDC) \
+                        scripts/power_split.tcl scripts/power_split.py
 	mkdir -p $(SPLIT_DIR)
 	test -f $(CHECK_NETLIST) || { echo "power_split: FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
 	timeout 1800 $(call SIMULATE_GATES,mackay_emu_tb) $(PKG_FILE) $(CHECK_NETLIST) \
-	    $(BENCH_FILES) $(KIT_MODELS) +test=workload +period_ns=$(CLK_PERIOD) $(call SIM_VCD,$@.new) \
+	    $(BENCH_FILES) $(KIT_MODELS) +test=workload +period_ns=$(CLK_PERIOD) $(call SIM_VCD,$(SPLIT_DIR)/workload.vcd) \
 	    > $(SPLIT_DIR)/workload.sim.log 2>&1 && grep -q '^BENCH PASS' $(SPLIT_DIR)/workload.sim.log \
-	    || { echo "power_split: FAIL the workload run did not pass on the netlist"; exit 1; }
-	mv $@.new $@
-
-$(SPLIT_DIR)/split.txt: $(SPLIT_DIR)/workload.vcd $(CHECK_SPEF) scripts/power_split.tcl scripts/power_split.py $(FUNC_SDC)
-	POWER_NETLIST=$(CHECK_NETLIST) POWER_VCD=$< POWER_SDC=$(FUNC_SDC) POWER_SPEF="$(CHECK_SPEF)" \
+	    || { rm -f $(SPLIT_DIR)/workload.vcd; echo "power_split: FAIL the workload run did not pass on the netlist"; exit 1; }
+	POWER_NETLIST=$(CHECK_NETLIST) POWER_VCD=$(SPLIT_DIR)/workload.vcd POWER_SDC=$(FUNC_SDC) POWER_SPEF="$(CHECK_SPEF)" \
 	POWER_DEF="$(CHECK_DEF)" POWER_SCOPE=mackay_emu_tb/dut SPLIT_DATA=$(SPLIT_DIR)/data PLATFORM_DIR=$(PLATFORM_DIR) \
 	    timeout 1800 $(POWER_RUN) scripts/power_split.tcl > $(SPLIT_DIR)/power_split.log 2>&1 \
-	    || { echo "power_split: FAIL no split (see $(SPLIT_DIR)/power_split.log)"; exit 1; }
+	    || { rm -f $(SPLIT_DIR)/workload.vcd; echo "power_split: FAIL no split (see $(SPLIT_DIR)/power_split.log)"; exit 1; }
+	rm -f $(SPLIT_DIR)/workload.vcd
 	python3 scripts/power_split.py $(SPLIT_DIR)/data --period $(CLK_PERIOD) --json $(SPLIT_DIR)/split.json > $@.new
 	mv $@.new $@
 

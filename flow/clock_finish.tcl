@@ -39,6 +39,61 @@ foreach port [$block getBTerms] {
 }
 puts "clock_finish: $added output buffers added, $held output buffers held"
 
+# Leaves and gate roots of the tree
+# A block may have the leaves of the tree, and the buffers behind its clock
+# gates, resized to the smallest of a list of cells that keeps their loads
+# within a slew aim at the slow corner. The tree builder sizes these up to
+# even out a tight skew bound, and a leaf of sg13g2_buf_8 spends about twice
+# the internal energy of a buf_4 on each clock edge. Resizing after the build
+# keeps the trunk, and so the latency and the hold that it costs.
+proc sink_slew {inst} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+if {[info exists ::env(CLOCK_LEAF_CELLS)] && $::env(CLOCK_LEAF_CELLS) ne ""} {
+    set aim $::env(CLOCK_LEAF_SLEW)
+    set resized [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_buf_(\d+)$} $master - drive]} {
+            continue
+        }
+        set sinks_only 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK A_CLK}} {
+                set sinks_only 0
+                break
+            }
+        }
+        set gated 0
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+                set gated 1
+            }
+        }
+        if {!$sinks_only && !$gated} {
+            continue
+        }
+        foreach cell $::env(CLOCK_LEAF_CELLS) {
+            regexp {_(\d+)$} $cell - size
+            if {$size >= $drive} {
+                break
+            }
+            replace_cell [get_cells [$inst getName]] $cell
+            if {[sink_slew $inst] <= $aim} {
+                dict incr resized $cell
+                break
+            }
+            replace_cell [get_cells [$inst getName]] $master
+        }
+    }
+    puts "clock_finish: clock tree leaves and gate roots resized within [expr {1000 * $aim}] ps: $resized"
+}
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement

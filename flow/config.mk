@@ -99,11 +99,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/reset_tree.tcl
 # routing fell from 919 cells to 134. A skew bound of 0.1 ns in place of 0.2
 # took the routed hold cells from 523 to about 300 in the grade and from 601
 # to about 270 in the derivative, whose trees had spread to 222 ps.
+# A block's settings may build its tree from other cells or skew bound, and
+# may have its leaves resized after the build (clock_finish.tcl).
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
 export READ_CLOCK_LEAD
-export CTS_ARGS    = -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 \
-                     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-                     -root_buf sg13g2_buf_16 $(CTS_TOOL_ARGS)
+CTS_SKEW         ?= 0.1
+CTS_BUFFERS      ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFERS ?= sg13g2_buf_16
+CTS_LEAF_BUFFERS ?=
+export CLOCK_LEAF_CELLS ?=
+export CLOCK_LEAF_SLEW  ?= 0.2
+export CTS_ARGS    = -sink_clustering_size 8 -max_skew $(CTS_SKEW) -max_slew 0.2 \
+                     -buf_list {$(CTS_BUFFERS)} -root_buf {$(CTS_ROOT_BUFFERS)} \
+                     $(if $(CTS_LEAF_BUFFERS),-sink_clustering_buffer {$(CTS_LEAF_BUFFERS)}) $(CTS_TOOL_ARGS)
 
 # Repair drives a long load from a flop through a buffer rather than the 2x
 # scan flop, which spends about 40% more energy on each change of its output

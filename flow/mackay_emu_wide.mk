@@ -27,6 +27,20 @@ SRAM_CLOCK_LEAD := 0.8
 READ_CLOCK_LEAD := 0.4
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The grade's tree left the derivative 1.38 mW over release 1.3 at full
+# load, most of it the internal power of 732 sg13g2_buf_8 leaves and 94
+# buf_16 buffers behind the clock gates (runs/wide_power.rst). A tree built
+# of cells up to buf_4 with a 0.2 ns skew bound cut that by 0.65 mW but took
+# 1,237 hold cells, so the trunk stays as built, and the leaves and the
+# buffers behind the gates are resized to the smallest cell that keeps their
+# loads within the tree's slew aim.
+CLOCK_LEAF_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CLOCK_LEAF_SLEW  := 0.2
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
