@@ -23,7 +23,10 @@ review of the plan of release 2.0, the 125 MHz speed grade of release 1.3,
 against the requirements, the specification and the project found five more
 (H14 to H18). A review of release 2.0 as built found five more (H19 to H23),
 and a review of the plan of release 3.0, the wide-swath derivative built beside
-the grade from one tree, found two (H24, H25). The
+the grade from one tree, found two (H24, H25). A review of release 3.0 found
+two more in the derivative's power miss (H26, H27), and a review of the plan
+of release 3.1, which brings that figure within its target, found five (H28
+to H32). The
 table below gives each failing case, its severity, the fix and the bench run,
 assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -187,4 +190,29 @@ H25     The release bars allow nothing open, so a listed miss or   serious   A b
         a ``tool:`` row could never give SIGNOFF OPEN under them.            block with listed rows is run without them and must give      record of release 3.0)
                                                                              SIGNOFF OPEN with only those rows open, and the README says
                                                                              which block is not signed off and why.
+H26     The derivative's power miss of release 3.0 rested on       serious   The full load is split by kind of cell, domain and unit       power split of wide_10 against release 1.3
+        three layouts that changed only the leaf slew aim and the            against release 1.3 and the grade: the tree's cells stood     and grade_9; attempts power_4 and wide_11,
+        slew repair's margin. The tree's buffers, root and lead              1.38 mW over release 1.3's. The derivative's leaves and the   routed and measured (wide power record,
+        build, about 1.1 mW over release 1.3's tree, were never              buffers behind its clock gates are resized after the build    sections 1 and 3); ``make power``: 20.18
+        tried.                                                               to the smallest cell within the tree's slew aim.              mW
+H27     The per-unit comparison counted only cells named by unit   serious   Every cell is counted by kind, the ``hclk`` domain is kept    ``make power-split`` and
+        and scaled the grade by 0.8 with ``hclk`` in it, so it               apart at its own 50 MHz, and logic is attributed to units by  ``scripts/power_compare.py`` (wide power
+        hid where the logic's power goes.                                    its fan-out.                                                  record, section 1)
+H28     A split by name cannot show the datapath, since most       serious   Logic takes the unit of its nearest fan-out registers, SRAM   wide power record, section 1 (rule and
+        logic cells carry no unit's name.                                    pins or ports, by majority one level nearer. Tree, repair,    tables)
+                                                                             hold and reset buffers stay apart by kind.
+H29     A comparison with the grade alone hides the tree that      serious   Release 1.3, the same function at 10 ns and the basis of the  rebuild of ec615f4 (19.66 mW) and its
+        both blocks of release 2.x carry.                                    target, is rebuilt and split as the second reference. The     split (wide power record, section 1)
+                                                                             grade's own run also toggles its datapath 13 to 17% less per
+                                                                             cycle.
+H30     The estimate's offset from the routed figure moves with    minor     The offset of wide_10's own clock-tree database is split by   ``make stage-power`` and the split of
+        the tree and the placement.                                          kind (1.12 mW in the tree's switching power). Tree changes    wide_10's clock-tree database; attempts
+                                                                             are judged on the internal power, which agrees, and every     power_4 and wide_11 (wide power record,
+                                                                             attempt is routed and measured.                               sections 2 and 3)
+H31     The figure could be lowered by changing the workload run   serious   The testbench and model are locked, and each power record     ``make test-checks-power-activity``: the
+        or the span that power prices.                                       prints the run's clk cycles, samples accepted and input       run with 2,000 quiet cycles added fails
+                                                                             toggle rate, read from its activity file. The power check     the power check
+                                                                             fails where they differ from release 3.0's.
+H32     A routing gate on the estimate would leave the miss with   minor     Every aimed attempt is routed and measured, whatever its      wide power record, section 3; run table
+        no routed layout but wide_10.                                        estimate, and the best routed database is kept.               (power_4, wide_11)
 ======  =========================================================  ========  ============================================================  ==========================================

@@ -117,6 +117,11 @@ power_1     wide_10 with clock leaves    not read   n/a      not read           
 power_2     wide_10 with no slew         not read   n/a      not read           not read   not read   full load 22.08 mW
             repair margin (38)
 power_3     power_1 and power_2 (38)     not read   n/a      not read           not read   not read   full load 21.38 mW
+power_4     derivative's tree of cells   not read   n/a      not read           not read   not read   full load 20.78 mW, 1,237
+            up to buf_4 (40)                                                                          hold cells
+wide_11     leaves and gate roots        +0.461     0.000    +0.049 (41)        not read   not read   full load 20.18 mW, 210 hold
+            resized (40), slack and      (41)                                                         cells
+            electrical
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -263,6 +268,14 @@ own power check failed on its listed miss.
 (38) Trials of the derivative's full-load power on the layout of wide_10,
 each from the floorplan through the power runs in a build folder of its own.
 
+(40) The two aimed attempts of release 3.1 at the derivative's full-load
+power, each from synthesis through the power runs in a build folder of its
+own, recorded in `Full-load power of the wide-swath derivative`_ with the
+trials at the clock-tree stage that led to them. power_4 is not kept.
+
+(41) Sign-off's slack and electrical groups alone on the routed layout
+(``make signoff-slack``), worst over modes and corners.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -327,6 +340,7 @@ grade`_.
 .. _Closure of the 125 MHz speed grade: speed_grade.rst
 .. _Closure of the wide-swath derivative: wide_swath.rst
 .. _Releases 2.1 and 3.0: release_6.rst
+.. _Full-load power of the wide-swath derivative: wide_power.rst
 .. _Sign-off of release 2.0: signoff_10.rst
 .. _Release 2.0: release_5.rst
 .. _Release 1.3: release_4.rst

@@ -166,8 +166,9 @@ Each difference over 0.1 mW, and its cause:
   activity. Cells, area and capacitance of these units agree within 3% (but
   for the strips' read-data wire, below), while the grade's own full-load run
   toggles their nets 13 to 17% less per cycle (the filter 0.253 against 0.295,
-  the bank writer 0.231 against 0.264, the readout 0.083 against 0.094). The
-  derivative's run toggles them as release 1.3's does. The grade's energy per
+  the bank writer 0.231 against 0.264, the readout 0.083 against 0.094), at
+  the same input toggle rate (0.436 per ``rx_tdata`` bit and cycle in both
+  runs). The derivative's run toggles them as release 1.3's does. The grade's energy per
   cycle is therefore no yardstick for the derivative's datapath.
 * Against grade_9, the strips' named registers also drive 27.8 against 17.2
   pF of wire (wire: the read-data transport across the larger die), and the
@@ -190,6 +191,80 @@ read 1.12 mW under routed (2.865 against 3.988 mW). Nearly all of that is
 the switching power of the tree's nets, 0.879 against 1.966 mW, which rests
 on the estimated wires, while the tree's internal power agrees within
 0.04 mW (1.985 against 2.021 mW). The flops read 0.12 mW over, and every
-other kind within 0.07 mW. The offset may therefore be applied only to changes that
-leave the tree and the placement as they are. Every attempt below is routed
-and measured whatever its estimate.
+other kind within 0.07 mW. The offset may therefore be applied only to
+changes that leave the tree and the placement as they are. Changes to the
+tree's cells were judged on the estimate's internal power, which agrees, and
+every attempt was routed and measured whatever its estimate.
+
+3 Attempts
+----------
+
+Both attempts aim at the one cause that section 1 shows over 0.1 mW: the
+clock tree's cells. The tree builder was first tried at the clock-tree stage
+(trials e1 to e14, each from wide_10's placement, estimated wires, standard
+cells only) to see how it picks them:
+
+=======  ====================================================  ===========  ==================
+Trial    Tree settings                                         Estimate     Hold cells
+=======  ====================================================  ===========  ==================
+wide_10  grade's: cells to buf_8, buf_16 roots, skew 0.1 ns    20.28 mW     59 tree, 40 route
+e1       leaves limited to buf_1 to buf_4                      20.08 mW     85 at the tree
+e4       e1 at skew 0.2 ns, roots by load up to buf_16         19.78 mW     68 at the tree
+e6       e4 with branches up to buf_4                          19.68 mW     80 at the tree
+e9       skew 0.1 ns, buf_4 leaves picked by the builder       20.18 mW     207 at global route
+e11      e9 at a placement density of 0.80 in place of 0.60    20.38 mW     263 at global route
+e12      grade's tree, leaves resized to buf_4 after the       19.58 mW     173 at global route
+         build
+e13      as e12 with buf_2 leaves                              not read     584 at global route
+e14      grade's tree, leaves and gate roots resized to the    19.18 mW     210 at global route
+         smallest of buf_2, buf_4, buf_8 within 0.2 ns
+=======  ====================================================  ===========  ==================
+
+Limiting the builder's leaves made it add branches and balancing buffers
+(1,495 in place of 906 in e1), and a weaker trunk lengthened the latency
+from 1.6 to 2.6 ns to 2.5 to 3.5 ns, so that the 5% derates cost hold. A
+denser placement shortened the global routes by only 2% (3.66 against 3.74
+m), since the long transport and SRAM nets do not move, and repair added
+more than the wire saved. Resizing the leaves after the build keeps the
+trunk, its latency and its hold.
+
+============================  =======================  =======================
+Figure (routed, SPEF view)    Attempt 1 (power_4)      Attempt 2 (wide_11)
+============================  =======================  =======================
+Settings                      e6: builder's tree of    e14: grade's tree, then
+                              cells up to buf_4,       813 leaves to buf_2,
+                              skew bound 0.2 ns        110 to buf_4, 10 gate
+                                                       roots to buf_8
+Estimate at the tree stage    19.68 mW                 19.18 mW
+Full load                     20.78 mW                 **20.18 mW**
+Clock-tree buffers, ``clk``   3.190 mW (-0.573)        2.744 mW (-1.018)
+Clock-tree buffers, ``hclk``  0.145 mW (-0.081)        0.174 mW (-0.051)
+Hold buffers                  0.151 mW (+0.127)        0.040 mW (+0.016)
+Repair buffers                +0.060 mW                +0.040 mW
+Routed hold cells             1,237                    210
+Worst clock-pin slew          161 ps (typical, at a    117 ps
+                              clock gate)
+Result                        not kept: hold cells     kept
+                              and clock-pin slew
+============================  =======================  =======================
+
+Differences are from wide_10; every other kind moved by less than 0.02 mW.
+The worst clock-pin slews above come from a plain timing run of the routed
+netlist and SPEF at the typical corner, not from sign-off. The hold cells of
+attempt 1 sat on scan inputs (468), on data inputs (244) and in chains
+between them, where the later branches of the weaker tree met the 5% derates.
+
+4 Result
+--------
+
+Attempt 2 is release 3.1 of the derivative. Its full load is 20.18 mW against
+20.30 mW, idle 2.22 mW (11.0%) and partial load 6.04 mW (29.9%), with the
+three runs' port activity as release 3.0's. Against release 1.3 at the same
+10 ns (split again for this comparison), the standard cells stand 0.53 mW
+higher: the clock-tree buffers 0.26 mW in ``clk`` (2.744 against 2.484 mW,
+with leaves equal to release 1.3's, 1.473 against 1.469 mW), the repair
+buffers 0.13 mW (2.993 against 2.861 mW), and every other kind less than
+0.08 mW. The margin of 0.12 mW is thin: a change of the
+derivative's layout must be measured again before it is kept. Sign-off's
+slack and electrical groups on the routed layout gave setup +0.461 ns and
+hold +0.049 ns.
