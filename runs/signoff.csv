@@ -50,16 +50,16 @@ mackay_emu_125,wire_length_um,3.22423e+06
 mackay_emu_wide,bench_bins_per_kcycle,1000
 mackay_emu_wide,bench_samples_per_kcycle,1000
 mackay_emu_wide,bench_strobe_to_bin_cycles,12
-mackay_emu_wide,cell_area_um2,637477
+mackay_emu_wide,cell_area_um2,624879
 mackay_emu_wide,core_area_um2,8.80193e+06
 mackay_emu_wide,die_area_um2,8.94291e+06
 mackay_emu_wide,excepted_endpoints,11436
 mackay_emu_wide,exceptions,14
-mackay_emu_wide,hold_slack_ns,0.01732
+mackay_emu_wide,hold_slack_ns,0.048989
 mackay_emu_wide,max_delays_ns,10
 mackay_emu_wide,period_ns,10
-mackay_emu_wide,power_mw,22.92
-mackay_emu_wide,setup_slack_ns,0.267962
+mackay_emu_wide,power_mw,21.8152
+mackay_emu_wide,setup_slack_ns,0.460529
 mackay_emu_wide,synth_cells,24438
 mackay_emu_wide,timed_endpoints,35580
-mackay_emu_wide,wire_length_um,3.02817e+06
+mackay_emu_wide,wire_length_um,3.05138e+06
