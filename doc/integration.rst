@@ -9,9 +9,12 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-Release 3.0 delivers two hard macros, each under its own cell name so that one
+Release 3.1 delivers two hard macros, each under its own cell name so that one
 library can hold both: ``mackay_emu``, release 2.1 of the 125 MHz grade, and
-``mackay_emu_wide``, the wide-swath derivative MACKAY-EMU-W. ``make views``
+``mackay_emu_wide``, release 3.1 of the wide-swath derivative MACKAY-EMU-W.
+Release 3.1 of the derivative keeps the function, netlist source, outline and
+pins of release 3.0 and rebuilds its clock tree's leaves for power, so its
+netlist, DEF, GDS, SPEF and timing views are its own. ``make views``
 builds every view of one block from the repository into
 ``build/BLOCK/final/``, where BLOCK is ``mackay_emu_125`` (the default) or
 ``mackay_emu_wide`` as given on the command line (``make views
@@ -80,7 +83,7 @@ blocks for the chip.
 =================================  ========================  ========================
 Item                               ``mackay_emu``            ``mackay_emu_wide``
 =================================  ========================  ========================
-Release                            2.1                       3.0
+Release                            2.1                       3.1
 ``clk`` at the slow corner         125 MHz (8 ns)            100 MHz (10 ns)
 Bins per beam and PRI              2,048                     4,096
 SRAMs                              eight 1024 x 64           eight 2048 x 64
@@ -146,8 +149,9 @@ The grade has 60 VDD and 61 VSS straps on TopMetal1, the derivative 53 VDD and
 The static IR-drop limit of 2% per rail holds for the block's own grid, fed
 on its TopMetal1 straps. Release 2.0 of the grade dropped 0.037% (0.44 mV) on
 VDD and 0.032% (0.39 mV) on VSS. Release 2.1 drops 0.035% (0.42 mV) on
-VDD and 0.040% (0.48 mV) on VSS, the derivative 0.028% (0.33 mV) and 0.042%
-(0.50 mV), from the whole sign-off run signoff_12. The chip's grid down to those straps adds its own
+VDD and 0.040% (0.48 mV) on VSS (whole sign-off run signoff_12), release 3.1
+of the derivative 0.026% (0.31 mV) and 0.041% (0.49 mV) (run signoff_13).
+The chip's grid down to those straps adds its own
 drop, so the chip must budget the two together.
 
 The standard-cell area carries groups of spare cells for a later change in
@@ -301,10 +305,17 @@ the same runs, and recorded beside these figures.
 ============  ==================  ========================  =========================
 Load          Testbench run       Grade, at 8 ns            Derivative, at 10 ns
 ============  ==================  ========================  =========================
-Full load     ``test=workload``   see runs/runs.rst         see runs/wide_swath.rst
-Partial load  ``test=partial``    see runs/runs.rst         see runs/wide_swath.rst
-Idle          ``test=idle``       see runs/runs.rst         see runs/wide_swath.rst
+Full load     ``test=workload``   23.93 mW                  20.18 mW
+Partial load  ``test=partial``    7.38 mW (30.8%)           6.04 mW (29.9%)
+Idle          ``test=idle``       3.22 mW (13.5%)           2.22 mW (11.0%)
+SRAMs, full   ``test=workload``   1.170 mW (estimate)       1.620 mW (estimate)
 ============  ==================  ========================  =========================
+
+The grade's figures are those of release 2.1 (run signoff_12), the
+derivative's those of release 3.1 (run wide_11, whose layout the sign-off
+run of release 3.1 rebuilds byte for byte). Each power record also holds the
+run's clk cycles, samples accepted and input toggle rate, which must equal
+those of release 3.0.
 
 The limits are 25.4 mW at full load in the grade and 20.30 mW in the
 derivative, and in both 40% (partial load) and 15% (idle) of the full load.

@@ -9,9 +9,10 @@ MACKAY-EMU interface datasheet
 1 Ports
 =======
 
-This datasheet describes both blocks of release 3.0: the 125 MHz grade
+This datasheet describes both blocks of release 3.1: the 125 MHz grade
 ``mackay_emu`` (release 2.1 of the grade) and the wide-swath derivative
-MACKAY-EMU-W, ``mackay_emu_wide``. Both have the ports, responses and cycle
+MACKAY-EMU-W, ``mackay_emu_wide`` (release 3.1, whose ports and registers are
+those of release 3.0). Both have the ports, responses and cycle
 counts of release 1.3, and the same register map. The derivative holds 4,096
 bins per beam and PRI instead of 2,048, so its register fields that hold a bin
 or a length are one bit wider, and its identity register reads a value of its

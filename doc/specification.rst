@@ -18,7 +18,7 @@ banks of the finished PRI are read in range order, adjacent beams are
 crossfaded where their swaths overlap, and one merged bin per cycle is streamed
 to range compression, exactly 12 cycles after the strobe.
 
-Release 3.0 builds two blocks from one source, each one flat level on IHP
+Release 3.1 builds two blocks from one source, each one flat level on IHP
 SG13G2 with the AHB-Lite fabric clock ``hclk`` at 50 MHz, asynchronous to the
 compute clock ``clk``. The 125 MHz grade, ``mackay_emu``, is released as 2.1:
 it runs ``clk`` at 8 ns at the slow corner and holds 2,048 bins per beam and
@@ -35,7 +35,7 @@ Item                              Grade                               Derivative
 ================================  ==================================  ==================================
 Top module and cell name          ``mackay_emu``                      ``mackay_emu_wide``
 Block name of build and sign-off  ``mackay_emu_125``                  ``mackay_emu_wide``
-Release                           2.1                                 3.0
+Release                           2.1                                 3.1
 Design file                       ``design.json``                     ``design_wide.json``
 ``clk`` at the slow corner        8 ns (125 MHz)                      10 ns (100 MHz)
 Bins per beam and PRI (BINS)      2,048                               4,096
@@ -570,8 +570,10 @@ Release 2.1 of the grade and the derivative are counted in the same way and
 held to the same estimate. The derivative's logic differs from the grade's
 only in the width of its bin, address and length fields. In the whole
 sign-off run signoff_12, release 2.1 places 35,306 cells (10.3% over the
-estimate) with 174 hold cells and 663,562 um2 of cells, and the derivative
-33,357 cells (4.2% over) with 99 hold cells and 637,477 um2, both areas by
+estimate) with 174 hold cells and 663,562 um2 of cells. In the whole sign-off
+run signoff_13, release 3.1 of the derivative places 33,390 cells (4.3% over)
+with 210 hold cells and 624,879 um2, against 33,357 cells, 99 hold cells and
+637,477 um2 in release 3.0, whose clock leaves were larger. All areas are by
 sign-off's count, which gave release 2.0 651,869 um2. The grade's growth of
 1.8% was not broken down by cause.
 

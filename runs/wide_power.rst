@@ -265,6 +265,10 @@ higher: the clock-tree buffers 0.26 mW in ``clk`` (2.744 against 2.484 mW,
 with leaves equal to release 1.3's, 1.473 against 1.469 mW), the repair
 buffers 0.13 mW (2.993 against 2.861 mW), and every other kind less than
 0.08 mW. The margin of 0.12 mW is thin: a change of the
-derivative's layout must be measured again before it is kept. Sign-off's
-slack and electrical groups on the routed layout gave setup +0.461 ns and
-hold +0.049 ns.
+derivative's layout must be measured again before it is kept. The whole
+sign-off run signoff_13 of wide_11 gave SIGNOFF PASS with 30 checks passed:
+setup +0.461 ns (SRAM read), hold +0.220 ns at the slow corner and +0.049 ns
+at the fast one, shift +3.723 ns, worst transition 0.897 ns, clock pins at
+most 115.2 ps, 210 routed hold cells, 33,390 cells placed, and every own
+check passed. The sign-off command's own power split of that run gives
+3.15 mW in the clock network, against 4.23 mW in release 3.0.

@@ -202,6 +202,10 @@ not in the clock tree or repair, and no change of the layout that was tried
 reaches it. The miss stands in ``signoff/pending`` and the README; the best
 layout, wide_10, is kept.
 
+Release 3.1 found the cause in the clock tree's cells by a split of every
+cell against release 1.3, and met the target with 20.18 mW (`Full-load power
+of the wide-swath derivative`_).
+
 8 Final figures
 ---------------
 
@@ -250,3 +254,5 @@ The compute reset reaches its 4,466 (grade) and 4,518 (derivative) clear pins
 through 6 to 8 and 5 to 8 buffers; shift mode times no removal on it, as
 ``rst_n`` bypasses the synchronizer there. Other figures of both blocks stand
 in the README's table.
+
+.. _Full-load power of the wide-swath derivative: wide_power.rst
