@@ -117,11 +117,19 @@ power_1     wide_10 with clock leaves    not read   n/a      not read           
 power_2     wide_10 with no slew         not read   n/a      not read           not read   not read   full load 22.08 mW
             repair margin (38)
 power_3     power_1 and power_2 (38)     not read   n/a      not read           not read   not read   full load 21.38 mW
+e1 to e14   derivative's clock trees,    not read   n/a      hold cells in      not routed not routed estimates 19.18 to 20.38 mW
+            trials to the tree stage or                      the record (40)
+            global route (40)
 power_4     derivative's tree of cells   not read   n/a      not read           not read   not read   full load 20.78 mW, 1,237
             up to buf_4 (40)                                                                          hold cells
 wide_11     leaves and gate roots        +0.461     0.000    +0.049 (41)        not read   not read   full load 20.18 mW, 210 hold
             resized (40), slack and      (41)                                                         cells
             electrical
+signoff_13  whole sign-off of wide_11,   +0.461     0.000    +0.049 (42)        0 (42)     0 (42)     210 hold cells, 624,879 um2
+            SIGNOFF PASS (42)            (42)                                                         of cells, 51.78%
+release_7   releases 2.1 and 3.1,        +0.452,    0.000    +0.062, +0.049     0 (43)     0 (43)     as grade_9 and wide_11
+            SIGNOFF PASS both (43)       +0.461                (43)
+            (43)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -276,6 +284,14 @@ trials at the clock-tree stage that led to them. power_4 is not kept.
 (41) Sign-off's slack and electrical groups alone on the routed layout
 (``make signoff-slack``), worst over modes and corners.
 
+(42) The whole run signoff_13 of the derivative (``make
+signoff-mackay_emu_wide SIGNOFF_FLAGS=--record``), SIGNOFF PASS with DRC and
+LVS clean and every own check passed, full load 20.18 mW; its figures are
+those of runs/signoff.csv. It took 71 minutes.
+
+(43) ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit 6c850ae, recorded in `Releases 2.1 and 3.1`_.
+
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
 netlist at TAPS = 7. Run route_3 failed the sign-off capacitance limit on one
@@ -341,6 +357,7 @@ grade`_.
 .. _Closure of the wide-swath derivative: wide_swath.rst
 .. _Releases 2.1 and 3.0: release_6.rst
 .. _Full-load power of the wide-swath derivative: wide_power.rst
+.. _Releases 2.1 and 3.1: release_7.rst
 .. _Sign-off of release 2.0: signoff_10.rst
 .. _Release 2.0: release_5.rst
 .. _Release 1.3: release_4.rst

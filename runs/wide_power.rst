@@ -209,9 +209,17 @@ Trial    Tree settings                                         Estimate     Hold
 =======  ====================================================  ===========  ==================
 wide_10  grade's: cells to buf_8, buf_16 roots, skew 0.1 ns    20.28 mW     59 tree, 40 route
 e1       leaves limited to buf_1 to buf_4                      20.08 mW     85 at the tree
+e2       whole tree up to buf_4, root buf_8 (latency 2.97 to   not read     362 at the tree
+         3.93 ns)
+e3       grade's tree at skew 0.2 ns (317 of 765 leaves still  not read     105 at the tree
+         buf_8)
 e4       e1 at skew 0.2 ns, roots by load up to buf_16         19.78 mW     68 at the tree
+e5       e4 with buf_4 roots (latency 0.25 ns longer)          19.78 mW     77 at the tree
 e6       e4 with branches up to buf_4                          19.68 mW     80 at the tree
+e7       e6 with roots up to buf_8 (latency 3.1 to 4.1 ns)     not read     244 at the tree
+e8       e4 at skew 0.1 ns                                     not read     417 at global route
 e9       skew 0.1 ns, buf_4 leaves picked by the builder       20.18 mW     207 at global route
+e10      e9 with roots of buf_8 or buf_16                      not read     249 at global route
 e11      e9 at a placement density of 0.80 in place of 0.60    20.38 mW     263 at global route
 e12      grade's tree, leaves resized to buf_4 after the       19.58 mW     173 at global route
          build
