@@ -113,3 +113,43 @@ Release 2.1 of the grade stays signed off, with its routed DEF unchanged.
 Release 3.1 of the derivative is signed off: SIGNOFF PASS, every own check
 passed, and its full load of 20.18 mW meets the 20.30 mW of its
 specification at 10 ns. ``signoff/pending`` holds no rows.
+
+6 Repeat on a machine set up anew
+---------------------------------
+
+The machine of release_7 was replaced after the run, and its log went with
+it. The release run was repeated as release_8: ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 800a885, whose changes
+over 6c850ae are records only, with an empty environment but for the paths of
+the installed tools. It ran from 08:37 to 09:59 (83 minutes) and exited 0.
+Its sign-off figures equal those of release_7 and signoff_13 (the record
+check passed 18 of 18 on both blocks); the checkout of this machine holds no
+earlier routed DEF, so no byte comparison was made in this run. ``signoff
+lock`` in the checkout gave LOCK PASS with no pending rows. The sign-off
+command and the own checks printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS mackay_emu_125: 30 passed; not applicable: lock, rebuilt, levels, faults
+   check_gating: PASS 99.4% of 5584 flops behind clock gates (target 90%, 32 unused spare flops apart) in build/mackay_emu_125/final/mackay_emu.v
+   check_xprop: PASS no unknown control output in 892 clk and 357 hclk cycles at 8.000 ns (rtl)
+   check_xprop: PASS no unknown control output in 892 clk and 357 hclk cycles at 8.000 ns (build/mackay_emu_125/final/mackay_emu.v)
+   check_scan: PASS 8 chains shift exactly their lengths (745 745 745 745 744 744 558 558), nothing unknown (build/mackay_emu_125/final/mackay_emu.v)
+   activity: workload   17013 clk cycles   14701 samples accepted  0.436076 toggles per rx_tdata bit per cycle  (as release 3.0)
+   activity: partial    16708 clk cycles    3600 samples accepted  0.111827 toggles per rx_tdata bit per cycle  (as release 3.0)
+   activity: idle       17079 clk cycles   15001 samples accepted  0.439851 toggles per rx_tdata bit per cycle  (as release 3.0)
+   check_power: PASS full load 23.93 mW (at most 25.40), idle 13.5%, partial 30.8% of it (parasitics build/mackay_emu_125/final/mackay_emu.spef)
+   SIGNOFF PASS mackay_emu_wide: 30 passed; not applicable: lock, rebuilt, levels, faults
+   check_gating: PASS 99.4% of 5654 flops behind clock gates (target 90%, 45 unused spare flops apart) in build/mackay_emu_wide/final/mackay_emu_wide.v
+   check_xprop: PASS no unknown control output in 893 clk and 447 hclk cycles at 10.000 ns (rtl)
+   check_xprop: PASS no unknown control output in 893 clk and 447 hclk cycles at 10.000 ns (build/mackay_emu_wide/final/mackay_emu_wide.v)
+   check_scan: PASS 8 chains shift exactly their lengths (754 754 753 753 753 753 567 567), nothing unknown (build/mackay_emu_wide/final/mackay_emu_wide.v)
+   activity: workload   33374 clk cycles   29045 samples accepted  0.436660 toggles per rx_tdata bit per cycle  (as release 3.0)
+   activity: partial    31022 clk cycles    6674 samples accepted  0.109632 toggles per rx_tdata bit per cycle  (as release 3.0)
+   activity: idle       31413 clk cycles   27289 samples accepted  0.434387 toggles per rx_tdata bit per cycle  (as release 3.0)
+   check_power: PASS full load 20.18 mW (at most 20.30), idle 11.0%, partial 29.9% of it (parasitics build/mackay_emu_wide/final/mackay_emu_wide.spef)
+
+The sign-off command's figures of the run: setup at the slow corner +0.452 ns
+(grade) and +0.461 ns (derivative); hold at the fast corner +0.062 and
++0.049 ns; shift setup +2.550 and +3.723 ns; clock-pin slew 112.1 and
+115.2 ps; IR drop 0.040% and 0.041%; placed cells 35,306 and 33,390.

@@ -130,6 +130,8 @@ signoff_13  whole sign-off of wide_11,   +0.461     0.000    +0.049 (42)        
 release_7   releases 2.1 and 3.1,        +0.452,    0.000    +0.062, +0.049     0 (43)     0 (43)     as grade_9 and wide_11
             SIGNOFF PASS both (43)       +0.461                (43)
             (43)
+release_8   release_7 repeated at        +0.452,    0.000    +0.062, +0.049     0 (44)     0 (44)     figures equal to release_7's
+            800a885 (44)                 +0.461                (44)
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -291,6 +293,11 @@ those of runs/signoff.csv. It took 71 minutes.
 
 (43) ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone of
 commit 6c850ae, recorded in `Releases 2.1 and 3.1`_.
+
+(44) The release run repeated from a clean clone of commit 800a885, whose
+changes over 6c850ae are records only, on a machine of the same kind set up
+anew, with an empty environment but for the tools' paths. It took 83 minutes
+and exited 0; section 6 of `Releases 2.1 and 3.1`_.
 
 The record of runs place_1 and place_2 is `First placement`_, and that of
 runs cts_1 to route_5 is `First routed layouts`_. Runs from cts_1 on use the
