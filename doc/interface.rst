@@ -126,7 +126,9 @@ A transfer is taken in the address phase when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high. Every access is a word access: ``ahb_haddr[1:0]``
 and ``ahb_hsize`` are ignored. Reads and writes complete with no wait state and
 an OKAY response, except for a refused commit. Writes to read-only or unmapped
-addresses are ignored, and reads of unmapped addresses return zero.
+addresses are ignored, and reads of unmapped addresses return zero. A read
+returns the register contents held after the hclk edge that samples its
+address phase.
 
 A refused commit gets the two-cycle ERROR response: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high in the first data-phase cycle, then both high in the second.
@@ -218,9 +220,9 @@ The effects of each reset alone are given in the block specification (section
   E0 is the one sampled at edge E0 + 2.
 * The first AHB transfer after ``ahb_hresetn`` rises is served normally,
   including a write followed by a read-back of the same register.
-* STATUS.COMPUTE_RESET rises within two hclk edges of ``rst_n`` falling, and
-  falls at the second hclk edge after ``rst_n`` rises. While it is high a
-  commit gets ERROR, and staging writes and reads are served normally.
+* STATUS.COMPUTE_RESET rises at the second or third hclk edge after ``rst_n``
+  falls, however short the pulse, and falls within 11 hclk cycles after
+  ``rst_n`` rises. While it is high a commit gets ERROR, and staging writes and
+  reads are served normally.
 * With ``scan_mode`` high and ``scan_en`` low, the first sample or strobe that
-  counts is the one sampled at E0, and STATUS.COMPUTE_RESET follows ``rst_n``
-  directly. ``rst_n`` must then stay low across a rising hclk edge.
+  counts is the one sampled at E0, and STATUS.COMPUTE_RESET behaves as above.

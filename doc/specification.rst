@@ -194,8 +194,10 @@ PRI's opening strobe. A commit whose data phase ends at least 4 clk cycles plus
 One that ends later may be applied at that strobe or at the next. STATUS shows
 the commit as pending until the acknowledge has returned.
 
-A commit made while the previous one is pending, or while the compute domain is
-in reset, gets an ERROR response and changes nothing. COMMIT_PENDING falls, and
+A commit made while the previous one is pending, or while STATUS shows the
+compute domain in reset, gets an ERROR response and changes nothing. One taken
+before the fabric sees the compute reset is answered OKAY, is never applied and
+is counted in COMMITS_ABANDONED. COMMIT_PENDING falls, and
 COMMITS_APPLIED counts, within 16 hclk cycles after the strobe that applies the
 commit.
 
@@ -231,10 +233,12 @@ fabric domain under a handshake. Each copy is held still until its acknowledge
 has passed a two-flop synchronizer in the fabric domain, so a read shows a count
 that is at least 2 and at most 16 hclk cycles old. The age is counted from the
 clk edge that samples the event at the port to the hclk edge of the read's
-address phase. The lower bound does not hold in two cases. The zeros of a
-compute reset show from the first hclk edge after ``rst_n`` falls, and the first
-copy after a fabric reset is taken without waiting, so a read in the first 3
-hclk cycles after ``ahb_hresetn`` rises may show a newer count.
+address phase. The bounds do not hold for the zeros of a reset. A compute
+reset sets the three copies to zero at the third or fourth hclk edge after
+``rst_n`` falls, and they read zero until the first copy after
+STATUS.COMPUTE_RESET has fallen. After a fabric reset they read zero until the
+first copy, which is taken by the eighth hclk edge after ``ahb_hresetn``
+rises.
 
 4 Pipeline
 ==========
@@ -356,10 +360,12 @@ Reset              Effect
 ``rst_n``          Clears the active copy to the register defaults (all beams
                    off), the extents, the PRI state and the compute-domain
                    counters, and stops the output (``rc_tvalid`` low). The
-                   fabric domain sees the compute domain in reset within two
-                   hclk edges, however short the pulse, drops a pending
-                   request, counts it in COMMITS_ABANDONED and answers COMMIT
-                   with ERROR until it sees the compute domain out of reset.
+                   fabric domain sees the compute domain in reset from the
+                   second or third hclk edge after ``rst_n`` falls, however
+                   short the pulse. At the next edge it drops a pending
+                   request and counts it in COMMITS_ABANDONED. It answers
+                   COMMIT with ERROR until it sees the compute domain out of
+                   reset, within 11 hclk cycles after ``rst_n`` rises.
 ``ahb_hresetn``    Clears the staging copy, the request, the AHB slave and the
                    fabric counters. The transfer register keeps its contents,
                    so a capture that races the reset takes the whole committed
@@ -374,16 +380,19 @@ the one sampled at edge E0 + 2. Values sampled earlier are ignored.
 With ``scan_mode`` high and ``scan_en`` low the block runs as in functional
 operation, except that ``rst_n`` bypasses both of its synchronizers and acts on
 every flop directly. The first sample or strobe that counts is then the one
-sampled at E0, and STATUS.COMPUTE_RESET follows ``rst_n`` without delay. In this
-mode ``rst_n`` must be held low across at least one rising hclk edge, because the
-fabric domain sees the compute reset only at its clock edges.
+sampled at E0. The fabric domain sees the compute reset as in functional
+operation.
 
 ``ahb_hresetn`` is released in step with hclk, as AHB-Lite requires, and resets
 the AHB slave directly. The first transfer whose address phase is sampled at the
 first hclk edge after its release is served normally.
 
-After its own reset the compute domain takes a request only once it has seen the
-request low, so a request raised before the reset is never applied afterwards.
+After its own reset the compute domain takes a request only once the fabric
+domain has seen the reset and the request has then been seen low, so a request
+raised before the fabric domain saw the reset is never applied afterwards.
+The compute domain holds a level set by its reset until the fabric domain
+has answered it, and the fabric domain sees the compute domain in reset from
+that level, through a two-flop synchronizer.
 
 6 Memories
 ==========
@@ -450,10 +459,13 @@ by the same rule, and release 1.0 only the Liberty default of 2.5 ns.
 Only these signals cross between the clocks: the request and acknowledge of a
 commit, the transfer register (held still from the commit until the
 acknowledge), the status snapshot of the compute counters under its own
-handshake, and the compute reset into the fabric domain. Each control bit
-crosses through a two-flop synchronizer. The wires into the first stages, the
-skew of the transfer register and of the snapshot, and ``rst_n`` at the clear
-pins are each bounded by one compute period (8 ns or 10 ns).
+handshake, the level that a compute reset sets and the fabric domain's answer
+to it, and the fabric reset into the reset synchronizer of the snapshot's
+handshake in the compute domain. Each control bit crosses through a two-flop
+synchronizer, and no fabric register sees ``rst_n`` but through one. The wires
+into the first stages, the skew of the transfer register and of the snapshot,
+and ``rst_n`` and the register that carries the fabric reset at the clear pins
+in the compute domain are each bounded by one compute period (8 ns or 10 ns).
 
 In ``scan_mode`` the ``rst_n`` synchronizers are bypassed so that the reset port
 controls every flop directly and shifting never resets the design. Clock gates

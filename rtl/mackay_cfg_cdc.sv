@@ -7,7 +7,6 @@ module mackay_cfg_cdc
 (
   input  logic        hclk,
   input  logic        ahb_hresetn,
-  input  logic        rst_n_pin,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  cfg_t        staging_cfg,
@@ -40,6 +39,26 @@ module mackay_cfg_cdc
   logic [47:0] snapshot;
 
   // ===========================================================================
+  // Compute reset link
+  // ===========================================================================
+
+  // A compute reset clears answered at once, and it stays low until the
+  // fabric side has answered with echo. The compute side then raises answered
+  // and, once echo has fallen again, counts itself linked: only then does it
+  // take a request or a status request. The fabric side sees the compute
+  // domain in reset while answered is low or either of the two echo stages is
+  // high. It therefore sees a reset of any length through its synchronizer,
+  // drops a request raised before it saw the reset, and ends its hold only
+  // after the compute side has seen echo. The fabric stages have no reset, so
+  // that a fabric reset neither hides a compute reset nor shows one that is not
+  // there.
+  logic answered;
+  logic answered_sync;
+  logic echo;
+  logic echo_late;
+  logic linked;
+
+  // ===========================================================================
   // Fabric side
   // ===========================================================================
 
@@ -47,18 +66,30 @@ module mackay_cfg_cdc
   // Compute reset seen in hclk
   // ---------------------------------------------------------------------------
 
-  // The raw pin clears this synchronizer, which makes a compute reset pulse
-  // of any length visible.
-  logic compute_running;
+  logic answered_first;
 
-  mackay_reset_sync u_reset_sync_hclk (
-    .clk       (hclk),
-    .rst_n_in  (rst_n_pin),
-    .scan_mode (scan_mode),
-    .rst_n_out (compute_running)
-  );
+  always_ff @(posedge hclk) begin
+    answered_first <= answered;
+    answered_sync  <= answered_first;
+    echo           <= !answered_sync;
+    echo_late      <= echo;
+  end
 
-  assign compute_reset = !compute_running;
+  assign compute_reset = !answered_sync || echo || echo_late;
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset seen in clk
+  // ---------------------------------------------------------------------------
+
+  logic fabric_ready;
+
+  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      fabric_ready <= 1'b0;
+    end else begin
+      fabric_ready <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Transfer register
@@ -171,7 +202,14 @@ module mackay_cfg_cdc
   // ---------------------------------------------------------------------------
 
   // Two-phase handshake. The copy is taken when the acknowledge matches the
-  // request, which then toggles for the next snapshot.
+  // request, which then toggles for the next snapshot. Both ends restart
+  // together after either reset, so that every copy waits for the
+  // acknowledge of a snapshot loaded after its request. The compute end is
+  // held cleared, with its acknowledge low, while the compute side is not
+  // linked and, through a reset synchronizer of ahb_hresetn, while the fabric
+  // is in reset. The fabric end restarts with its request raised, after
+  // ahb_hresetn and while it sees the compute domain in reset, and its copy
+  // reads zero until the first acknowledge.
   logic status_ack_sync;
   logic status_take;
   logic status_gclk;
@@ -187,9 +225,9 @@ module mackay_cfg_cdc
 
   always_ff @(posedge hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      status_request <= 1'b0;
+      status_request <= 1'b1;
     end else begin
-      status_request <= status_request ^ status_take;
+      status_request <= compute_reset || (status_request ^ status_take);
     end
   end
 
@@ -218,15 +256,41 @@ module mackay_cfg_cdc
   // ===========================================================================
 
   // ---------------------------------------------------------------------------
+  // Reset link
+  // ---------------------------------------------------------------------------
+
+  logic echo_sync;
+
+  mackay_sync u_sync_echo (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (echo),
+    .q     (echo_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered <= 1'b0;
+      linked   <= 1'b0;
+    end else begin
+      answered <= answered || echo_sync;
+      linked   <= linked || (answered && !echo_sync);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Request capture
   // ---------------------------------------------------------------------------
 
-  // After its own reset the compute side waits to see the request low. A
-  // request raised before the reset is then never applied.
+  // Once linked the compute side takes a request only after it has seen the
+  // request low. The fabric side has dropped by then every request raised
+  // before it saw the reset, so none of them is applied afterwards.
   logic request_sync;
   logic armed;
 
-  mackay_sync u_sync_request (
+  mackay_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_request (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
@@ -240,7 +304,7 @@ module mackay_cfg_cdc
       armed <= 1'b0;
       ack   <= 1'b0;
     end else begin
-      armed <= armed || !request_sync;
+      armed <= armed || (linked && !request_sync);
       ack   <= apply_done || (ack && request_sync);
     end
   end
@@ -249,37 +313,53 @@ module mackay_cfg_cdc
   // Counter snapshot
   // ---------------------------------------------------------------------------
 
+  // The snapshot has no reset: it loads only on a status request, and the
+  // fabric side copies it only after the acknowledge of that load has passed
+  // its synchronizer.
+  logic fabric_source;
+  logic fabric_running;
   logic status_request_sync;
+  logic snapshot_load;
   logic snapshot_gclk;
+
+  // The fabric reset reaches the clk domain from a register, so that its
+  // input budget at the port stays with the hclk registers. Test mode takes
+  // the port, as every reset synchronizer does.
+  assign fabric_source = scan_mode ? ahb_hresetn : fabric_ready;
+
+  mackay_reset_sync u_reset_sync_fabric (
+    .clk       (clk),
+    .rst_n_in  (fabric_source),
+    .scan_mode (scan_mode),
+    .rst_n_out (fabric_running)
+  );
 
   mackay_sync u_sync_status_request (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (fabric_running),
     .d     (status_request),
     .q     (status_request_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign snapshot_load = linked && status_request_sync != snapshot_ack;
+
+  always_ff @(posedge clk or negedge fabric_running) begin
+    if (!fabric_running) begin
       snapshot_ack <= 1'b0;
     end else begin
-      snapshot_ack <= status_request_sync;
+      snapshot_ack <= linked && status_request_sync;
     end
   end
 
   mackay_clock_gate u_gate_snapshot (
     .clk     (clk),
-    .enable  (status_request_sync != snapshot_ack),
+    .enable  (snapshot_load),
     .scan_en (scan_en),
     .gclk    (snapshot_gclk)
   );
 
-  always_ff @(posedge snapshot_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= {count_cut, count_ignored, count_dropped};
-    end
+  always_ff @(posedge snapshot_gclk) begin
+    snapshot <= {count_cut, count_ignored, count_dropped};
   end
 
 endmodule

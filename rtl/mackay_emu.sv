@@ -273,7 +273,6 @@ module mackay_emu
   mackay_cfg_cdc u_cfg_cdc (
     .hclk            (hclk),
     .ahb_hresetn     (ahb_hresetn),
-    .rst_n_pin       (rst_n),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .staging_cfg     (staging_cfg),

@@ -109,15 +109,22 @@ reason = "no register is wider than 16 bits and the identity word has these bits
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.request", "u_cfg_cdc.ack", "u_cfg_cdc.status_request", "u_cfg_cdc.snapshot_ack"]
-reason = "request and acknowledge levels of the commit and status handshakes, each through a two-flop synchronizer"
+from   = ["u_cfg_cdc.request", "u_cfg_cdc.ack", "u_cfg_cdc.status_request", "u_cfg_cdc.snapshot_ack", "u_cfg_cdc.answered", "u_cfg_cdc.echo"]
+reason = "request and acknowledge levels of the commit and status handshakes and of the compute reset link, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage", "u_cfg_cdc.u_reset_sync_hclk.first_stage", "u_cfg_cdc.u_reset_sync_hclk.second_stage"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
 modes  = ["func"]
-reason = "the compute reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+reason = "the compute reset is asserted asynchronously and released through the reset synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_cdc.fabric_ready"]
+to     = ["u_cfg_cdc.u_reset_sync_fabric.first_stage", "u_cfg_cdc.u_reset_sync_fabric.second_stage"]
+modes  = ["func"]
+reason = "the fabric reset, carried by a register that it clears, clears the compute end of the status handshake asynchronously and is released through a reset synchronizer in the clk domain"
 
 [[crossing]]
 scheme = "qualified"
