@@ -190,20 +190,22 @@ commit.
 
 The configuration in force for a PRI is the active copy after any apply at the
 PRI's opening strobe. A commit whose data phase ends at least 4 clk cycles plus
-2 hclk cycles before an accepted strobe is applied at that strobe or earlier.
-One that ends later may be applied at that strobe or at the next. STATUS shows
-the commit as pending until the acknowledge has returned.
+2 hclk cycles before the clk edge that samples an accepted strobe is applied at
+that strobe or earlier. One that ends later may be applied at that strobe or at
+the next. STATUS shows the commit as pending until the acknowledge has returned.
 
-A commit made while the previous one is pending, or while STATUS shows the
-compute domain in reset, gets an ERROR response and changes nothing. One taken
-before the fabric sees the compute reset is answered OKAY, is never applied and
-is counted in COMMITS_ABANDONED. COMMIT_PENDING falls, and
-COMMITS_APPLIED counts, within 16 hclk cycles after the strobe that applies the
-commit.
+A commit made while a commit is pending, or while STATUS shows the compute
+domain in reset, gets an ERROR response and changes nothing. One taken before
+the fabric sees the compute reset is answered OKAY, is never applied and is
+counted in COMMITS_ABANDONED. COMMIT_PENDING falls, and COMMITS_APPLIED counts,
+within 16 hclk cycles after the strobe that applies the commit.
 
 A fabric reset withdraws a pending commit. The committed set is then applied
 whole if the accepted strobe comes before the compute domain sees the request
-fall, and not at all otherwise.
+fall, and not at all otherwise. The compute domain sees the request fall within
+three clk edges of ``ahb_hresetn`` falling, so an accepted strobe sampled at the
+third edge or later never applies the withdrawn commit. A commit withdrawn by a
+fabric reset is never counted in COMMITS_APPLIED, even when it is applied.
 
 3.7 Cut lines
 -------------
@@ -375,7 +377,8 @@ Reset              Effect
 
 ``rst_n`` is released through a two-stage synchronizer. When ``rst_n`` rises
 before clk edge E0 (with setup met), the first sample or strobe that counts is
-the one sampled at edge E0 + 2. Values sampled earlier are ignored.
+the one sampled at edge E0 + 2. Values sampled earlier have no effect and are not
+counted.
 
 With ``scan_mode`` high and ``scan_en`` low the block runs as in functional
 operation, except that ``rst_n`` bypasses both of its synchronizers and acts on
