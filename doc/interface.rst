@@ -112,8 +112,8 @@ Uncovered bin     1          1         last bin  0x0000_0000          4
 No bin            0          0         0         0x0000_0000          .
 ================  =========  ========  ========  ===================  =====
 
-In a cycle without a bin ``rc_tdata`` is zero. Releases up to 1.2 send zero for a blanked bin, as for an
-uncovered one.
+In a cycle without a bin ``rc_tdata`` is zero. Releases up to 1.2 send zero for
+a blanked bin, as for an uncovered one.
 
 4 AHB-Lite slave
 ================

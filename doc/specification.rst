@@ -381,8 +381,9 @@ the one sampled at edge E0 + 2. Values sampled earlier have no effect and are no
 counted.
 
 With ``scan_mode`` high and ``scan_en`` low the block runs as in functional
-operation, except that ``rst_n`` bypasses both of its synchronizers and acts on
-every flop directly. The first sample or strobe that counts is then the one
+operation, except that ``rst_n`` bypasses its synchronizer and acts on every
+compute flop directly, and ``ahb_hresetn`` bypasses the one of the compute end of
+the status handshake. The first sample or strobe that counts is then the one
 sampled at E0. The fabric domain sees the compute reset as in functional
 operation.
 
@@ -470,8 +471,8 @@ into the first stages, the skew of the transfer register and of the snapshot,
 and ``rst_n`` and the register that carries the fabric reset at the clear pins
 in the compute domain are each bounded by one compute period (8 ns or 10 ns).
 
-In ``scan_mode`` the ``rst_n`` synchronizers are bypassed so that the reset port
-controls every flop directly and shifting never resets the design. Clock gates
+In ``scan_mode`` the reset synchronizers are bypassed so that the reset ports
+control every flop directly and shifting never resets the design. Clock gates
 are the latch-based sg13g2_slgcp_1 behind a wrapper, with ``scan_en`` on the
 test enable. Scan chains 0 to 5 hold the clk flops and chains 6 and 7 the hclk
 flops, so no chain mixes clocks and no lockup latch is needed. Within each clock
