@@ -117,3 +117,9 @@ min = 12
 [[goal]]
 figure = "die_area_um2"                # outline of release 1.0 (4,586.64 x 1,163.61 um), sized at 52%; the grade keeps it
 max = 5337100
+
+# Utilization
+
+[[goal]]
+figure = "utilisation_pct"             # 52%: the outline sized at 52% holds the planned cells at 52.12% in whole rows and sites
+max = 52.12

@@ -117,3 +117,9 @@ min = 12
 [[goal]]
 figure = "die_area_um2"                # 52% utilization: 651,870 um2 of cells and taps (release 2.0) and
 max = 9060000                          # 3,933,069 um2 of SRAM give 8.82 mm2 of core, 8.97 mm2 of die; 1% allowed
+
+# Utilization
+
+[[goal]]
+figure = "utilisation_pct"             # 52%, as for the grade
+max = 52.12
