@@ -133,7 +133,8 @@ $(SRAM_VIEW_LIB): $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(STAMP_DIR)/s
 PLACE_HOOKS := flow/macros.tcl flow/pins.tcl flow/wire_rc.tcl $(FLOORPLAN_DEF) flow/pdn.tcl flow/spares.tcl \
                flow/floorplan_cells.tcl flow/read_registers.tcl \
                flow/rows.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl \
-               flow/scan_stitch.tcl flow/reset_tree.tcl $(FLOW_TOOL_HOOKS)
+               flow/scan_stitch.tcl flow/reset_tree.tcl flow/share_ties.tcl flow/global_place_finish.tcl \
+               $(FLOW_TOOL_HOOKS)
 
 STAMP_place := $(PLACE_HOOKS)
 

@@ -83,7 +83,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 export SCAN_CHAINS_FILE              = $(BLOCK_BUILD)/flow/scan_chains.txt
 
 # The resets get planned buffer trees before repair, which leaves them alone
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/reset_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_finish.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

@@ -34,3 +34,17 @@ READ_CLOCK_LEAD := 0.8
 # of release 1.2's 20.30 mW at 10 ns, held at 8 ns (20.30 x 10 / 8 = 25.375,
 # rounded to 25.4 mW)
 POWER_LIMIT_MW := 25.4
+
+# -----------------------------------------------------------------------------
+# Area
+# -----------------------------------------------------------------------------
+
+# The outline holds 52% utilization, so the growth of the cell area from the
+# scan netlist is spent sparingly. Global placement keeps none of the buffers
+# and sizes of its own timing passes, since repair after it buffers the same
+# nets again. The leaves of the clock tree and the buffers behind its clock
+# gates are resized as in the derivative, and the setup slack that repair
+# leaves on the global routes goes back as smaller cells.
+export GPL_KEEP_OVERFLOW := 0
+CLOCK_LEAF_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export RECOVER_POWER := 100

@@ -25,14 +25,16 @@ set ::fanout 8
 # 0.15 ns of delay and keeps the slew near 0.3 ns at the slow corner.
 set ::reach 600.0
 
-# Largest load of each size for 0.2 ns of output transition at the slow
-# corner (0.17 ns at the input), from the transition tables
+# Largest load of each size for 0.4 ns of output transition at the slow
+# corner (0.34 ns at the input), from the transition tables. A reset edge
+# needs no more than the half of the transition bound that this leaves, and
+# the smaller buffers keep the trees' area down.
 set ::sizes {
-    sg13g2_buf_1  0.030
-    sg13g2_buf_2  0.059
-    sg13g2_buf_4  0.116
-    sg13g2_buf_8  0.236
-    sg13g2_buf_16 0.469
+    sg13g2_buf_1  0.062
+    sg13g2_buf_2  0.123
+    sg13g2_buf_4  0.245
+    sg13g2_buf_8  0.493
+    sg13g2_buf_16 0.983
 }
 
 # Cell that new buffers take until they are sized
