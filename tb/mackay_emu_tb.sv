@@ -148,6 +148,19 @@ module mackay_emu_tb;
     return 1;
   endfunction
 
+  // A candidate whose withdrawn commit was never applied has become its twin
+  function automatic void drop_retired();
+    mackay_model kept [$];
+    foreach (candidates[i])
+      if (!candidates[i].retired)
+        kept.push_back(candidates[i]);
+    if (kept.size() > 0 && kept.size() != candidates.size()) begin
+      if (verbose)
+        $display("%0.1f ns: withdrawn commit not applied, %0d outcomes remain", $realtime, kept.size());
+      candidates = kept;
+    end
+  endfunction
+
   function automatic void check_bench_errors();
     foreach (candidates[i])
       if (candidates[i].bench_error != "") begin
@@ -419,6 +432,11 @@ module mackay_emu_tb;
   longint beats_checked     = 0;
   real    reset_fall_time   = -1.0;
 
+  // Bins on the port while only the defaults can be in force
+  bit     watch_uncovered   = 0;
+  int     uncovered_bins    = 0;
+  int     covered_bins      = 0;
+
   // Lines of every bin, whole or cut, and whether the next strobe came first
   int     whole_full_lines  = 0;
   int     full_lines_across = 0;
@@ -570,6 +588,7 @@ module mackay_emu_tb;
     foreach (candidates[i])
       candidates[i].clock($realtime, rx_tvalid, rx_tdata, rx_tuser, tg_pri_strobe, tg_tx_blank, twins);
     adopt(twins);
+    drop_retired();
     if (candidates.size() > 0) begin
       if (model().comp.strobe_closed_pri)
         closing_strobes.push_back(edge_index);
@@ -604,6 +623,12 @@ module mackay_emu_tb;
     beats_checked++;
     if (count_blank_cases)
       count_blank_case(model().comp);
+    if (watch_uncovered && got.valid) begin
+      if (got.gap && got.data == '0)
+        uncovered_bins++;
+      else
+        covered_bins++;
+    end
 
     // Strobe to first bin, measured on the port
     if (got.valid && !previous_open) begin
@@ -681,6 +706,16 @@ module mackay_emu_tb;
   logic        seen_hready     = 1'b1;
   logic        seen_hresp      = 1'b0;
   logic [31:0] seen_hrdata     = '0;
+
+  // A read returns what was held after the edge of its address phase, so
+  // ahb_hrdata must hold still until the edge that ends the data phase
+  real         read_phase_from = 0.0;
+  real         read_phase_to   = 0.0;
+
+  always @(ahb_hrdata)
+    if ($realtime > read_phase_from && $realtime < read_phase_to)
+      fail($sformatf("ahb_hrdata changed to %s inside the data phase of a read from %0.1f ns",
+                     hex(ahb_hrdata), read_phase_from));
 
   function automatic bit is_commit(ahb_op_t op);
     return op.kind == OP_WRITE && op.selected && {op.address[9:2], 2'b00} == ADDR_COMMIT;
@@ -804,6 +839,7 @@ module mackay_emu_tb;
       @(posedge hclk);
 
       // Edge: complete the data phase and move the address phase on
+      read_phase_to = $realtime;
       if (!ahb_hresetn) begin
         if (data_valid)
           close_op(data_op, 1, 0, '0);
@@ -844,6 +880,10 @@ module mackay_emu_tb;
           data_address_time = $realtime;
           other_left        = data_op.wait_states;
           op_address_time[data_op.id] = $realtime;
+          if (data_op.kind == OP_READ && data_op.selected) begin
+            read_phase_from = $realtime;
+            read_phase_to   = $realtime + HCLK_NS;
+          end
           if (is_commit(data_op))
             foreach (candidates[i])
               candidates[i].commit_address($realtime);
@@ -961,7 +1001,8 @@ module mackay_emu_tb;
 
   task automatic fabric_reset_assert();
     mackay_model twins [$];
-    ahb_hresetn = 1'b0;
+    read_phase_to = $realtime;
+    ahb_hresetn   = 1'b0;
     foreach (candidates[i])
       candidates[i].hreset($realtime, twins);
     adopt(twins);
@@ -1820,6 +1861,7 @@ module mackay_emu_tb;
     end_reference_steps();
 
     bin_field_steps();
+    reset_in_data_phase_steps();
     end_run();
   endtask
 
@@ -1880,6 +1922,93 @@ module mackay_emu_tb;
     pri_plan = '{300, BINS + 12, 300};
     start_strobes(300, 20);
     wait_strobes(5);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Compute reset against a transfer
+  // ---------------------------------------------------------------------------
+
+  // rst_n falls inside the data phase of a STATUS read, and from three hclk
+  // cycles before the address phase of a COMMIT to the end of its data
+  // phase. ahb_hrdata must hold still through the read's data phase. The
+  // commit must get a response that the model allows at that offset: OKAY
+  // with the commit abandoned, or ERROR with nothing changed.
+  task automatic reset_in_data_phase_steps();
+    cfg_t c;
+    int   reads;
+    int   commits;
+    int   taken;
+    int   refused;
+    reads   = 16;
+    commits = 32;
+    set_watchdog((reads + commits) * 150 + 4000);
+
+    c = empty_cfg();
+    c.beam_enable = 4'b0101;
+    c.line_last   = BIN_WIDTH'(149);
+    set_beam(c, 0, 0, 80, 0, 2000);
+    set_beam(c, 2, 0, 80, 60, 0);
+    set_fd_taps(c, 0);
+    set_fd_taps(c, 2);
+    quiet_bus      = 0;
+    traffic        = TRAFFIC_RANDOM;
+    sample_percent = 50;
+    start_strobes(150);
+    wait_commit_ready();
+    write_cfg(c);
+
+    taken   = 0;
+    refused = 0;
+    for (int k = 0; k < reads + commits; k++) begin
+      bit     is_read;
+      real    offset;
+      real    width;
+      real    address_edge;
+      int     id;
+      longint first_edge;
+      is_read = k < reads;
+      if (is_read)
+        offset = 0.5 + 19.0 * (real'(k) + real'($urandom_range(0, 999)) / 1000.0) / real'(reads);
+      else
+        offset = -59.5 + 79.0 * (real'(k - reads) + real'($urandom_range(0, 999)) / 1000.0) / real'(commits);
+      width = 0.3 + 40.0 * real'($urandom_range(0, 1000)) / 1000.0;
+      wait_commit_ready();
+
+      // The transfer is posted so that its address phase is sampled at the
+      // third hclk edge from here
+      @(posedge hclk);
+      address_edge = $realtime + 3.0 * HCLK_NS;
+      fork
+        begin
+          #(address_edge + offset - $realtime);
+          compute_reset_assert();
+          #(width);
+          compute_reset_release(first_edge);
+        end
+        begin
+          #(2.0 * HCLK_NS + 0.1);
+          id = post(make_op(is_read ? OP_READ : OP_WRITE, is_read ? ADDR_STATUS : ADDR_COMMIT, $urandom));
+          while (!op_done.exists(id))
+            @(op_completed);
+        end
+      join
+      if (!op_address_time.exists(id) || op_address_time[id] > address_edge + 0.01
+          || op_address_time[id] < address_edge - 0.01)
+        fail("testbench placed a transfer off its planned address phase");
+      if (!is_read) begin
+        if (op_error[id])
+          refused++;
+        else
+          taken++;
+      end
+      if (verbose)
+        $display("%0.1f ns: rst_n fell %0.2f ns from the address phase of %s, %s", $realtime, offset,
+                 is_read ? "a read" : "a commit", op_error[id] ? "ERROR" : "OKAY");
+      read_status_counters();
+    end
+    $display("commits against a compute reset: %0d taken and abandoned, %0d refused", taken, refused);
+    if (taken == 0 || refused == 0)
+      fail("commits against a compute reset missed a response");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2080,6 +2209,8 @@ module mackay_emu_tb;
 
     reset_request_steps(a, b);
     reset_read_steps();
+    short_pulse_steps(a);
+    copy_age_steps(0);
     end_run();
   endtask
 
@@ -2208,6 +2339,198 @@ module mackay_emu_tb;
     set_scan_mode(0);
   endtask
 
+  // rst_n pulses that end before the fabric's next hclk edge after the fall,
+  // while a commit waits for its strobe. Even passes place the pulse between
+  // an hclk edge and a clk edge less than half a clk period after it, so
+  // that the compute side leaves reset as early as it can. Odd passes sweep
+  // the fall over the hclk cycle. The first strobe comes at E0 + 2, 3 or 4,
+  // with samples from E0 + 1, and the next ones every 70 cycles. The commit
+  // must be abandoned and counted, so the defaults stay in force and every
+  // bin of the lines after the pulse is uncovered. STATUS and
+  // COMMITS_ABANDONED are read in turn in every hclk cycle across the pulse.
+  task automatic short_pulse_steps(cfg_t staged);
+    int passes;
+    int covered_mark;
+    passes = 24;
+    set_watchdog(passes * 450 + 3 * BINS + 4000);
+    quiet_bus = 0;
+    traffic   = TRAFFIC_FULL;
+    stop_strobes();
+    wait_commit_ready();
+    write_cfg(staged);
+    uncovered_bins = 0;
+    covered_bins   = 0;
+    covered_mark   = 0;
+    for (int k = 0; k <= passes; k++) begin
+      longint first_edge;
+      int     lag;
+      real    gap;
+      real    place;
+      real    share;
+      real    fall;
+      real    width;
+      bit     error;
+      pri_target      = 0;
+      watch_uncovered = 0;
+      if (covered_bins != covered_mark)
+        fail($sformatf("%0d bins covered after short pulse %0d", covered_bins - covered_mark, k - 1));
+      if (k == passes)
+        break;
+
+      wait_commit_ready();
+      ahb_commit(error);
+      if (error)
+        fail("commit before a short compute reset refused");
+
+      // STATUS and COMMITS_ABANDONED read in every hclk cycle across the pulse
+      for (int r = 0; r < 32; r++)
+        void'(post(make_op(OP_READ, (r % 2 == 0) ? ADDR_STATUS : ADDR_ABANDONED)));
+
+      // Rising clk edges lie at odd multiples of half its period
+      forever begin
+        @(posedge hclk);
+        gap = clk_ns / 2.0 + $ceil(($realtime - clk_ns / 2.0) / clk_ns) * clk_ns - $realtime;
+        if (gap < 0.01)
+          gap += clk_ns;
+        if (k % 2 == 1 || gap < clk_ns / 2.0)
+          break;
+      end
+      place = (real'(k / 2) + real'($urandom_range(0, 999)) / 1000.0) / real'(passes / 2);
+      share = real'($urandom_range(0, 1000)) / 1000.0;
+      if (k % 2 == 0) begin
+        fall  = 0.05 + (gap - 0.3) * place;
+        width = 0.1 + (gap - 0.2 - fall) * share;
+      end else begin
+        fall  = 0.3 + 19.0 * place;
+        width = 0.2 + (19.3 - fall) * share * share * share;
+      end
+      #(fall);
+      compute_reset_assert();
+      #(width);
+      compute_reset_release(first_edge);
+      if (verbose)
+        $display("%0.1f ns: short pulse %0d of %0.2f ns, %0.2f ns after the hclk edge", $realtime, k, width, fall);
+
+      // The second strobe closes the first PRI after the pulse
+      pri_default = 70;
+      lag = (k / 2) % 3;
+      for (int e = 1; e <= 2 + lag; e++) begin
+        rx_input_t in;
+        in.edge_index = first_edge + e;
+        in.valid      = 1;
+        in.data       = $urandom;
+        in.user       = 2'($urandom);
+        in.blank      = 0;
+        in.strobe     = (e == 2 + lag);
+        script.push_back(in);
+      end
+      covered_mark = covered_bins;
+      wait_strobes(2);
+      watch_uncovered = 1;
+      wait_strobes(1);
+      wait_cycles(40);
+      read_status_counters();
+    end
+    $display("short pulses: %0d uncovered bins, %0d covered", uncovered_bins, covered_bins);
+    if (uncovered_bins == 0)
+      fail("no bin reached the port after the short pulses");
+    settle(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter copies read in every hclk cycle around short resets
+  // ---------------------------------------------------------------------------
+
+  task automatic post_counter_reads(int count);
+    logic [9:0] counters [3] = '{ADDR_DROPPED, ADDR_IGNORED, ADDR_CUT};
+    for (int k = 0; k < count; k++)
+      void'(post(make_op(OP_READ, counters[$urandom_range(0, 2)])));
+  endtask
+
+  // An accepted strobe every 40 cycles with ignored ones between them
+  function automatic void plan_ignored_strobes(int pris);
+    for (int k = 0; k < pris; k++) begin
+      int left;
+      left = 40;
+      while (left > 0) begin
+        int step;
+        step = $urandom_range(4, 14);
+        if (step > left - 3)
+          step = left;
+        pri_plan.push_back(step);
+        left -= step;
+      end
+    end
+  endfunction
+
+  // DROPPED, IGNORED_STROBES and CUT_LINES count every few cycles while one
+  // of them is read in every hclk cycle, around a short pulse of one reset
+  // at a random phase. An rst_n pulse is shorter than a clk period and is
+  // followed by a new commit. An ahb_hresetn pulse is asserted just before
+  // an hclk edge and released just after it, or on odd passes 18 to 40
+  // cycles later, so that a first copy of a snapshot loaded before the reset
+  // would be more than 16 cycles old.
+  task automatic copy_age_steps(bit fabric);
+    cfg_t c;
+    int   passes;
+    passes = 20;
+    set_watchdog(passes * 800 + 6000);
+
+    // Lines of 100 bins cut by every PRI, and windows that run past the last bin
+    c = empty_cfg();
+    c.beam_enable = 4'hF;
+    c.line_last   = BIN_WIDTH'(99);
+    for (int b = 0; b < BEAMS; b++) begin
+      set_beam(c, b, b, 2000, BINS - 3 - b, 3000);
+      set_fd_taps(c, b);
+    end
+    quiet_bus      = 0;
+    traffic        = TRAFFIC_RANDOM;
+    sample_percent = 60;
+    stop_strobes();
+    apply_cfg(c);
+    plan_ignored_strobes(30);
+    start_strobes(40);
+    wait_strobes(12);
+
+    for (int k = 0; k < passes; k++) begin
+      real u;
+      u = real'($urandom_range(0, 1000)) / 1000.0;
+      if (pri_plan.size() < 100)
+        plan_ignored_strobes(20);
+      post_counter_reads(100);
+      repeat ($urandom_range(20, 70))
+        @(posedge hclk);
+      if (fabric) begin
+        #(HCLK_NS - 0.1 - 0.3 * u);
+        fabric_reset_assert();
+        if (k % 2 == 1)
+          repeat ($urandom_range(18, 40))
+            @(posedge hclk);
+        fabric_reset_release();
+        post_counter_reads(150);
+        ahb_drain();
+      end else begin
+        longint first_edge;
+        int     commit_id;
+        #(19.9 * u);
+        compute_reset_assert();
+        #(0.2 + (clk_ns - 0.4) * real'($urandom_range(0, 1000)) / 1000.0);
+        compute_reset_release(first_edge);
+        ahb_drain();
+
+        // The reset cleared the active copy, so a new set is committed
+        void'(post(make_op(OP_WRITE, beam_reg(k % BEAMS, 'h10), $urandom)));
+        commit_id = post(make_op(OP_WRITE, ADDR_COMMIT, $urandom));
+        post_counter_reads(120);
+        ahb_drain();
+        if (op_error[commit_id])
+          fail("commit after a short compute reset refused");
+      end
+    end
+    settle(1);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Fabric reset alone, swept across a commit in 1 ns steps
   // ---------------------------------------------------------------------------
@@ -2309,6 +2632,9 @@ module mackay_emu_tb;
       wait_cycles(140);
       read_status_counters();
     end
+    end_reference_steps();
+
+    copy_age_steps(1);
     end_run();
   endtask
 

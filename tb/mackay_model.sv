@@ -515,6 +515,17 @@ package mackay_model_pkg;
       trim(from_t);
     endfunction
 
+    // A change at exactly t, by which every earlier change has taken effect
+    function void change_now(longint value, real t);
+      for (int j = 1; j < values.size(); j++) begin
+        if (from_time[j] > t)
+          from_time[j] = t;
+        if (until_time[j] > t)
+          until_time[j] = t;
+      end
+      change(value, t, t);
+    endfunction
+
     function void trim(real now);
       while (values.size() > 4 && until_time[1] < now - 4000.0 && until_time[2] < now - 4000.0) begin
         values.delete(0);
@@ -589,6 +600,8 @@ package mackay_model_pkg;
     real  request_time;
     bit   request_seen;
     bit   orphan_request;
+    real  withdrawn_by;
+    bit   retired;
     int   apply_override;
     bit   commit_in_flight;
     real  commit_address_time;
@@ -596,6 +609,13 @@ package mackay_model_pkg;
     real  last_reset_fall;
     real  last_reset_rise;
     real  last_hreset_rise;
+
+    // Counter copies after the last compute reset (specification section 3.8)
+    real  copy_zero_from;
+    real  copy_zero_until;
+    real  copy_cleared_by;
+    real  copy_counts_from;
+    real  copy_resumed_from;
 
     // Values seen by the fabric domain
     fuzzy_value pending;
@@ -620,6 +640,8 @@ package mackay_model_pkg;
       request_time        = 0.0;
       request_seen        = 0;
       orphan_request      = 0;
+      withdrawn_by        = 0.0;
+      retired             = 0;
       apply_override      = -1;
       commit_in_flight    = 0;
       commit_address_time = 0.0;
@@ -627,6 +649,11 @@ package mackay_model_pkg;
       last_reset_fall     = -1.0e30;
       last_reset_rise     = -1.0e30;
       last_hreset_rise    = -1.0e30;
+      copy_zero_from      = 1.0e30;
+      copy_zero_until     = -1.0e30;
+      copy_cleared_by     = -1.0e30;
+      copy_counts_from    = -1.0e30;
+      copy_resumed_from   = -1.0e30;
       pending             = new(0);
       compute_reset_seen  = new(1);
       applied             = new(0);
@@ -650,11 +677,23 @@ package mackay_model_pkg;
       return copy;
     endfunction
 
-    // Second hclk edge strictly after t
-    function real second_hclk_edge(real t);
+    // The n-th hclk edge strictly after t. An event that meets an edge in the
+    // same time step may count that edge as its first, so earliest times
+    // take the edge after t less a picosecond.
+    function real hclk_edge_after(real t, int n);
       longint k;
+      if (t < -1.0e20)
+        return -1.0e30;
       k = longint'($floor((t - hclk_phase) / hclk_ns));
-      return hclk_phase + real'(k + 2) * hclk_ns;
+      return hclk_phase + real'(k + n) * hclk_ns;
+    endfunction
+
+    function real earliest_hclk_edge(real t, int n);
+      return hclk_edge_after(t - 0.001, n);
+    endfunction
+
+    function real later(real a, real b);
+      return a > b ? a : b;
     endfunction
 
     function real apply_margin();
@@ -681,10 +720,10 @@ package mackay_model_pkg;
         return 0;
       if (request_seen)
         return 1;
-      elapsed = (edge_time - clk_ns) - request_time;
+      elapsed = edge_time - request_time;
       if (elapsed >= apply_margin())
         return 1;
-      if (elapsed < 0.0)
+      if (elapsed < clk_ns)
         return 0;
       return 2;
     endfunction
@@ -702,6 +741,14 @@ package mackay_model_pkg;
       int old_dropped;
       int old_ignored;
       int old_cut;
+
+      // A withdrawn commit left unapplied makes this candidate its twin
+      if (orphan_request && edge_time > withdrawn_by - 0.001) begin
+        request_live   = 0;
+        request_seen   = 0;
+        orphan_request = 0;
+        retired        = 1;
+      end
 
       take = 0;
       if (comp.would_accept(strobe)) begin
@@ -740,12 +787,8 @@ package mackay_model_pkg;
         request_seen = 0;
         ack_until    = edge_time + real'(ack_hclk) * hclk_ns;
         if (orphan_request) begin
-          // Taken after a fabric reset, so the fabric may count it or not
-          mackay_model twin;
+          // Withdrawn by a fabric reset, so never counted
           orphan_request = 0;
-          twin = clone();
-          twins.push_back(twin);
-          applied.change(sat_count(applied.final_value() + 1), edge_time, ack_until);
         end else begin
           pending.change(0, edge_time, ack_until);
           applied.change(sat_count(applied.final_value() + 1), edge_time, ack_until);
@@ -753,36 +796,48 @@ package mackay_model_pkg;
       end
     endfunction
 
+    // The fabric domain sees the reset at the second or third hclk edge after
+    // the fall, and drops a pending request at the edge after that.
     function void rst_fall(real t);
+      real seen_from;
       real seen_by;
-      seen_by = second_hclk_edge(t);
-      last_reset_fall = t;
+      seen_from = earliest_hclk_edge(t, 2);
+      seen_by   = hclk_edge_after(t, 3);
       if (t < ack_until)
         bench_error = "compute reset while an acknowledge may be returning";
       if (request_live) begin
         request_live   = 0;
         request_seen   = 0;
         orphan_request = 0;
-        pending.change(0, t, seen_by);
-        abandoned.change(sat_count(abandoned.final_value() + 1), t, seen_by);
+        pending.change(0, seen_from + hclk_ns, seen_by + hclk_ns);
+        abandoned.change(sat_count(abandoned.final_value() + 1), seen_from + hclk_ns, seen_by + hclk_ns);
       end
-      compute_reset_seen.change(1, t, seen_by);
+      compute_reset_seen.change(1, seen_from, seen_by);
       comp.hard_reset();
+      last_reset_fall = t;
 
-      // The zeros of a reset are not held back by the copy's lower age bound
-      dropped.change(0, t - copy_min_age(), t + clk_ns);
-      ignored.change(0, t - copy_min_age(), t + clk_ns);
-      cut.change(0, t - copy_min_age(), t + clk_ns);
+      // Counters clear at once, their copies at the third or fourth edge
+      if (t > copy_zero_until)
+        copy_zero_from = seen_from + hclk_ns;
+      copy_cleared_by   = seen_by + hclk_ns;
+      copy_zero_until   = 1.0e30;
+      copy_counts_from  = t;
+      copy_resumed_from = 1.0e30;
+      dropped.change_now(0, t);
+      ignored.change_now(0, t);
+      cut.change_now(0, t);
     endfunction
 
+    // COMPUTE_RESET falls after it has risen and within 11 hclk cycles of the
+    // release, in scan_mode too. The copies read zero until the first copy
+    // after that fall, which the testbench bounds by the 16-cycle age limit.
     function void rst_rise(real t);
-      real clear_at;
-      clear_at = second_hclk_edge(t);
+      real risen_by;
+      risen_by = hclk_edge_after(last_reset_fall, 3);
       last_reset_rise = t;
-      if (comp.reset_bypassed)
-        compute_reset_seen.change(0, t - hclk_ns, t);
-      else
-        compute_reset_seen.change(0, clear_at, clear_at);
+      compute_reset_seen.change(0, later(t, risen_by), t + 11.0 * hclk_ns);
+      copy_zero_until   = t + (11.0 + 16.0) * hclk_ns;
+      copy_resumed_from = later(t, risen_by);
       comp.release_reset();
     endfunction
 
@@ -804,7 +859,9 @@ package mackay_model_pkg;
     endfunction
 
     // Fabric reset. A commit not yet applied is taken whole by one candidate
-    // and not at all by its twin (datasheet section 4.3).
+    // and not at all by its twin (datasheet section 4.3), and only at a
+    // strobe sampled before the third clk edge after the fall. A commit
+    // still pending is never counted in COMMITS_APPLIED.
     function void hreset(real t, ref mackay_model twins [$]);
       if (commit_in_flight || request_live) begin
         mackay_model twin;
@@ -819,14 +876,8 @@ package mackay_model_pkg;
         request_live   = 1;
         request_seen   = 1;
         orphan_request = 1;
+        withdrawn_by   = clk_ns / 2.0 + ($floor((t - clk_ns / 2.0) / clk_ns) + 3.0) * clk_ns;
         fabric_defaults(t);
-      end else if (t < ack_until) begin
-        mackay_model twin;
-        twin = clone();
-        twin.fabric_defaults(t);
-        twins.push_back(twin);
-        fabric_defaults(t);
-        applied.change(1, t, ack_until);
       end else begin
         fabric_defaults(t);
       end
@@ -876,16 +927,17 @@ package mackay_model_pkg;
       compute_reset_seen.observe(0, near0, near1);
       transfer = staging;
       pending.change(1, commit_address_time, commit_address_time);
-      if (last_reset_fall >= commit_address_time) begin
-        // The fabric sees the compute reset after the address phase and drops the commit
-        real seen_by;
-        seen_by = second_hclk_edge(last_reset_fall);
-        pending.change(0, last_reset_fall, seen_by);
-        abandoned.change(sat_count(abandoned.final_value() + 1), last_reset_fall, seen_by);
+      if (commit_address_time < hclk_edge_after(last_reset_fall, 3) + hclk_ns / 2.0) begin
+        // Taken before the fabric saw the compute reset: dropped at the edge
+        // after it sees the reset, or after the request rises
+        real drop_from;
+        real drop_by;
+        drop_from = later(earliest_hclk_edge(last_reset_fall, 3), commit_address_time + hclk_ns);
+        drop_by   = later(hclk_edge_after(last_reset_fall, 4), commit_address_time + 2.0 * hclk_ns);
+        pending.change(0, drop_from, drop_by);
+        abandoned.change(sat_count(abandoned.final_value() + 1), drop_from, drop_by);
         return 0;
       end
-      if (comp.in_reset || commit_address_time < second_hclk_edge(last_reset_rise) + 2.0 * hclk_ns)
-        bench_error = "commit accepted too close to a compute reset";
       request_live   = 1;
       request_seen   = 0;
       request_time   = t;
@@ -950,20 +1002,52 @@ package mackay_model_pkg;
       return 0;
     endfunction
 
-    // Values that a read with its address phase sampled at t may return
+    // Values of a counter copy that a read at t may return: counts 2 to 16
+    // hclk cycles old, and the zeros of either reset
+    function void copy_allowed(fuzzy_value count, real t, ref longint result [$]);
+      real stale0;
+      real fresh1;
+      bit  zero;
+      bit  counts;
+      bit  known;
+      stale0 = t - 16.0 * hclk_ns;
+      fresh1 = t - copy_min_age();
+      zero   = 0;
+      counts = 1;
+
+      // Compute reset
+      if (t > copy_zero_from - hclk_ns / 2.0 && t < copy_zero_until) begin
+        zero = 1;
+        if (t > copy_cleared_by - hclk_ns / 2.0) begin
+          stale0 = later(stale0, copy_counts_from);
+          counts = t > copy_resumed_from;
+        end
+      end
+
+      // Fabric reset, until the first copy by the eighth edge
+      if (t > last_hreset_rise && t < hclk_edge_after(last_hreset_rise, 8) - hclk_ns / 2.0)
+        zero = 1;
+
+      result.delete();
+      if (counts)
+        count.allowed(stale0, fresh1, result);
+      known = 0;
+      foreach (result[k])
+        if (result[k] == 0)
+          known = 1;
+      if (zero && !known)
+        result.push_back(0);
+    endfunction
+
+    // Values that a read with its address phase sampled at t may return. A
+    // read shows what is held just after that edge (datasheet section 4.1).
     function void read_allowed(logic [9:0] address, real t, ref longint result [$]);
       longint fixed;
       longint p [$];
       longint r [$];
-      real    near0;
-      real    near1;
-      real    stale0;
-      real    fresh1;
+      real    held;
 
-      near0  = t - hclk_ns / 2.0;
-      near1  = t + hclk_ns / 2.0;
-      stale0 = t - 16.0 * hclk_ns;
-      fresh1 = (t < last_hreset_rise + 3.0 * hclk_ns) ? near1 : t - copy_min_age();
+      held = t + 0.001;
       result.delete();
       fixed = static_read(address);
       if (fixed >= 0) begin
@@ -972,8 +1056,8 @@ package mackay_model_pkg;
       end
       address = {address[9:2], 2'b00};
       if (address == ADDR_STATUS) begin
-        pending.allowed(near0, near1, p);
-        compute_reset_seen.allowed(near0, near1, r);
+        pending.allowed(held, held, p);
+        compute_reset_seen.allowed(held, held, r);
         foreach (p[i])
           foreach (r[j]) begin
             longint word;
@@ -987,31 +1071,29 @@ package mackay_model_pkg;
               result.push_back(word);
           end
       end else if (address == ADDR_DROPPED)
-        dropped.allowed(stale0, fresh1, result);
+        copy_allowed(dropped, t, result);
       else if (address == ADDR_IGNORED)
-        ignored.allowed(stale0, fresh1, result);
+        copy_allowed(ignored, t, result);
       else if (address == ADDR_CUT)
-        cut.allowed(stale0, fresh1, result);
+        copy_allowed(cut, t, result);
       else if (address == ADDR_APPLIED)
-        applied.allowed(near0, near1, result);
+        applied.allowed(held, held, result);
       else if (address == ADDR_ABANDONED)
-        abandoned.allowed(near0, near1, result);
+        abandoned.allowed(held, held, result);
     endfunction
 
     // Narrows the values that change at an unknown time with what a read returned
     function void read_observed(logic [9:0] address, real t, longint value);
-      real near0;
-      real near1;
-      near0 = t - hclk_ns / 2.0;
-      near1 = t + hclk_ns / 2.0;
+      real held;
+      held = t + 0.001;
       address = {address[9:2], 2'b00};
       if (address == ADDR_STATUS) begin
-        pending.observe((value >> 1) & 1, near0, near1);
-        compute_reset_seen.observe((value >> 2) & 1, near0, near1);
+        pending.observe((value >> 1) & 1, held, held);
+        compute_reset_seen.observe((value >> 2) & 1, held, held);
       end else if (address == ADDR_APPLIED)
-        applied.observe(value, near0, near1);
+        applied.observe(value, held, held);
       else if (address == ADDR_ABANDONED)
-        abandoned.observe(value, near0, near1);
+        abandoned.observe(value, held, held);
     endfunction
 
   endclass
