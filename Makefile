@@ -535,7 +535,8 @@ CLK_PERIOD = $(or $(shell $(DESIGN_INFO) period clk),$(error $(DESIGN_FILE) give
 POWER_DIR  := $(CHECK_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
 POWER_RUNS := workload partial idle
 
-# Port activity of the three runs in release 3.0, which every run must repeat
+# Port activity of the three runs in releases 2.2 and 3.2, which every run must
+# repeat
 POWER_ACTIVITY := scripts/power_activity.json
 
 .PHONY: own-checks check-gating check-xprop check-xprop-rtl check-xprop-netlist \
@@ -770,7 +771,7 @@ test-checks-power-period: $(TEST_DIR)/power_cases
 	grep -q "$(POWER_PERIOD_TEXT_$(BLOCK))" $(TEST_DIR)/power_period.log
 
 # Port activity of a full-load run, on small VCDs written by
-# tests/cases/activity_vcd.py: release 3.0's activity of the block, the same
+# tests/cases/activity_vcd.py: the reference activity of the block, the same
 # run with 2,000 quiet cycles added at its end, and three files that the
 # reader must refuse (no rx_tvalid, no span of time, a value that is no logic
 # level). The first two stand in the block's over-limit case, so the first
@@ -792,7 +793,7 @@ test-checks-power-activity:
 	    cp $(ACTIVITY_TEST)/$$form.activity $(ACTIVITY_TEST)/$$form/workload.activity; \
 	done
 	tests/cases/expect_fail.sh check_power $(ACTIVITY_TEST)/same.log $(call ACTIVITY_RUN,same)
-	grep -q "^activity: workload .*(as release 3.0)" $(ACTIVITY_TEST)/same.log
+	grep -q "^activity: workload .*(as the reference)" $(ACTIVITY_TEST)/same.log
 	grep -q "$(POWER_OVER_TEXT_$(BLOCK))" $(ACTIVITY_TEST)/same.log
 	tests/cases/expect_fail.sh check_power $(ACTIVITY_TEST)/quiet.log $(call ACTIVITY_RUN,quiet)
 	grep -q "FAIL workload: port activity" $(ACTIVITY_TEST)/quiet.log

@@ -26,8 +26,9 @@ and a review of the plan of release 3.0, the wide-swath derivative built beside
 the grade from one tree, found two (H24, H25). A review of release 3.0 found
 two more in the derivative's power miss (H26, H27), and a review of the plan
 of release 3.1, which brings that figure within its target, found five (H28
-to H32). The
-table below gives each failing case, its severity, the fix and the bench run,
+to H32). A review of releases 2.1 and 3.1 found three faults in the resets
+against the clock crossings (H33 to H35) and the grade's utilization over its
+goal (H36). The table below gives each failing case, its severity, the fix and the bench run,
 assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 ======  =========================================================  ========  ============================================================  ==========================================
@@ -209,10 +210,24 @@ H30     The estimate's offset from the routed figure moves with    minor     The
         the tree and the placement.                                          kind (1.12 mW in the tree's switching power). Tree changes    wide_10's clock-tree database; attempts
                                                                              are judged on the internal power, which agrees, and every     power_4 and wide_11 (wide power record,
                                                                              attempt is routed and measured.                               sections 2 and 3)
-H31     The figure could be lowered by changing the workload run   serious   The testbench and model are locked, and each power record     ``make test-checks-power-activity``: the
-        or the span that power prices.                                       prints the run's clk cycles, samples accepted and input       run with 2,000 quiet cycles added fails
-                                                                             toggle rate, read from its activity file. The power check     the power check
-                                                                             fails where they differ from release 3.0's.
+H31     The figure could be lowered by changing the workload run   serious   Each power record prints the run's clk cycles, samples        ``make test-checks-power-activity``: the
+        or the span that power prices.                                       accepted and input toggle rate, read from its activity file.  run with 2,000 quiet cycles added fails
+                                                                             The power check fails where they differ from the reference    the power check
+                                                                             runs of releases 2.2 and 3.2.
 H32     A routing gate on the estimate would leave the miss with   minor     Every aimed attempt is routed and measured, whatever its      wide power record, section 3; run table
         no routed layout but wide_10.                                        estimate, and the best routed database is kept.               (power_4, wide_11)
+H33     A commit pending at a compute reset shorter than an hclk   serious   The compute side arms only once the fabric has answered its   test=compute_reset, short pulse steps;
+        period is applied after the reset while the fabric counts            reset through the link and the request has then been seen     sign-off crossings
+        it abandoned: the request synchronizer resets low, so the            low; the request synchronizer resets high.
+        compute side arms without a low request.
+H34     Either reset restarts one end of the status handshake, so  serious   Both ends restart together: the compute end is held while     test=compute_reset and
+        two transitions can stay in the loop: copies younger than            not linked and while the fabric is in reset, the fabric end   test=fabric_reset, counter copy steps
+        2 hclk cycles, and a copy taken while the snapshot                   with its request raised; every copy waits for its own
+        changes.                                                             acknowledge.
+H35     The asynchronous assertion of the compute reset drives     serious   The fabric sees the compute reset only through a two-flop     test=registers, transfer reset steps;
+        hclk logic, the commit response and ahb_hrdata with no               synchronizer of the link level; a read returns what was held  sign-off crossings and slack
+        synchronizing register and no timing.                                after its address-phase edge.
+H36     The grade routes at 53.24% against the 52.12% that the     serious   Both blocks carry the utilization goal. Tie cells shared,     sign-off goals; grade utilization record
+        outline was sized for, and no limit bounded the figure.              smaller reset trees, grade clock leaves resized, slack
+                                                                             recovered; the grade's 52.76% stays a pending row.
 ======  =========================================================  ========  ============================================================  ==========================================

@@ -84,7 +84,7 @@ parser.add_argument("--spef", default="")
 parser.add_argument("--def", dest="layout", default="")
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--limit-mw", type=float, required=True, help="full-load limit of the block")
-parser.add_argument("--activity", default="scripts/power_activity.json", help="port activity of release 3.0")
+parser.add_argument("--activity", default="scripts/power_activity.json", help="port activity of the reference runs")
 parser.add_argument("--block", default=os.environ.get("BLOCK", ""))
 arguments = parser.parse_args()
 
@@ -111,9 +111,10 @@ try:
 except (OSError, ValueError, KeyError, IndexError, TypeError) as problem:
     verdict(False, f"cannot read the power reports or {arguments.design}: {problem}")
 
-# Port activity against release 3.0
+# Port activity against the reference runs
 # Quiet cycles or slower data added to a run lower the figure with no change
-# to the design, so every run must drive the ports exactly as in release 3.0.
+# to the design, so every run must drive the ports exactly as the reference
+# runs of releases 2.2 and 3.2 did.
 changed = []
 try:
     with open(arguments.activity) as file:
@@ -129,10 +130,10 @@ try:
             and abs(measured["toggle_rate"] - expected["toggle_rate"]) < 5e-7
         print(f"activity: {run:<9} {measured['clk_cycles']:6d} clk cycles  {measured['samples']:6d} samples accepted  "
               f"{measured['toggle_rate']:.6f} toggles per rx_tdata bit per cycle  "
-              f"({'as release 3.0' if same else 'differs from release 3.0'})")
+              f"({'as the reference' if same else 'differs from the reference'})")
         if not same:
             changed.append(f"{run}: port activity {activity_text(measured)}, "
-                           f"release 3.0 had {activity_text(expected)}")
+                           f"the reference had {activity_text(expected)}")
 except (OSError, ValueError, KeyError, TypeError, AttributeError) as problem:
     verdict(False, f"cannot read the port activity or {arguments.activity}: {problem}")
 if changed:

@@ -69,7 +69,7 @@ def body(cycles, samples, toggles, quiet, period, form):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("reference", help="port activity of release 3.0 (scripts/power_activity.json)")
+parser.add_argument("reference", help="reference port activity (scripts/power_activity.json)")
 parser.add_argument("block")
 parser.add_argument("run")
 parser.add_argument("out")

@@ -6,7 +6,7 @@
 # Writes the cases power_over_limit and power_bench_10ns of the grade and
 # power_wide_over_limit and power_wide_bench_8ns of the derivative, which are
 # committed in tests/cases beside this generator. Each case carries its
-# block's port activity of release 3.0, so that the power check fails on the
+# block's reference port activity, so that the power check fails on the
 # case's own fault and not on the activity.
 
 import argparse
@@ -43,7 +43,7 @@ WIDE_BENCH_8NS = ("The reports are those of power_over_limit, release 1.1's ener
                   "clk at 10 ns in the constraints but at 8 ns in the activity, as when the derivative's power "
                   "runs take the grade's period. The power check must fail on the period.")
 
-ACTIVITY_TEXT = (" The port activity of each run (``.activity``) is that of release 3.0 of the {block}, "
+ACTIVITY_TEXT = (" The port activity of each run (``.activity``) is the reference activity of the {block}, "
                  "from ``scripts/power_activity.json``.")
 
 
@@ -53,7 +53,7 @@ def write_readme(path, title, body):
 
 
 def write_activity(path, reference, figures):
-    lines = [f"# port activity of release 3.0 from {reference}"]
+    lines = [f"# reference port activity from {reference}"]
     for name, meaning in ACTIVITY:
         value = f"{figures[name]:.6f}" if name == "toggle_rate" else str(figures[name])
         lines.append(f"{name:<14} {value:<12} {meaning}")
@@ -87,7 +87,7 @@ def standard_cell_mw(groups):
 parser = argparse.ArgumentParser()
 parser.add_argument("source", help="folder of release 1.1's reports")
 parser.add_argument("out", help="folder that receives the cases")
-parser.add_argument("--activity", default="scripts/power_activity.json", help="port activity of release 3.0")
+parser.add_argument("--activity", default="scripts/power_activity.json", help="reference port activity")
 arguments = parser.parse_args()
 
 with open(arguments.activity) as file:
@@ -135,7 +135,7 @@ for run in RUNS:
         with open(f"{source}.json") as file:
             wide_full_load = standard_cell_mw(json.load(file))
 
-# Port activity of release 3.0
+# Reference port activity
 for folders, block in (((over_limit, bench_10ns), "mackay_emu_125"),
                        ((wide_over_limit, wide_bench_8ns), "mackay_emu_wide")):
     for folder in folders:
