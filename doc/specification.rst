@@ -648,7 +648,13 @@ edges. The outline of release 1.0 was derived from the measured area, as
 below, so that the routed block came out at the specification's 52%
 utilization. The chip's floorplan holds that outline and the pins, so from
 release 1.2 the outline is fixed at these figures and each pin keeps its
-layer, shape and place, and the utilization is what the netlist gives.
+layer, shape and place. Both blocks are held to at most 52.12% utilization,
+the figure at which the planned cells fill the outline in whole rows and
+sites. The grade of release 2.2 routes at 52.76%, over that goal: at 8 ns
+and a 0.8 ns transition bound the repair buffers the transport to the SRAM
+strips and every net of more than eight loads, and the growth over the scan
+netlist came to 16.8% where the outline allows 10.7% (grade utilization
+record).
 
 ===========================================  ========================
 Quantity                                     Value
@@ -707,7 +713,7 @@ clock pin closer to ``clk``. The block is a 1.83:1 rectangle.
 The derivative has the grade's pins on the same edges and layers, in the same
 order and at the same pitch, with each edge's group centred on its edge of
 the new outline. They were moved from the grade's floorplan by
-``scripts/move_pins.py`` (``make wide-pins``). The routed block is at 51.93%
-utilization (run signoff_12): its cells came out 2.2% under release 2.0's
-measured area, which sized the outline, since at 10 ns repair adds fewer
-buffers than at 8 ns.
+``scripts/move_pins.py`` (``make wide-pins``). The routed block of release
+3.2 is at 51.85% utilization: its cells come out under release 2.0's measured
+area, which sized the outline, since at 10 ns repair adds fewer buffers than at
+8 ns.

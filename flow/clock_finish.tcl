@@ -94,6 +94,49 @@ if {[info exists ::env(CLOCK_LEAF_CELLS)] && $::env(CLOCK_LEAF_CELLS) ne ""} {
     puts "clock_finish: clock tree leaves and gate roots resized within [expr {1000 * $aim}] ps: $resized"
 }
 
+# Trunk of the tree
+# A block may also have the buffers that drive only other tree buffers resized
+# in the same way, once the leaves are smaller. The root, driven by the clock
+# port, keeps its size.
+if {[info exists ::env(CLOCK_TRUNK_CELLS)] && $::env(CLOCK_TRUNK_CELLS) ne ""} {
+    set aim $::env(CLOCK_LEAF_SLEW)
+    set resized [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_buf_(\d+)$} $master - drive]} {
+            continue
+        }
+        set trunk 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+                set trunk 0
+                break
+            }
+        }
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+                set trunk 0
+            }
+        }
+        if {!$trunk} {
+            continue
+        }
+        foreach cell $::env(CLOCK_TRUNK_CELLS) {
+            regexp {_(\d+)$} $cell - size
+            if {$size >= $drive} {
+                break
+            }
+            replace_cell [get_cells [$inst getName]] $cell
+            if {[sink_slew $inst] <= $aim} {
+                dict incr resized $cell
+                break
+            }
+            replace_cell [get_cells [$inst getName]] $master
+        }
+    }
+    puts "clock_finish: clock tree trunk resized within [expr {1000 * $aim}] ps: $resized"
+}
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement

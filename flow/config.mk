@@ -109,6 +109,7 @@ CTS_ROOT_BUFFERS ?= sg13g2_buf_16
 CTS_LEAF_BUFFERS ?=
 export CLOCK_LEAF_CELLS ?=
 export CLOCK_LEAF_SLEW  ?= 0.2
+export CLOCK_TRUNK_CELLS ?=
 export CTS_ARGS    = -sink_clustering_size 8 -max_skew $(CTS_SKEW) -max_slew 0.2 \
                      -buf_list {$(CTS_BUFFERS)} -root_buf {$(CTS_ROOT_BUFFERS)} \
                      $(if $(CTS_LEAF_BUFFERS),-sink_clustering_buffer {$(CTS_LEAF_BUFFERS)}) $(CTS_TOOL_ARGS)
