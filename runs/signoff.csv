@@ -34,19 +34,19 @@ mackay_emu-eco,wire_length_um,3.16319e+06
 mackay_emu_125,bench_bins_per_kcycle,1000
 mackay_emu_125,bench_samples_per_kcycle,1000
 mackay_emu_125,bench_strobe_to_bin_cycles,12
-mackay_emu_125,cell_area_um2,663562
+mackay_emu_125,cell_area_um2,638785
 mackay_emu_125,core_area_um2,5.21264e+06
 mackay_emu_125,die_area_um2,5.33706e+06
-mackay_emu_125,excepted_endpoints,11292
-mackay_emu_125,exceptions,14
-mackay_emu_125,hold_slack_ns,0.062033
+mackay_emu_125,excepted_endpoints,11202
+mackay_emu_125,exceptions,16
+mackay_emu_125,hold_slack_ns,0.071365
 mackay_emu_125,max_delays_ns,8
 mackay_emu_125,period_ns,8
-mackay_emu_125,power_mw,24.9206
-mackay_emu_125,setup_slack_ns,0.45201
-mackay_emu_125,synth_cells,24389
-mackay_emu_125,timed_endpoints,35162
-mackay_emu_125,wire_length_um,3.22423e+06
+mackay_emu_125,power_mw,23.7572
+mackay_emu_125,setup_slack_ns,0.144799
+mackay_emu_125,synth_cells,24245
+mackay_emu_125,timed_endpoints,35110
+mackay_emu_125,wire_length_um,3.40673e+06
 mackay_emu_wide,bench_bins_per_kcycle,1000
 mackay_emu_wide,bench_samples_per_kcycle,1000
 mackay_emu_wide,bench_strobe_to_bin_cycles,12
