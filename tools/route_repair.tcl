@@ -10,7 +10,7 @@
 # scales by 1.12 at the slow corner, so slew repair aims 20% under the bound.
 write_db $::env(RESULTS_DIR)/5_2_1_droute.odb
 
-repair_routed_timing -rounds 2 \
+repair_routed_timing -rounds 2 -skip_hold \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -design_args {-slew_margin 20 -cap_margin 10}
 
@@ -98,6 +98,57 @@ for {set round 1} {$round <= 3} {incr round} {
                 -buffer_name wires_buffer -net_name wires_net
             puts "route_repair: sg13g2_buf_8 after $driver"
         }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter 10
+}
+
+# -----------------------------------------------------------------------------
+# Hold on sign-off's view of the wires
+# -----------------------------------------------------------------------------
+
+# laypnr's extraction read hold up to 0.056 ns better than sign-off's fast
+# corner at a few scan and SRAM-input registers of the derivative, so its
+# repair left them. The routed layout is extracted and timed at the fast
+# corner in OpenROAD as sign-off does it, and each endpoint under the margin
+# gets a buf_1 before its pin, routed as an ECO. laypnr's own hold repair of
+# the routed layout is left out: it padded 239 ends of the grade to its own
+# view's margin. At most four rounds.
+set ::hold_script [file join $project flow extract_hold.tcl]
+set ::env(HOLD_MARGIN) [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 0.02}]
+set ::env(HOLD_LIBS) "$::env(FAST_LIB_FILES)"
+set ::env(HOLD_SDC) $::env(WIRES_SDC)
+
+proc hold_under {round} {
+    set dir $::env(RESULTS_DIR)/wires
+    write_def $dir/hold_$round.def
+    set ::env(HOLD_DEF)  $dir/hold_$round.def
+    set ::env(HOLD_SPEF) $dir/hold_$round.spef
+    set ::env(HOLD_PINS) $dir/hold_$round.pins
+    exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::hold_script >@ stdout 2>@ stderr
+    set pins {}
+    set file [open $dir/hold_$round.pins]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] == 2} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    close $file
+    return $pins
+}
+
+for {set round 1} {$round <= 5} {incr round} {
+    set pins [hold_under $round]
+    puts "route_repair: hold check $round, [llength $pins] endpoints under [expr {1000 * $::env(HOLD_MARGIN)}] ps"
+    if {![llength $pins] || $round == 5} {
+        break
+    }
+    global_route -start_incremental
+    foreach name $pins {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name] \
+            -buffer_name hold_eco -net_name hold_eco_net
+        puts "route_repair: sg13g2_buf_1 before $name"
     }
     detailed_placement
     global_route -end_incremental
