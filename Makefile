@@ -66,7 +66,7 @@ STAMP_synth := $(DESIGN_FILE) $(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl
 STAMP_flow  := $(FLOW_SDC) $(SDC_SOURCES) flow/config.mk flow/$(BLOCK).mk tools/tools.mk
 STAMP_cts   := flow/clock_prepare.tcl flow/clock_finish.tcl
 STAMP_grt   := flow/global_route.tcl
-STAMP_route := $(ROUTE_TOOL_HOOKS) flow/extract_wires.tcl
+STAMP_route := $(ROUTE_TOOL_HOOKS) flow/extract_wires.tcl flow/extract_hold.tcl
 
 $(STAMP_DIR)/%.sha: FORCE
 	mkdir -p $(STAMP_DIR)

@@ -9,12 +9,12 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-Release 3.1 delivers two hard macros, each under its own cell name so that one
-library can hold both: ``mackay_emu``, release 2.1 of the 125 MHz grade, and
-``mackay_emu_wide``, release 3.1 of the wide-swath derivative MACKAY-EMU-W.
-Release 3.1 of the derivative keeps the function, netlist source, outline and
-pins of release 3.0 and rebuilds its clock tree's leaves for power, so its
-netlist, DEF, GDS, SPEF and timing views are its own. ``make views``
+Release 3.2 delivers two hard macros, each under its own cell name so that one
+library can hold both: ``mackay_emu``, release 2.2 of the 125 MHz grade, and
+``mackay_emu_wide``, release 3.2 of the wide-swath derivative MACKAY-EMU-W.
+Both carry the mended crossings of the resets (block specification, sections
+3.6, 3.8 and 5) and keep the ports, outlines and pins of releases 2.1 and
+3.1, so their netlists, DEFs, GDS, SPEF and timing views are their own. ``make views``
 builds every view of one block from the repository into
 ``build/BLOCK/final/``, where BLOCK is ``mackay_emu_125`` (the default) or
 ``mackay_emu_wide`` as given on the command line (``make views
@@ -68,12 +68,14 @@ The views of both blocks leave out the following.
 2 Blocks and changes
 ====================
 
-Release 2.1 of the grade takes the place of release 2.0 in the chip. Its
-function, ports, registers, cycle counts, outline, pins, pin order and supply
-straps are those of release 2.0. It is built from the tree of release 3.0,
-which carries the fixes of the review of release 2.0, and signed off again,
-so its netlist, DEF, GDS, SPEF, chain order and timing views are its own
-(run signoff_12).
+Release 2.2 of the grade takes the place of release 2.1 in the chip, and
+release 3.2 of the derivative that of release 3.1. Their ports, registers,
+outlines, pins, pin order and supply straps are unchanged. What software sees
+of the resets moved: STATUS.COMPUTE_RESET rises at the second or third hclk
+edge after ``rst_n`` falls and clears within 11 hclk cycles after it rises,
+and the counter copies read zero after either reset until their first copy
+(interface datasheet, section 4.4). Each block is signed off again, so its
+netlist, DEF, GDS, SPEF, chain order and timing views are its own.
 
 The derivative is a block of its own for a chip whose receive windows span
 twice the range. It has the function, ports, register map, pin order and

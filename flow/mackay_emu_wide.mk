@@ -34,11 +34,25 @@ READ_CLOCK_LEAD := 0.4
 # load, most of it the internal power of 732 sg13g2_buf_8 leaves and 94
 # buf_16 buffers behind the clock gates (runs/wide_power.rst). A tree built
 # of cells up to buf_4 with a 0.2 ns skew bound cut that by 0.65 mW but took
-# 1,237 hold cells, so the trunk stays as built, and the leaves and the
-# buffers behind the gates are resized to the smallest cell that keeps their
-# loads within the tree's slew aim.
-CLOCK_LEAF_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-CLOCK_LEAF_SLEW  := 0.2
+# 1,237 hold cells, so the tree is built as the grade's, and then the
+# leaves, the buffers behind the gates and, after them, the trunk below the
+# root are resized to the smallest cell that keeps their loads within the
+# tree's slew aim. With the mended crossings the builder made 1,259 buffers
+# for clk where release 3.1 had 906, and the leaves alone left the full load
+# at 20.78 mW.
+CLOCK_LEAF_CELLS  := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CLOCK_LEAF_SLEW   := 0.2
+CLOCK_TRUNK_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+# -----------------------------------------------------------------------------
+# Placement and repair
+# -----------------------------------------------------------------------------
+
+# Global placement keeps none of its own timing repairs, and the setup slack
+# left on the global routes goes back as smaller cells, as in the grade:
+# together 0.3 mW at full load
+export GPL_KEEP_OVERFLOW := 0
+export RECOVER_POWER     := 100
 
 # -----------------------------------------------------------------------------
 # Power
