@@ -229,5 +229,5 @@ H35     The asynchronous assertion of the compute reset drives     serious   The
         synchronizing register and no timing.                                after its address-phase edge.
 H36     The grade routes at 53.24% against the 52.12% that the     serious   Both blocks carry the utilization goal. Tie cells shared,     sign-off goals; grade utilization record
         outline was sized for, and no limit bounded the figure.              smaller reset trees, grade clock leaves resized, slack
-                                                                             recovered; the grade's 52.76% stays a pending row.
+                                                                             recovered; the grade's 52.73% stays a pending row.
 ======  =========================================================  ========  ============================================================  ==========================================

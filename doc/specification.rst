@@ -650,10 +650,10 @@ utilization. The chip's floorplan holds that outline and the pins, so from
 release 1.2 the outline is fixed at these figures and each pin keeps its
 layer, shape and place. Both blocks are held to at most 52.12% utilization,
 the figure at which the planned cells fill the outline in whole rows and
-sites. The grade of release 2.2 routes at 52.76%, over that goal: at 8 ns
+sites. The grade of release 2.2 routes at 52.73%, over that goal: at 8 ns
 and a 0.8 ns transition bound the repair buffers the transport to the SRAM
 strips and every net of more than eight loads, and the growth over the scan
-netlist came to 16.8% where the outline allows 10.7% (grade utilization
+netlist came to 16.5% where the outline allows 10.7% (grade utilization
 record).
 
 ===========================================  ========================
