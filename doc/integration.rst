@@ -307,17 +307,16 @@ the same runs, and recorded beside these figures.
 ============  ==================  ========================  =========================
 Load          Testbench run       Grade, at 8 ns            Derivative, at 10 ns
 ============  ==================  ========================  =========================
-Full load     ``test=workload``   23.93 mW                  20.18 mW
-Partial load  ``test=partial``    7.38 mW (30.8%)           6.04 mW (29.9%)
-Idle          ``test=idle``       3.22 mW (13.5%)           2.22 mW (11.0%)
+Full load     ``test=workload``   22.73 mW                  20.08 mW
+Partial load  ``test=partial``    7.22 mW (31.8%)           6.34 mW (31.6%)
+Idle          ``test=idle``       3.14 mW (13.8%)           2.38 mW (11.8%)
 SRAMs, full   ``test=workload``   1.170 mW (estimate)       1.620 mW (estimate)
 ============  ==================  ========================  =========================
 
-The grade's figures are those of release 2.1 (run signoff_12), the
-derivative's those of release 3.1 (run wide_11, whose layout the sign-off
-run of release 3.1 rebuilds byte for byte). Each power record also holds the
-run's clk cycles, samples accepted and input toggle rate, which must equal
-those of release 3.0.
+The figures are those of releases 2.2 and 3.2 on the layouts of the record run
+signoff_15. Each power record also holds the run's clk cycles, samples
+accepted and input toggle rate, which must equal those of the reference runs
+of these releases (``scripts/power_activity.json``).
 
 The limits are 25.4 mW at full load in the grade and 20.30 mW in the
 derivative, and in both 40% (partial load) and 15% (idle) of the full load.

@@ -593,6 +593,14 @@ with 210 hold cells and 624,879 um2, against 33,357 cells, 99 hold cells and
 sign-off's count, which gave release 2.0 651,869 um2. The grade's growth of
 1.8% was not broken down by cause.
 
+In the record run signoff_15, release 2.2 of the grade places 34,987 cells
+(9.3% over the estimate) with 177 hold cells and 637,059 um2 of cells, and
+release 3.2 of the derivative 33,616 cells (5.1% over) with 198 hold cells and
+621,314 um2. The grade's cells fell by 26,503 um2 against release 2.1, with
+its tie cells shared, smaller reset trees and clock leaves, no buffers kept
+from global placement and setup slack given back on the global routes
+(grade utilization record).
+
 10 Floorplan
 ============
 

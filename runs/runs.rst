@@ -132,6 +132,14 @@ release_7   releases 2.1 and 3.1,        +0.452,    0.000    +0.062, +0.049     
             (43)
 release_8   release_7 repeated at        +0.452,    0.000    +0.062, +0.049     0 (44)     0 (44)     figures equal to release_7's
             800a885 (44)                 +0.461                (44)
+base to     grade's area trials (45)     +0.145     0.000    +0.023 (45)        not read   not read   2,776,082 to 2,743,967 um2
+signoff_15                               (45)                                                         design area; 52.73% kept
+exp7 to     derivative's power and hold  +0.278     0.000    -0.027 to +0.020   not read   not read   full load 20.68 to 20.08 mW
+exp19       trials (46)                  (46)                (46)                                     (46)
+signoff_14  grade, whole sign-off,       +0.145     0.000    +0.071             0          0          52.76%, 414 hold cells (47)
+            SIGNOFF OPEN (47)
+signoff_15  both blocks, figure groups,  +0.145,    0.000    +0.023, +0.020     0          not run    52.73% and 51.74%; 177 and 198
+            --record (48)                +0.278                                                       hold cells
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -368,3 +376,30 @@ grade`_.
 .. _Sign-off of release 2.0: signoff_10.rst
 .. _Release 2.0: release_5.rst
 .. _Release 1.3: release_4.rst
+
+(45) Whole layouts of the grade, each judged by the layout tools' design area
+after each stage and routed, recorded in `Utilization of the grade`_ with the
+split of release 2.1's growth by stage. The last, with the routed hold rounds
+on sign-off's view, is release 2.2; the figures are those of signoff_15.
+
+(46) Whole layouts of the derivative with the mended crossings, each routed
+and its power measured (``make power``): release 3.1's reset and tie steps
+back 20.68 mW; global placement keeping no repairs with recovery on the global
+routes 20.48 mW; with the trunk resized 20.08 mW but hold -0.027 ns at the
+fast corner; the trunk of buf_4 and up only, hold -0.016 ns; hold margin
+0.07 ns, hold -0.008 ns; hold margin 0.1 ns, 519 hold cells; the routed
+repair's hold margin 0.08 ns, 1,817 hold cells; the routed hold rounds on
+sign-off's view (exp19, release 3.2), hold +0.020 ns and 20.08 mW.
+
+(47) ``make signoff-mackay_emu_125 SIGNOFF_FLAGS=--record`` before the routed
+hold rounds: SIGNOFF OPEN with 29 checks passed and the utilization goal
+open, every own check passed. Its routed repair had padded 239 hold ends, so
+the layout was not kept.
+
+(48) The sign-off groups that give figures (design, size, bench, placement,
+routing, slack, power, exceptions, sdc, constrained, electrical, clocks,
+crossings) with ``--record`` on both blocks at commit fc0ac0c, and ``make
+own-checks`` on the same layouts: every group and own check passed.
+
+.. _Utilization of the grade: utilization_grade.rst
+.. _Resets against the clock crossings: reset_crossings.rst
