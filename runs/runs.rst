@@ -140,6 +140,8 @@ signoff_14  grade, whole sign-off,       +0.145     0.000    +0.071             
             SIGNOFF OPEN (47)
 signoff_15  both blocks, figure groups,  +0.145,    0.000    +0.023, +0.020     0          not run    52.73% and 51.74%; 177 and 198
             --record (48)                +0.278                                                       hold cells
+release_9   releases 2.2 and 3.2 (49)    +0.145,    0.000    +0.023, +0.020     0 (49)     0 (49)     as signoff_15
+                                         +0.278
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -401,5 +403,12 @@ routing, slack, power, exceptions, sdc, constrained, electrical, clocks,
 crossings) with ``--record`` on both blocks at commit fc0ac0c, and ``make
 own-checks`` on the same layouts: every group and own check passed.
 
+(49) ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit fc0ac0c, recorded in `Releases 2.2 and 3.2`_: SIGNOFF PASS for the
+derivative, SIGNOFF FAIL for the grade on its utilization goal alone, every
+own check passed, routed DEFs byte-identical to signoff_15's; 43 minutes,
+exit 2.
+
 .. _Utilization of the grade: utilization_grade.rst
+.. _Releases 2.2 and 3.2: release_9.rst
 .. _Resets against the clock crossings: reset_crossings.rst
