@@ -73,8 +73,8 @@ release 3.2 of the derivative that of release 3.1. Their ports, registers,
 outlines, pins, pin order and supply straps are unchanged. What software sees
 of the resets moved: STATUS.COMPUTE_RESET rises at the second or third hclk
 edge after ``rst_n`` falls and clears within 11 hclk cycles after it rises,
-and the counter copies read zero after either reset until their first copy
-(interface datasheet, section 4.4). Each block is signed off again, so its
+and the counter copies read zero after a reset as the block specification,
+section 3.8, gives. Each block is signed off again, so its
 netlist, DEF, GDS, SPEF, chain order and timing views are its own.
 
 The derivative is a block of its own for a chip whose receive windows span

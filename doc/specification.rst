@@ -235,12 +235,10 @@ fabric domain under a handshake. Each copy is held still until its acknowledge
 has passed a two-flop synchronizer in the fabric domain, so a read shows a count
 that is at least 2 and at most 16 hclk cycles old. The age is counted from the
 clk edge that samples the event at the port to the hclk edge of the read's
-address phase. The bounds do not hold for the zeros of a reset. A compute
-reset sets the three copies to zero at the third or fourth hclk edge after
-``rst_n`` falls, and they read zero until the first copy after
-STATUS.COMPUTE_RESET has fallen. After a fabric reset they read zero until the
-first copy, which is taken by the eighth hclk edge after ``ahb_hresetn``
-rises.
+address phase. A compute reset sets the three copies to zero at the third or
+fourth hclk edge after ``rst_n`` falls, and the bounds hold across it. After a
+fabric reset the copies read zero until the first copy, which is taken by the
+eighth hclk edge after ``ahb_hresetn`` rises.
 
 4 Pipeline
 ==========

@@ -96,6 +96,6 @@ In the derivative a clk edge falls 2 ns after every hclk edge, so its compute
 side never leaves a short reset before the fabric's next edge, and the first
 fault could not reach its range-compression port there. Its short-pulse steps
 failed before the fix through STATUS, COMMITS_ABANDONED and ``ahb_hrdata``.
-The specification gives no bound for the first copy after COMPUTE_RESET
-falls; the testbench holds it to 16 hclk cycles after the latest fall that the
-datasheet allows.
+The specification of these releases gave no bound for the first copy after
+COMPUTE_RESET fell; the testbench holds it to 16 hclk cycles after the latest
+fall that the datasheet allows.
