@@ -6,7 +6,7 @@
 # Synchronizer first stages
 # -----------------------------------------------------------------------------
 
-set sync_first [get_pins {u_cfg_cdc.u_sync_*.first_stage*/D u_cfg_cdc.answered_first*/D}]
+set sync_first [get_pins u_cfg_cdc.u_sync_*.first_stage*/D]
 
 # Each first stage samples a level of the other clock (request, acknowledge,
 # the two status handshake levels and the two levels of the compute reset

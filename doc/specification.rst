@@ -464,7 +464,9 @@ acknowledge), the status snapshot of the compute counters under its own
 handshake, the level that a compute reset sets and the fabric domain's answer
 to it, and the fabric reset into the reset synchronizer of the snapshot's
 handshake in the compute domain. Each control bit crosses through a two-flop
-synchronizer, and no fabric register sees ``rst_n`` but through one. The wires
+synchronizer, an instance of the synchronizer wrapper ``mackay_sync`` or, for a
+reset, ``mackay_reset_sync``, and no fabric register sees ``rst_n`` but
+through one. The wires
 into the first stages, the skew of the transfer register and of the snapshot,
 and ``rst_n`` and the register that carries the fabric reset at the clear pins
 in the compute domain are each bounded by one compute period (8 ns or 10 ns).

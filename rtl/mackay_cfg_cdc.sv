@@ -66,13 +66,18 @@ module mackay_cfg_cdc
   // Compute reset seen in hclk
   // ---------------------------------------------------------------------------
 
-  logic answered_first;
+  // The synchronizer's reset is held inactive, so its stages, like echo and
+  // echo_late, have none
+  mackay_sync u_sync_answered (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (answered),
+    .q     (answered_sync)
+  );
 
   always_ff @(posedge hclk) begin
-    answered_first <= answered;
-    answered_sync  <= answered_first;
-    echo           <= !answered_sync;
-    echo_late      <= echo;
+    echo      <= !answered_sync;
+    echo_late <= echo;
   end
 
   assign compute_reset = !answered_sync || echo || echo_late;
