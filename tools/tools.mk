@@ -79,6 +79,10 @@ REFERENCE_RUN = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(
                 --remove-port scan_out --threads $(THREADS)
 EQUIV_RUN   = $(EQCHECK)
 
+# $(call EQUIV_JUDGE,NAME,WHAT) runs the job of the current folder and prints
+# NAME: PASS or NAME: FAIL
+EQUIV_JUDGE = $(CURDIR)/tools/equiv_judge.sh $(1) "$(2)"
+
 # -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
