@@ -56,3 +56,19 @@ if {[llength $early_pins] != 514} {
 }
 set_clock_latency -[expr {$read_lead}] $early_pins
 puts "clock_prepare: [llength $early_pins] register clock pins $read_lead ns ahead"
+
+# -----------------------------------------------------------------------------
+# Transfer register ahead of the tree
+# -----------------------------------------------------------------------------
+
+# The transfer register takes the staging registers over short wires, 516 bits
+# behind one clock gate, whose branch the tree builder balances only coarsely
+# against the register port's gates. A block may clock it ahead by
+# TRANSFER_CLOCK_LEAD, so that its hold does not rest on that balance. It
+# launches only into the compute domain, under a bound that ignores latency.
+if {[info exists ::env(TRANSFER_CLOCK_LEAD)] && $::env(TRANSFER_CLOCK_LEAD) > 0} {
+    set transfer_lead $::env(TRANSFER_CLOCK_LEAD)
+    set transfer_pins [get_pins -of_objects [get_cells u_cfg_cdc.transfer*] -filter "direction == input && is_clock"]
+    set_clock_latency -[expr {$transfer_lead}] $transfer_pins
+    puts "clock_prepare: [llength $transfer_pins] transfer register clock pins $transfer_lead ns ahead"
+}

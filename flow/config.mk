@@ -103,6 +103,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_finish.tcl
 # may have its leaves resized after the build (clock_finish.tcl).
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_prepare.tcl
 export READ_CLOCK_LEAD
+export TRANSFER_CLOCK_LEAD ?= 0
 CTS_SKEW         ?= 0.1
 CTS_BUFFERS      ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFERS ?= sg13g2_buf_16

@@ -26,6 +26,11 @@ FLOORPLAN_DEF := flow/mackay_emu_wide.floorplan.def
 SRAM_CLOCK_LEAD := 0.8
 READ_CLOCK_LEAD := 0.4
 
+# The transfer register is clocked ahead of the register port's gates, so
+# that its hold from the staging registers, 516 short wires behind one clock
+# gate, does not rest on how closely the tree balances that gate's branch
+TRANSFER_CLOCK_LEAD := 0.2
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

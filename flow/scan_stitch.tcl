@@ -109,7 +109,11 @@ proc has_reset {inst} {
 # (clock_prepare.tcl) meet no port: a scan port's budget counts from the mean
 # clock arrival, and sign-off holds the registers at ports within 0.5 ns of it
 proc clocked_ahead {inst} {
-    return [regexp {read_data\\?\[|g_delay\\?\[8\\?\]\.held_(parity|half)} [$inst getName]]
+    set name [$inst getName]
+    if {$::env(TRANSFER_CLOCK_LEAD) > 0 && [string match u_cfg_cdc.transfer* $name]} {
+        return 1
+    }
+    return [regexp {read_data\\?\[|g_delay\\?\[8\\?\]\.held_(parity|half)} $name]
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would
