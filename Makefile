@@ -494,6 +494,38 @@ equiv-final: $(FINAL_DB)
 	sed -e 's/@TOP@/$(TOP)/g' -e 's/@SRAM@/$(SRAM)/g' tools/equiv.yaml > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_RUN) --config job.yaml 2>&1 | tee equiv.log
 
+# The placed netlist of the current RTL against the RTL of an earlier commit,
+# RTL_BASE. With make equiv, which proves the same netlist against the current
+# RTL, it shows that a change of the RTL kept its function. EQUIV_BASE_EDIT, a
+# sed script, changes the earlier RTL first (test-equiv-base).
+EQUIV_BASE_DIR  := $(BUILD)/equiv_base
+RTL_BASE        ?= 9619ec6
+EQUIV_BASE_EDIT ?=
+
+.PHONY: equiv-base test-equiv-base
+
+equiv-base: $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)/in $(EQUIV_BASE_DIR)/base
+	git archive $(RTL_BASE) $(RTL_FILES) | tar -x -C $(EQUIV_BASE_DIR)/base
+	$(if $(EQUIV_BASE_EDIT),sed -i -e '$(EQUIV_BASE_EDIT)' $(addprefix $(EQUIV_BASE_DIR)/base/,$(RTL_FILES)))
+	EQUIV_DB=$< EQUIV_NETLIST=$(EQUIV_BASE_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/write_equiv_netlist.tcl
+	$(REFERENCE_RUN) -o $(EQUIV_BASE_DIR)/in/ref.v $(addprefix $(EQUIV_BASE_DIR)/base/,$(RTL_FILES))
+	cp $(SYNTH_LIBS) $(EQUIV_BASE_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_BASE_DIR)/in/stages
+	sed -e 's/@TOP@/$(TOP)/g' -e 's/@SRAM@/$(SRAM)/g' tools/equiv.yaml > $(EQUIV_BASE_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_BASE_DIR)) && \
+	    $(call EQUIV_JUDGE,equiv-base,placed netlist of the RTL at hand against the RTL of $(RTL_BASE))
+
+# The same proof against an earlier RTL whose compute reset link ends its hold
+# without the second echo stage must find the difference
+test-equiv-base: $(FLOW_RESULTS)/3_3_place_gp.odb
+	tests/cases/expect_fail.sh equiv-base $(BUILD)/tests/equiv_base.log \
+	    $(MAKE) --no-print-directory equiv-base EQUIV_BASE_DIR=$(BUILD)/tests/equiv_base \
+	    EQUIV_BASE_EDIT='s/compute_reset = !answered_sync || echo || echo_late;/compute_reset = !answered_sync || echo;/'
+	grep -q "^equiv-base: FAIL not equivalent" $(BUILD)/tests/equiv_base.log || \
+	    { echo "test-equiv-base: the bad RTL failed for another reason"; exit 1; }
+
 # -----------------------------------------------------------------------------
 # Tests of the project's own checks
 # -----------------------------------------------------------------------------
