@@ -28,7 +28,9 @@ two more in the derivative's power miss (H26, H27), and a review of the plan
 of release 3.1, which brings that figure within its target, found five (H28
 to H32). A review of releases 2.1 and 3.1 found three faults in the resets
 against the clock crossings (H33 to H35) and the grade's utilization over its
-goal (H36). The table below gives each failing case, its severity, the fix and the bench run,
+goal (H36). Releases 2.2 and 3.2 left one synchronizer outside its wrapper
+(H37), and the derivative's layout of release 3.3 showed its hold cells
+resting on the tree's balance of one gated branch (H38). The table below gives each failing case, its severity, the fix and the bench run,
 assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 ======  =========================================================  ========  ============================================================  ==========================================
@@ -229,5 +231,13 @@ H35     The asynchronous assertion of the compute reset drives     serious   The
         synchronizing register and no timing.                                after its address-phase edge.
 H36     The grade routes at 53.24% against the 52.12% that the     serious   Both blocks carry the utilization goal. Tie cells shared,     sign-off goals; grade utilization record
         outline was sized for, and no limit bounded the figure.              smaller reset trees, grade clock leaves resized, slack
-                                                                             recovered; the grade's 52.73% stays a pending row.
+                                                                             recovered; the grade's 52.75% (release 2.3) stays a pending
+                                                                             row.
+H37     The compute reset link's level enters the hclk domain      minor     The two stages are an instance of mackay_sync with its reset  make equiv-base against 9619ec6 and make
+        through two inline flops, outside the synchronizer                   held inactive; the crossing constraints list the wrappers'    equiv; sign-off crossings, structure
+        wrapper, and the constraints name them apart.                        first stages alone.
+H38     The same netlist under new names built the derivative's    serious   The derivative clocks the transfer register 0.2 ns ahead of   sign-off slack; routed hold cells in the
+        transfer branch 0.18 ns after the staging registers, and             the tree (TRANSFER_CLOCK_LEAD), built as skew.                synchronizer wrapper record
+        hold repair padded 333 of its 516 inputs: 488 hold cells
+        against 380.
 ======  =========================================================  ========  ============================================================  ==========================================

@@ -9,12 +9,12 @@ MACKAY-EMU integration notes
 1 Views
 =======
 
-Release 3.2 delivers two hard macros, each under its own cell name so that one
-library can hold both: ``mackay_emu``, release 2.2 of the 125 MHz grade, and
-``mackay_emu_wide``, release 3.2 of the wide-swath derivative MACKAY-EMU-W.
+Release 3.3 delivers two hard macros, each under its own cell name so that one
+library can hold both: ``mackay_emu``, release 2.3 of the 125 MHz grade, and
+``mackay_emu_wide``, release 3.3 of the wide-swath derivative MACKAY-EMU-W.
 Both carry the mended crossings of the resets (block specification, sections
 3.6, 3.8 and 5) and keep the ports, outlines and pins of releases 2.1 and
-3.1, so their netlists, DEFs, GDS, SPEF and timing views are their own. ``make views``
+3.1. Their netlists, DEFs, GDS, SPEF and timing views are their own. ``make views``
 builds every view of one block from the repository into
 ``build/BLOCK/final/``, where BLOCK is ``mackay_emu_125`` (the default) or
 ``mackay_emu_wide`` as given on the command line (``make views
@@ -68,14 +68,17 @@ The views of both blocks leave out the following.
 2 Blocks and changes
 ====================
 
-Release 2.2 of the grade takes the place of release 2.1 in the chip, and
-release 3.2 of the derivative that of release 3.1. Their ports, registers,
-outlines, pins, pin order and supply straps are unchanged. What software sees
-of the resets moved: STATUS.COMPUTE_RESET rises at the second or third hclk
-edge after ``rst_n`` falls and clears within 11 hclk cycles after it rises,
-and the counter copies read zero after a reset as the block specification,
-section 3.8, gives. Each block is signed off again, so its
-netlist, DEF, GDS, SPEF, chain order and timing views are its own.
+Release 2.3 of the grade takes the place of releases 2.1 and 2.2 in the chip,
+and release 3.3 of the derivative that of releases 3.1 and 3.2. Their ports,
+registers, outlines, pins, pin order and supply straps are unchanged. What
+software sees of the resets moved in releases 2.2 and 3.2: STATUS.COMPUTE_RESET
+rises at the second or third hclk edge after ``rst_n`` falls and clears within
+11 hclk cycles after it rises, and the counter copies read zero after a reset
+as the block specification, section 3.8, gives. Releases 2.3 and 3.3 have the
+function of releases 2.2 and 3.2, with the two flops that bring the compute
+reset into the fabric domain inside the synchronizer wrapper
+(``u_cfg_cdc.u_sync_answered``). Each block is laid out and signed off again,
+so its netlist, DEF, GDS, SPEF, chain order and timing views are its own.
 
 The derivative is a block of its own for a chip whose receive windows span
 twice the range. It has the function, ports, register map, pin order and
@@ -307,16 +310,17 @@ the same runs, and recorded beside these figures.
 ============  ==================  ========================  =========================
 Load          Testbench run       Grade, at 8 ns            Derivative, at 10 ns
 ============  ==================  ========================  =========================
-Full load     ``test=workload``   22.73 mW                  20.08 mW
-Partial load  ``test=partial``    7.22 mW (31.8%)           6.34 mW (31.6%)
-Idle          ``test=idle``       3.14 mW (13.8%)           2.38 mW (11.8%)
+Full load     ``test=workload``   23.03 mW                  20.28 mW
+Partial load  ``test=partial``    7.29 mW (31.7%)           6.36 mW (31.4%)
+Idle          ``test=idle``       3.13 mW (13.6%)           2.39 mW (11.8%)
 SRAMs, full   ``test=workload``   1.170 mW (estimate)       1.620 mW (estimate)
 ============  ==================  ========================  =========================
 
-The figures are those of releases 2.2 and 3.2 on the layouts of the record run
-signoff_15. Each power record also holds the run's clk cycles, samples
-accepted and input toggle rate, which must equal those of the reference runs
-of these releases (``scripts/power_activity.json``).
+The figures are those of releases 2.3 and 3.3 on the layouts of the record run
+signoff_17 and the release run release_10. Each power record also holds the
+run's clk cycles, samples accepted and input toggle rate, which must equal
+those of the reference runs of releases 2.2 and 3.2, whose function these
+releases keep (``scripts/power_activity.json``).
 
 The limits are 25.4 mW at full load in the grade and 20.30 mW in the
 derivative, and in both 40% (partial load) and 15% (idle) of the full load.

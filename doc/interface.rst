@@ -9,9 +9,9 @@ MACKAY-EMU interface datasheet
 1 Ports
 =======
 
-This datasheet describes both blocks of release 3.2: the 125 MHz grade
-``mackay_emu`` (release 2.2 of the grade) and the wide-swath derivative
-MACKAY-EMU-W, ``mackay_emu_wide`` (release 3.2, whose ports and registers are
+This datasheet describes both blocks of release 3.3: the 125 MHz grade
+``mackay_emu`` (release 2.3 of the grade) and the wide-swath derivative
+MACKAY-EMU-W, ``mackay_emu_wide`` (release 3.3, whose ports and registers are
 those of release 3.0). Both have the ports, responses and cycle
 counts of release 1.3, and the same register map. The derivative holds 4,096
 bins per beam and PRI instead of 2,048, so its register fields that hold a bin

@@ -466,10 +466,16 @@ to it, and the fabric reset into the reset synchronizer of the snapshot's
 handshake in the compute domain. Each control bit crosses through a two-flop
 synchronizer, an instance of the synchronizer wrapper ``mackay_sync`` or, for a
 reset, ``mackay_reset_sync``, and no fabric register sees ``rst_n`` but
-through one. The wires
-into the first stages, the skew of the transfer register and of the snapshot,
-and ``rst_n`` and the register that carries the fabric reset at the clear pins
-in the compute domain are each bounded by one compute period (8 ns or 10 ns).
+through one. The wires into the first stages, the skew of the transfer
+register and of the snapshot, and ``rst_n`` and the register that carries the
+fabric reset at the clear pins in the compute domain are each bounded by one
+compute period (8 ns or 10 ns).
+
+In the derivative the transfer register is clocked 0.2 ns ahead of the other
+hclk registers at the slow corner, built as skew in the tree, so that its hold
+from the staging copy, 516 short paths behind one clock gate, does not rest on
+how closely the tree balances that gate's branch. The register launches only
+into the compute domain, under a bound that ignores clock latency.
 
 In ``scan_mode`` the reset synchronizers are bypassed so that the reset ports
 control every flop directly and shifting never resets the design. Clock gates
@@ -593,13 +599,13 @@ with 210 hold cells and 624,879 um2, against 33,357 cells, 99 hold cells and
 sign-off's count, which gave release 2.0 651,869 um2. The grade's growth of
 1.8% was not broken down by cause.
 
-In the record run signoff_15, release 2.2 of the grade places 34,987 cells
-(9.3% over the estimate) with 177 hold cells and 637,059 um2 of cells, and
-release 3.2 of the derivative 33,616 cells (5.1% over) with 198 hold cells and
-621,314 um2. The grade's cells fell by 26,503 um2 against release 2.1, with
+In the record run signoff_17, release 2.3 of the grade places 34,983 cells
+(9.3% over the estimate) with 84 hold cells and 638,052 um2 of cells, and
+release 3.3 of the derivative 33,890 cells (5.9% over) with 149 hold cells and
+624,513 um2. Against release 2.1 the grade's cells fell by 25,510 um2, with
 its tie cells shared, smaller reset trees and clock leaves, no buffers kept
 from global placement and setup slack given back on the global routes
-(grade utilization record).
+(grade utilization record). Hold cells are counted in the routed DEF.
 
 10 Floorplan
 ============
@@ -658,10 +664,10 @@ utilization. The chip's floorplan holds that outline and the pins, so from
 release 1.2 the outline is fixed at these figures and each pin keeps its
 layer, shape and place. Both blocks are held to at most 52.12% utilization,
 the figure at which the planned cells fill the outline in whole rows and
-sites. The grade of release 2.2 routes at 52.73%, over that goal: at 8 ns
+sites. The grade of release 2.3 routes at 52.75%, over that goal: at 8 ns
 and a 0.8 ns transition bound the repair buffers the transport to the SRAM
 strips and every net of more than eight loads, and the growth over the scan
-netlist came to 16.5% where the outline allows 10.7% (grade utilization
+netlist came to 16.7% where the outline allows 10.7% (grade utilization
 record).
 
 ===========================================  ========================
@@ -722,6 +728,6 @@ The derivative has the grade's pins on the same edges and layers, in the same
 order and at the same pitch, with each edge's group centred on its edge of
 the new outline. They were moved from the grade's floorplan by
 ``scripts/move_pins.py`` (``make wide-pins``). The routed block of release
-3.2 is at 51.85% utilization: its cells come out under release 2.0's measured
+3.3 is at 51.78% utilization: its cells come out under release 2.0's measured
 area, which sized the outline, since at 10 ns repair adds fewer buffers than at
 8 ns.

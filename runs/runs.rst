@@ -142,6 +142,15 @@ signoff_15  both blocks, figure groups,  +0.145,    0.000    +0.023, +0.020     
             --record (48)                +0.278                                                       hold cells
 release_9   releases 2.2 and 3.2 (49)    +0.145,    0.000    +0.023, +0.020     0 (49)     0 (49)     as signoff_15
                                          +0.278
+signoff_16  both blocks, whole sign-off,  +0.107,    0.000    +0.038, +0.036     0          0          52.75% and 51.77%; 84 and 488
+            first layouts with the       +0.063                                                       hold cells
+            wrapper (50)
+wide_x1     derivative, transfer lead,   +0.257     0.000    +0.027             not read   not run    full load 20.28 mW, 149 hold
+            slack and electrical (51)                                                                 cells
+signoff_17  both blocks, figure groups,  +0.107,    0.000    +0.038, +0.027     0          not run    52.75% and 51.78%; 84 and 149
+            --record (52)                +0.257                                                       hold cells
+release_10  releases 2.3 and 3.3 (53)    +0.107,    0.000    +0.038, +0.027     0 (53)     0 (53)     as signoff_17
+                                         +0.257
 =========== ============================ ========== ======== ================== ========== ========== ===============================
 
 (1) Synthesis estimate of the layout, before scan and repair.
@@ -409,6 +418,29 @@ derivative, SIGNOFF FAIL for the grade on its utilization goal alone, every
 own check passed, routed DEFs byte-identical to signoff_15's; 43 minutes,
 exit 2.
 
+(50) ``make -j2 signoff`` at commit eed7281, the synchronizer of the compute
+reset link inside its wrapper, recorded in `Compute reset link behind the
+synchronizer wrapper`_: every check of the sign-off command passed on both
+blocks but the record, whose figures were release 3.2's, and the grade's
+utilization goal; every own check passed. The derivative's tree left 488
+hold cells, so its layout was not kept.
+
+(51) The derivative with its transfer register clocked 0.2 ns ahead
+(commit 6290416), in a folder of its own: ``make signoff-slack`` and ``make
+power`` passed, 20.28 mW; the layout was kept.
+
+(52) The sign-off groups that give figures with ``--record``: the grade on
+the layout of (50), which commit 6290416 leaves unchanged, and the derivative
+on that of (51); every group passed.
+
+(53) ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit f400edc, recorded in `Releases 2.3 and 3.3`_: SIGNOFF PASS for the
+derivative, SIGNOFF FAIL for the grade on its utilization goal alone, every
+own check passed, routed DEFs equal to the working layouts'; 42 minutes,
+exit 2.
+
 .. _Utilization of the grade: utilization_grade.rst
 .. _Releases 2.2 and 3.2: release_9.rst
 .. _Resets against the clock crossings: reset_crossings.rst
+.. _Compute reset link behind the synchronizer wrapper: sync_wrapper.rst
+.. _Releases 2.3 and 3.3: release_10.rst
