@@ -104,6 +104,10 @@ tree's buffers fell by 0.03 mW. The kept layout meets 20.30 mW by 0.02 mW.
   those of release 3.2 (grade wire length 3.33e6 against 3.41e6 um,
   derivative setup +0.063 against +0.278 ns), and the grade's utilization
   goal; every own check passed.
+* wide_x1, the derivative with the transfer lead in a folder of its own:
+  ``make signoff-slack`` and ``make power`` passed (20.28 mW); its routed DEF
+  was byte-identical to the one that commit 6290416 then built in the
+  checkout.
 * signoff_17, the figure groups with ``--record``: grade on the first layout,
   derivative on the kept one; all passed.
 * release_10, the release run (``runs/release_10.rst``).
