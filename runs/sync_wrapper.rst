@@ -26,11 +26,11 @@ wrapper: ``echo`` and ``echo_late`` follow the synchronized level, and
 -------------
 
 The synthesized netlists of both blocks differ from those of 9619ec6 only in
-the names of the two flops and of the net between them: the same cells in the
-same order. ``make equiv-base`` proved the placed netlist of the new RTL equal
-to the RTL of 9619ec6, and ``make equiv`` the same netlist equal to the new
-RTL, both in the checker's replace mode with registers free and ``scan_en``
-held at 0:
+the names of the two flops and of the net that the second drives: the same
+cells in the same order. ``make equiv-base`` proved the placed netlist of the
+new RTL equal to the RTL of 9619ec6, and ``make equiv`` the same netlist
+equal to the new RTL, both in the checker's replace mode with registers free
+and ``scan_en`` held at 0:
 
 ==============  ===========================  ==========================
 Proof           Grade                        Derivative
