@@ -34,6 +34,9 @@ SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS="$(UNITS)" $(GATESYN) tools/synth.tcl
 # $(call SYNTH_SDC_RUN,DIR,SDC) synthesizes into DIR from other constraints
 SYNTH_SDC_RUN   = $(SYNTH_ENV) SYNTH_DIR=$(1) SYNTH_SDC=$(2) $(GATESYN) tools/synth.tcl
 
+# $(call SYNTH_FILES_RUN,DIR,FILES) synthesizes into DIR from other RTL files
+SYNTH_FILES_RUN = $(SYNTH_ENV) SYNTH_DIR=$(1) SYNTH_FILES="$(2)" $(GATESYN) tools/synth.tcl
+
 # A constraint that synthesis cannot run is only a warning, and the netlist
 # is then built without it. On the flat netlist that fails the run; the run
 # with the units kept drops the crossing bounds by design.
