@@ -433,7 +433,8 @@ ci:
 $(addprefix ci-,$(BLOCKS)):
 	$(MAKE) --no-print-directory -j1 ci-block BLOCK=$(patsubst ci-%,%,$@)
 
-ci-block: signoff-function ci-place check-placed check-floorplan early equiv ci-layout
+ci-block: signoff-function ci-place check-placed check-floorplan test-synth-log early equiv equiv-faults test-equiv-faults \
+           ci-layout
 
 signoff-function:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
@@ -525,6 +526,60 @@ test-equiv-base: $(FLOW_RESULTS)/3_3_place_gp.odb
 	    EQUIV_BASE_EDIT='s/compute_reset = !answered_sync || echo || echo_late;/compute_reset = !answered_sync || echo;/'
 	grep -q "^equiv-base: FAIL not equivalent" $(BUILD)/tests/equiv_base.log || \
 	    { echo "test-equiv-base: the bad RTL failed for another reason"; exit 1; }
+
+# Faults of the RTL that no output can show. Each file in
+# tests/cases/equal_faults/ changes one line of the RTL and says why no output
+# shows it; equiv-fault proves the placed netlist of the RTL at hand equal to
+# a copy of the RTL with the line of FAULT changed, and equiv-faults does so
+# for every such file. test-equiv-faults must see the proof fail on a fault
+# that the outputs show.
+EQUIV_FAULT_DIR := $(BUILD)/equiv_fault
+EQUAL_FAULTS    := $(sort $(wildcard tests/cases/equal_faults/*.fault))
+FAULT           ?=
+
+.PHONY: equiv-fault equiv-faults test-equiv-faults
+
+equiv-fault: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@test -f "$(FAULT)" || { echo "equiv-fault: FAIL no fault file FAULT=$(FAULT)"; exit 1; }
+	rm -rf $(EQUIV_FAULT_DIR) && mkdir -p $(EQUIV_FAULT_DIR)/in $(EQUIV_FAULT_DIR)/rtl
+	cp --parents $(RTL_FILES) $(EQUIV_FAULT_DIR)/rtl/
+	python3 tests/cases/rtl_fault.py $(FAULT) $(EQUIV_FAULT_DIR)/rtl || \
+	    { echo "equiv-fault: FAIL the fault of $(FAULT) could not be made"; exit 1; }
+	EQUIV_DB=$< EQUIV_NETLIST=$(EQUIV_FAULT_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/write_equiv_netlist.tcl
+	$(REFERENCE_RUN) -o $(EQUIV_FAULT_DIR)/in/ref.v $(addprefix $(EQUIV_FAULT_DIR)/rtl/,$(RTL_FILES))
+	cp $(SYNTH_LIBS) $(EQUIV_FAULT_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FAULT_DIR)/in/stages
+	sed -e 's/@TOP@/$(TOP)/g' -e 's/@SRAM@/$(SRAM)/g' tools/equiv.yaml > $(EQUIV_FAULT_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FAULT_DIR)) && \
+	    $(call EQUIV_JUDGE,equiv-fault,placed netlist of the RTL at hand against the RTL with the fault of $(FAULT))
+
+equiv-faults: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@test -n "$(EQUAL_FAULTS)" || { echo "equiv-faults: FAIL no fault file in tests/cases/equal_faults"; exit 1; }
+	@for fault in $(EQUAL_FAULTS); do \
+	    $(MAKE) --no-print-directory equiv-fault FAULT=$$fault \
+	        EQUIV_FAULT_DIR=$(EQUIV_FAULT_DIR)/$$(basename $$fault .fault) || \
+	        { echo "equiv-faults: FAIL $$fault"; exit 1; }; \
+	done
+	@echo "equiv-faults: PASS $(words $(EQUAL_FAULTS)) fault(s) that no output can show"
+
+# Two faults that the outputs show: the proof must find the difference of the
+# first, and must not pass the second, on which it ends without an answer. A
+# fault whose old line is not in the RTL must fail before any proof.
+test-equiv-faults: $(FLOW_RESULTS)/3_3_place_gp.odb
+	tests/cases/expect_fail.sh equiv-fault $(BUILD)/tests/equiv_fault_found.log \
+	    $(MAKE) --no-print-directory equiv-fault FAULT=tests/cases/shown_faults/compute_reset_echo.fault \
+	    EQUIV_FAULT_DIR=$(BUILD)/tests/equiv_fault_found
+	grep -q "^equiv-fault: FAIL not equivalent" $(BUILD)/tests/equiv_fault_found.log || \
+	    { echo "test-equiv-faults: compute_reset_echo.fault failed for another reason"; exit 1; }
+	tests/cases/expect_fail.sh equiv-fault $(BUILD)/tests/equiv_fault_readout.log \
+	    $(MAKE) --no-print-directory equiv-fault FAULT=tests/cases/shown_faults/overlap_read_off.fault \
+	    EQUIV_FAULT_DIR=$(BUILD)/tests/equiv_fault_readout
+	tests/cases/expect_fail.sh equiv-fault $(BUILD)/tests/equiv_fault_missing.log \
+	    $(MAKE) --no-print-directory equiv-fault FAULT=tests/cases/bad_faults/missing_line.fault \
+	    EQUIV_FAULT_DIR=$(BUILD)/tests/equiv_fault_missing
+	grep -q "^equiv-fault: FAIL the fault of .* could not be made" $(BUILD)/tests/equiv_fault_missing.log || \
+	    { echo "test-equiv-faults: missing_line.fault failed for another reason"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Tests of the project's own checks
@@ -888,3 +943,21 @@ test-synth-comments: $(SYNTH_NETLIST)
 	    > $(COMMENTS_DIR)/alone/synth.log 2>&1
 	tests/cases/expect_fail.sh synth_log $(COMMENTS_DIR)/alone/check.log \
 	    $(call SYNTH_LOG_CHECK,$(COMMENTS_DIR)/alone/synth.log)
+
+# Synthesis of a copy of the RTL whose select of the presence bits in the
+# readout runs past their range (tests/cases/equal_faults/) must fail the log
+# check of synthesis, although no output shows that fault
+SYNTH_RANGE_DIR := $(TEST_DIR)/synth_range
+
+.PHONY: test-synth-log
+
+test-synth-log:
+	rm -rf $(SYNTH_RANGE_DIR) && mkdir -p $(SYNTH_RANGE_DIR)/rtl
+	cp --parents $(RTL_FILES) $(SYNTH_RANGE_DIR)/rtl/
+	python3 tests/cases/rtl_fault.py tests/cases/equal_faults/overlap_read_range.fault $(SYNTH_RANGE_DIR)/rtl
+	$(call SYNTH_FILES_RUN,$(SYNTH_RANGE_DIR),$(addprefix $(SYNTH_RANGE_DIR)/rtl/,$(RTL_FILES))) \
+	    > $(SYNTH_RANGE_DIR)/synth.log 2>&1
+	tests/cases/expect_fail.sh synth_log $(SYNTH_RANGE_DIR)/check.log \
+	    $(call SYNTH_LOG_CHECK,$(SYNTH_RANGE_DIR)/synth.log)
+	grep -q "^synth_log: FAIL a select runs past the range" $(SYNTH_RANGE_DIR)/check.log || \
+	    { echo "test-synth-log: the copy failed for another reason"; exit 1; }
